@@ -1,0 +1,252 @@
+Devonport-MEQ design plan
+=========================
+
+Devonport-MEQ equalizes the four receive streams of a 4x4 line-of-sight MIMO
+link in an E-band backhaul modem and removes the phase noise of each receive
+antenna. It is built in ASAP7 for a 1.0 GHz core clock and sits as a 5:1 strip
+between the digital front end (north) and the LDPC decoder (south).
+
+We harden one partition, ``meq_antenna``, and place four copies of it
+(``u_ant0`` .. ``u_ant3``) under the top level, ``meq_top``. Partition k serves
+receive antenna k. The ports, the register ring and every outcome that can be
+seen from outside are in the interface specification (doc/interface.rst). This
+note gives the function bit by bit, the pipeline, the clocks and modes, and the
+floorplan with its sizes.
+
+Data flow
+---------
+
+Each stream carries one symbol every two cycles (500 MBd). Symbols are 1024-QAM
+with levels a in {-31, -29, ..., 29, 31} on each axis. Every 32, 64 or 128 data
+symbols the front end sends a block of four pilot symbols on all four streams.
+
+1. Partition k writes every symbol of its antenna, pilots included, into its
+   symbol buffer. Pilot symbols are also sent to the top.
+2. The top correlates each antenna's pilot block with that antenna's pilot
+   sequence and takes the angle. This is the antenna's pilot phase.
+3. Once the pilot block two blocks ahead has been estimated, the top
+   interpolates one phase per symbol slot of an interval and reads the slots
+   out of all four buffers in step, one slot every two cycles or slower.
+4. Each partition derotates the slot by its phase and applies its column of
+   the equalizer: ``TAPS`` symbol-spaced complex taps into each of the four
+   output streams. The four partial sums of each stream meet in the top.
+5. The top slices each stream, forms the error and returns it to all four
+   partitions, which update their taps by LMS. Data symbols (not pilots) go to
+   the output buffer and on to the decoder.
+
+Number formats
+--------------
+
+All values are two's complement integers. ``>>>`` is an arithmetic shift
+right (floor). ``sat_N(v)`` clamps v to the N-bit signed range. ``wrap_N(v)``
+keeps the low N bits and reads them as signed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - width
+     - scale
+   * - received symbol r (``fe_data`` lane)
+     - 10-bit I and Q
+     - front end's own; 8 per level unit on an identity channel
+   * - phase
+     - 12-bit unsigned
+     - 4096 per turn
+   * - derotated symbol x
+     - 12-bit I and Q
+     - twice r
+   * - tap w
+     - 18-bit I and Q
+     - unity is 16384
+   * - partial and sum y
+     - 16-bit (partial), 18-bit (sum)
+     - 16 per level unit at convergence
+   * - error e, soft symbol
+     - 12-bit I and Q
+     - as y
+
+Pilot sequence
+~~~~~~~~~~~~~~
+
+Stream s sends the pilot P_s[n] = 31 * h_s[n] * (1 + j) at position n = 0..3
+of a block, where h_s is row s of the Walsh-Hadamard matrix::
+
+    h_0 = + + + +
+    h_1 = + - + -
+    h_2 = + + - -
+    h_3 = + - - +
+
+The rows are orthogonal, so the pilots of the four streams can be told apart
+at every antenna.
+
+Pilot blocks and intervals
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An accepted symbol with ``fe_pilot`` set is a pilot symbol. Its position n in
+its block counts 0, 1, 2, 3 over consecutive pilot symbols and starts again at
+0 after a data symbol or after position 3. A pilot symbol at position 0 starts
+a block. Interval j holds the slots from the start of block j up to the slot
+before the start of block j + 1, so its first slots are the pilots of block j.
+Its length L_j is counted from ``fe_pilot``. The nominal length is the spacing
+plus 4 (36, 68 or 132). An interval is capped at 132 slots (see the interface
+specification for the outcome).
+
+Block j closes with its fourth pilot symbol, or with the data symbol that
+follows a shorter block.
+
+Phase estimator
+~~~~~~~~~~~~~~~
+
+For antenna k and block j, with r the received pilot symbols of antenna k::
+
+    z_I = sum over n of h_k[n] * (r_I[n] + r_Q[n])
+    z_Q = sum over n of h_k[n] * (r_Q[n] - r_I[n])
+
+which is r times the conjugate of P_k, less the common factor 31. A short block
+sums only the symbols it has. The pilot phase phi_j is the angle of z from a
+CORDIC in vectoring mode, on 16-bit registers:
+
+1. If z_I < 0, start from (x, y) = (-z_I, -z_Q) and a = 2048, otherwise from
+   (z_I, z_Q) and a = 0.
+2. For i = 0 to 10, with the values before the step on the right-hand side:
+   if y >= 0, x = x + (y >>> i), y = y - (x >>> i), a = a + A[i];
+   otherwise x = x - (y >>> i), y = y + (x >>> i), a = a - A[i].
+3. phi_j = a mod 4096.
+
+A = 512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1 (atan(2^-i) in phase units,
+rounded).
+
+Wiener interpolation
+~~~~~~~~~~~~~~~~~~~~
+
+Interval j is given the pilot phases of blocks j - 1, j, j + 1 and j + 2, so it
+can be read out only once block j + 2 has been estimated. For the first
+interval after a core reset, phi_(j-1) is taken equal to phi_j. With the
+coefficient set that tags interval j (interface specification, pilot settings)::
+
+    d_m1 = wrap_12(phi_(j-1) - phi_j)
+    d_p1 = wrap_12(phi_(j+1) - phi_j)
+    d_p2 = wrap_12(phi_(j+2) - phi_j)
+    b    = min(15, m >>> sh)            sh = 1, 2, 3 for spacing codes 0, 1, 2 (and 3)
+    phi(m) = (phi_j + ((c0[b]*d_m1 + c1[b]*d_p1 + c2[b]*d_p2 + 64) >>> 7)) mod 4096
+
+for slot m = 0 .. L_j - 1 of the interval. The coefficients are signed bytes,
+so a weight of 1.0 is 128. Software computes them from the phase-noise
+statistics; with all coefficients zero the phase holds phi_j over the interval.
+
+Derotator
+~~~~~~~~~
+
+The sine table has 256 entries, T[i] = round(512 * sin(pi/2 * (i + 0.5) / 256)),
+unsigned 10-bit. For phase p, q = p[11:10] and i = p[9:2]:
+
+====  =============  =============
+q     sin            cos
+====  =============  =============
+0     T[i]           T[255 - i]
+1     T[255 - i]     -T[i]
+2     -T[i]          -T[255 - i]
+3     -T[255 - i]    T[i]
+====  =============  =============
+
+The slot is rotated by exp(-j * phi)::
+
+    x_I = sat_12((r_I*cos + r_Q*sin + 128) >>> 8)
+    x_Q = sat_12((r_Q*cos - r_I*sin + 128) >>> 8)
+
+Equalizer column
+~~~~~~~~~~~~~~~~
+
+The regressor line holds x(m), x(m-1), .. x(m-TAPS+1), the derotated slots of
+this antenna, newest first. It shifts once per slot, pilots included, and is
+zero after a core reset. For output stream s, with the taps used at 12 bits
+(v = w >>> 6)::
+
+    p_I = sum over t of (v_I[s][t]*x_I(m-t) - v_Q[s][t]*x_Q(m-t))
+    p_Q = sum over t of (v_I[s][t]*x_Q(m-t) + v_Q[s][t]*x_I(m-t))
+    partial_I[s] = sat_16((p_I + 128) >>> 8)
+    partial_Q[s] = sat_16((p_Q + 128) >>> 8)
+
+Sum, slicer and error
+~~~~~~~~~~~~~~~~~~~~~
+
+The top adds the four partials of each stream without saturation:
+y_s = partial[s] of ``u_ant0`` + .. + ``u_ant3`` (18 bits).
+
+For a data slot the decision on each axis is
+``level = min(31, max(-31, 2*(y >>> 5) + 1))`` and the target is
+``D = 16 * level``. For the pilot slot at position n the target is
+``D = 16 * 31 * h_s[n]`` on both axes. The error is ``e = sat_12(D - y)`` on
+each axis.
+
+The pilot error is always sent. The data error is sent as zero until the link
+has acquired: acquisition is declared after four consecutive pilot blocks in
+which every pilot error, over all four streams and both axes, lies within
+-8 .. 8. It holds until the next core reset. The pilots alone train the taps
+from the identity start, because the streams' pilots are orthogonal; decisions
+on data symbols are used only once they are reliable.
+
+The soft symbol of stream s is ``sat_12(y_I)`` and ``sat_12(y_Q)``.
+
+LMS update
+~~~~~~~~~~
+
+For each output stream s and tap t, with the error e_s of slot m and the
+regressor x(m - t) that the filter used for that slot::
+
+    g_I = e_I*x_I + e_Q*x_Q              (e times the conjugate of x)
+    g_Q = e_Q*x_I - e_I*x_Q
+    u   = g when mu = 0, else (g + 2^(mu-1)) >>> mu
+    w[s][t] = sat_18(w[s][t] + u)        unless freeze is set
+
+``mu`` (``MU_SHIFT``) and ``freeze`` are the partition's live ring settings.
+
+Tap reset
+~~~~~~~~~
+
+A core reset sets w[s][0] = 16384 + 0j in the branch s equal to
+``antenna_index`` and every other tap to zero, so the four partitions start
+from the identity.
+
+Read schedule and update timing
+-------------------------------
+
+Cycles below are counted at the top's input register: cycle c is the cycle in
+which the top's registered copy of ``fe_valid`` (``sym_valid`` at its output)
+is high for a symbol.
+
+* Interval j becomes ready 24 cycles after the cycle in which block j + 2
+  closes (the closing symbol's cycle).
+* In cycle c the top issues a read (``phase_valid`` high) exactly when a ready
+  slot is left, ``sym_valid`` is low in cycle c, and no read was issued in
+  cycle c - 1. Slots are read in order.
+
+The slot read in cycle c reaches the regressor register in cycle c + 4. The
+filter uses the taps as they are in that cycle. The update from that slot
+is in the tap register from cycle c + 15. So slot m uses the update from slot
+n exactly when the two reads are at least 11 cycles apart. At the steady rate
+of one read every two cycles, slot m sees every update up to slot m - 6.
+
+LMS loop budget
+~~~~~~~~~~~~~~~
+
+The bound is 14 cycles from the regressor register to the updated tap. We use
+11, and the testbench asserts the count.
+
+=====  ===========================================  ==========
+cycle  stage                                        level
+=====  ===========================================  ==========
+0      regressor register                           partition
+1-2    tap products, two stages                     partition
+3      branch sum, partial port register            partition
+4      top input register after the flight          top
+5      four-way sum                                 top
+6      slicer and error register                    top
+7      error input register after the flight        partition
+8-9    error times conjugate regressor, two stages  partition
+10     step-size shift and rounding                 partition
+11     tap accumulate with saturation               partition
+=====  ===========================================  ==========
+
+The accumulate is one 18-bit add and a clamp, closed in cycle 11.
