@@ -180,7 +180,8 @@ on ``fec_data`` with ``fec_valid`` high until it moves, and beats leave in slot
 order. Pilot slots are not sent.
 
 The output buffer holds 256 data slots, counting every slot that has been
-sliced and has not yet moved on the link, the offered beat included. The
+sliced and has not yet moved on the link, the offered beat included. A beat
+that moves in the cycle a slot is sliced frees its place first. The
 symbol reads never wait for the link. When a data slot is sliced while 256
 are held, it is dropped on all four streams and ``STATUS.overflow`` is set.
 The beat on offer is never replaced. At the full rate a stall of ``fec_ready``
@@ -204,7 +205,8 @@ byte   contents
 2      data
 =====  ======================================================
 
-cmd 0 is a write, 1 a read, 2 a response and 3 is reserved. The top's node is
+cmd 0 is a write, 1 a read, 2 a response and 3 is reserved. Header bits 5:3
+are ignored and passed on. The top's node is
 hop 0 and ``u_antk``'s node is hop k + 1. Every node delays every byte by one
 ``ring_clk`` cycle, so a packet leaves ``ring_out`` five cycles after it
 enters. A node changes packets as follows:
@@ -270,9 +272,11 @@ Top node registers (hop 0)
      - 0
      - coefficient on d_p2 for bin b, signed
 
-``STATUS`` bits 0 to 3 are sticky in the core domain until a core reset.
-``STATUS`` and ``LIVE_SPACING`` pass two synchronizing flops, so a read shows
-the core's state of a few ring cycles before.
+``STATUS`` bits 0 to 3 are sticky in the core domain until a core reset;
+no ring write clears them. ``STATUS``, ``LIVE_SPACING`` and ``LIVE`` pass two
+synchronizing flops bit by bit, so a read shows the core's state of a few
+ring cycles before, and a read in the cycles where a transfer lands can mix
+old and new bits. Software reads a live register until two reads agree.
 
 Partition node registers (hop k + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,9 +304,10 @@ synchronizing flops. A transfer takes about four ring cycles.
   first ends, with the values at that time.
 * The top's node holds a staged set (``SPACING`` and the 48 coefficients,
   written by the ring) and a committed set. A commit copies the staged set to
-  the committed set and starts a transfer of the committed set. Later writes
-  change only the staged set. A commit during a transfer is held until it
-  ends; a second one in that time is merged with it.
+  the committed set at once, and starts a transfer of the committed set.
+  Later writes change only the staged set. A commit during a transfer copies
+  at once too, and its transfer starts when the running one ends, carrying
+  the committed set as it is then. Several such commits give one transfer.
 * The core domain's ``config_valid`` is cleared by a core reset and set by the
   first transfer after it. While the synchronized ``config_valid`` is low and
   no transfer is running, a node starts a transfer of its committed (top) or
@@ -310,7 +315,8 @@ synchronizing flops. A transfer takes about four ring cycles.
   exactly the committed set and the written step size and freeze, and a
   staged set that was not committed stays staged.
 * A ring reset sets the node's registers to their reset values and never
-  starts a transfer. The core keeps running on the values it holds, so after
+  starts a transfer. The synchronizing flops have no reset, so the node sees
+  the core's true ``config_valid`` through the ring reset. The core keeps running on the values it holds, so after
   a ring reset alone a read-back of a node shows reset values while
   ``LIVE`` and ``LIVE_SPACING`` show what the core still uses. The transfer
   register has no reset, so a ring reset in mid-transfer leaves the data that
@@ -328,10 +334,15 @@ to symbols already buffered.
 
 * The first transfer after a core reset loads bank 0, which becomes live at
   once.
-* A later transfer is loaded into the other bank only once no interval tagged
-  with that bank is left to read and no switch is pending. Until then the core
-  does not acknowledge it. After the load, the next block start switches the
-  live bank.
+* A later transfer is loaded into the other bank once no interval tagged with
+  that bank is left to read. Until then the core does not acknowledge it. A
+  load replaces a set that was loaded but has not gone live yet, since no
+  interval carries its tag.
+* The first block start after a load switches the live bank, and the interval
+  that starts there uses the new set. A load in cycle c is seen by a block
+  start in cycle c + 1 or later.
+* If the request drops before the core has loaded it (a ring reset while the
+  core holds the transfer back), nothing is loaded.
 * The spacing check of an interval uses its own tag's spacing.
 
 Resets
@@ -341,6 +352,10 @@ Resets
 top, so a reset takes effect, and ends, on the second rising edge of that
 clock after the port changes. The clock must run during a reset. The partition
 receives both resets from the top, already synchronous.
+
+A commit made during a core reset is loaded after the resend of the
+previous committed set, a few hundred ns after the reset ends, so intervals
+that start in that time use the previous set.
 
 A core reset alone clears the whole core domain: the symbol buffers' pointers
 (their contents are not cleared), the taps to the identity, the regressor

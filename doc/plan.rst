@@ -93,7 +93,18 @@ plus 4 (36, 68 or 132). An interval is capped at 132 slots (see the interface
 specification for the outcome).
 
 Block j closes with its fourth pilot symbol, or with the data symbol that
-follows a shorter block.
+follows a shorter block. After a core reset the position count starts only
+once a data symbol has been seen, so a reset that ends inside a pilot block
+never takes its later pilots for positions 0 and 1.
+
+The estimator takes a block closing every fourth cycle (the shortest that
+the input allows: one pilot, one data symbol), so its CORDIC is pipelined.
+The top holds up to 16 intervals, the open one included, from their start
+to the end of their read-out. At a legal spacing the backlog is about 280
+slots, at most 8 intervals of 36 and the open one. A block start that finds
+16 intervals held is not taken: it and every symbol up to the
+next block start that finds room are dropped (not written and not counted),
+and ``spacing_error`` is set. The interval that was open stays open.
 
 Phase estimator
 ~~~~~~~~~~~~~~~
@@ -181,9 +192,12 @@ For a data slot the decision on each axis is
 each axis.
 
 The pilot error is always sent. The data error is sent as zero until the link
-has acquired: acquisition is declared after four consecutive pilot blocks in
-which every pilot error, over all four streams and both axes, lies within
--8 .. 8. It holds until the next core reset. The pilots alone train the taps
+has acquired. Each pilot block counts its pilot errors, over all four streams
+and both axes, that lie outside -15 .. 15 (a decision that would be wrong).
+Acquisition is declared at the close of a block when that block and the three
+before it counted 8 or fewer together (of 128). It holds until the next core
+reset. The count tolerates the noise of a link at 33 dB, where a rule that
+asked every error to be small would almost never fire. The pilots alone train the taps
 from the identity start, because the streams' pilots are orthogonal; decisions
 on data symbols are used only once they are reliable.
 
