@@ -123,3 +123,84 @@ and its state at the last recorded run (runs/).
        read out with that bank; the other bank is loaded only once no
        interval tagged with it is left.
      - bench run ``spacing``
+   * - S1
+     - Acquisition asked all 128 pilot errors of four blocks to lie within
+       half a level. At 33 dB each is inside with probability 0.80, so all
+       128 almost never are, and data decisions never train the taps.
+     - high
+     - Count pilot errors outside -15 .. 15; acquire when four consecutive
+       blocks count 8 or fewer together.
+     - bench run ``workload`` (acquisition at the model's noise level)
+   * - S2
+     - If a ring reset cleared the synchronizer of ``config_valid``, every
+       node would resend reset values and unfreeze the taps.
+     - high
+     - Synchronizing flops have no reset, so the node sees the true
+       ``config_valid``; stated in the interface specification.
+     - bench run ``ring`` (ring reset alone, ``LIVE`` unchanged)
+   * - S3
+     - The plan had no floorplan, sizes, pin orders or IR shares, so the
+       one-cycle flights of the LMS loop could not be checked.
+     - high
+     - Floorplan, sizes and budgets derived in this plan from the first
+       placed scan netlist.
+     - placed runs (runs/)
+   * - S4
+     - At full input rate the read-out only keeps pace, so a backlog of 280
+       slots stays; after a change to spacing 32 that is nine intervals, and
+       continuous pilots give seventy. The interval store and estimator rate
+       were unstated.
+     - medium
+     - Pipelined estimator for a block every fourth cycle; 16 intervals
+       held; a block start that finds 16 held is dropped with what follows
+       until one finds room.
+     - bench run ``cadence`` (short blocks); the overflow of the interval
+       store is not yet in a run
+   * - S5
+     - The bank rule waited for a pending switch, so a commit made before
+       traffic blocked the next commit until traffic started; the interval
+       at the switching block was ambiguous.
+     - medium
+     - A load replaces a set not yet live; the interval that starts at the
+       switching block uses the new set.
+     - bench run ``spacing``
+   * - S6
+     - A commit held behind a transfer copied the staged set at an open time.
+     - medium
+     - A commit copies at once; the held transfer carries the committed set
+       as it is when it starts.
+     - bench run ``ring``
+   * - S7
+     - A ring reset while the core holds a transfer back had no defined
+       outcome.
+     - medium
+     - A request that drops before the core loads it loads nothing.
+     - not yet in a run
+   * - S8
+     - A beat move and a slice in one cycle with 256 held had no order.
+     - medium
+     - The moving beat frees its place first.
+     - bench run ``backpressure``
+   * - S9
+     - A core reset that ends inside a pilot block took its last pilots for
+       positions 0 and 1, a wrong-signed target and one large update.
+     - low
+     - Position counting starts after the first data symbol after reset.
+     - bench run ``core_reset``
+   * - S10
+     - A commit written during a core reset is loaded after the resend of
+       the old set, and the sticky status bits clear only with a core reset.
+     - low
+     - None; the order is stated in the interface specification.
+     - none
+   * - S11
+     - Multi-bit live read-backs pass per-bit synchronizers and can mix old
+       and new bits while a transfer lands.
+     - low
+     - None in the logic; software reads until two reads agree.
+     - none
+   * - S12
+     - Header bits 5:3 had no stated outcome.
+     - low
+     - They are ignored and passed on.
+     - bench run ``ring``
