@@ -339,8 +339,8 @@ to symbols already buffered.
   load replaces a set that was loaded but has not gone live yet, since no
   interval carries its tag.
 * The first block start after a load switches the live bank, and the interval
-  that starts there uses the new set. A load in cycle c is seen by a block
-  start in cycle c + 1 or later.
+  that starts there uses the new set. A block start in the same cycle as the
+  load already switches.
 * If the request drops before the core has loaded it (a ring reset while the
   core holds the transfer back), nothing is loaded.
 * The spacing check of an interval uses its own tag's spacing.

@@ -264,3 +264,47 @@ cycle  stage                                        level
 =====  ===========================================  ==========
 
 The accumulate is one 18-bit add and a clamp, closed in cycle 11.
+
+Clocks and modes
+----------------
+
+======== ========== =========== ==================================================
+mode     scan_en    test_mode   clocks
+======== ========== =========== ==================================================
+func     0          0           ``core_clk`` 1.0 ns; ``ring_clk`` 10 ns, asynchronous
+shift    1          1           ``shift_clk_ph0`` .. ``ph4``, 5 ns, rising at 0 .. 4 ns
+capture  0          1           ``core_clk`` 1.0 ns clocks every flop, ring domain too
+======== ========== =========== ==================================================
+
+Each level has two clock muxes (``meq_clock_mux``). The core domain takes
+``core_clk``, or the level's shift clock while ``scan_en`` is high. The ring
+domain takes ``ring_clk``, or ``core_clk`` while ``test_mode`` is high, or
+the shift clock while ``scan_en`` is high. Phase 0 clocks the top and phase
+k + 1 clocks ``u_antk``. The partition's clocks are ``core_clk``,
+``ring_clk`` and ``shift_clk``.
+
+Clock gates (``meq_clock_gate``, the kit's ICG cell) sit on the register
+banks that load rarely: the taps, the pilot sets and the ring registers.
+Their test enable is ``scan_en``, and each enable ORs in its domain's reset,
+so gated registers are clocked through a reset.
+
+The ring and core domains meet only through the four-phase transfers and the
+per-bit synchronizers of the status and live read-backs. The resets enter
+through two-flop synchronizers in the top.
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode, with 5% OCV
+derates. Skew is held to 100 ps within the core domain and within each shift
+phase, and the phase offsets at the flops to 1 ns plus or minus 100 ps. All
+five phases share one insertion target at their flops, at SS and FF; the
+shorter trunks are padded with the same buffers and wire.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx*``, output QN, so a chain inverts at each
+stage). The top has four chains on phase 0 and each partition six on its
+phase, 28 in all, with lengths within 10% of each other. For equal lengths
+the top needs 4/6 of a partition's registers, so the ratio must lie in 0.60
+to 0.74. A chain never leaves its level or phase, so no lockup latch is
+needed, and no chain ends on the first stage of a synchronizer. The tester
+changes ``scan_en`` and ``test_mode`` only while the clocks are stopped.
