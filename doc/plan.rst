@@ -194,8 +194,10 @@ each axis.
 The pilot error is always sent. The data error is sent as zero until the link
 has acquired. Each pilot block counts its pilot errors, over all four streams
 and both axes, that lie outside -15 .. 15 (a decision that would be wrong).
-Acquisition is declared at the close of a block when that block and the three
-before it counted 8 or fewer together (of 128). It holds until the next core
+A block is judged at its fourth pilot slot, or at the data slot after a
+shorter block, and acquisition is declared there when that block and the
+three before it counted 8 or fewer together (of 128). It applies to every
+slot sliced after the judging slot. It holds until the next core
 reset. The count tolerates the noise of a link at 33 dB, where a rule that
 asked every error to be small would almost never fire. The pilots alone train the taps
 from the identity start, because the streams' pilots are orthogonal; decisions
@@ -215,6 +217,13 @@ regressor x(m - t) that the filter used for that slot::
     w[s][t] = sat_18(w[s][t] + u)        unless freeze is set
 
 ``mu`` (``MU_SHIFT``) and ``freeze`` are the partition's live ring settings.
+
+The error of a pilot slot updates only the taps t = 0; the error of a data
+slot updates every tap. Consecutive pilot blocks carry the same sequence, so
+the delayed regressor of a pilot slot is mostly another pilot, and pilot
+updates of the later taps drag them away from the channel. Only the random
+data symbol before each block would pull them back, which made acquisition
+from the identity take about 200 blocks in the model.
 
 Tap reset
 ~~~~~~~~~
