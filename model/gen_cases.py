@@ -1,0 +1,562 @@
+import argparse
+import math
+import os
+import sys
+
+from channel import Channel, los_matrix, pilot_levels
+from meq_model import (ANTENNAS, CMD_READ, DEFAULT_TAPS, EVENT_CORE_RESET, EVENT_RING_RESET,
+                       PART_FREEZE, PART_MU_SHIFT, RESET_MU_SHIFT, RESET_SYNC_EDGES, TOP_C0,
+                       TOP_C1, TOP_C2, TOP_COMMIT, TOP_SPACING, MeqModel, pack_lanes)
+
+CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                         '..', 'tests', 'cases'))
+
+RING_GAP = 150          # core cycles between ring packets, about 1.7 times a round trip
+LIVE_WINDOW = 300
+QUIET_AFTER_RESET = 400
+CORE_RESET_CYCLES = 60
+RING_RESET_CYCLES = 6
+
+# Pilot training alone needs about 200 blocks to meet the acquisition limit with TAPS = 2,
+# so the workload runs 270 intervals to leave about 3,000 data slots after acquisition.
+WORKLOAD_INTERVALS = 270
+
+TOP_STATUS = 0x02
+TOP_LIVE_SPACING = 0x03
+PART_LIVE = 0x02
+
+
+class CaseError(Exception):
+    pass
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, channel):
+        self.name = name
+        self.channel = channel
+        self.lines = []
+        self.events = []
+        self.sent = {}
+        self.model = None
+
+    @property
+    def now(self):
+        return len(self.lines)
+
+    def idle(self, count):
+        self.lines.extend([[0, 0, 0, 1] for _ in range(count)])
+
+    def symbol(self, pilot, levels, gap=1):
+        lanes = self.channel.transmit(levels)
+        if not pilot:
+            self.sent[self.now] = levels
+        self.lines.append([1, int(pilot), pack_lanes(lanes), 1])
+        self.idle(gap)
+
+    def data(self, count):
+        for _ in range(count):
+            self.symbol(False, self.channel.random_symbols())
+
+    def pilots(self, count=4):
+        for position in range(count):
+            self.symbol(True, pilot_levels(position))
+
+    def interval(self, spacing, pilots=4):
+        self.pilots(pilots)
+        self.data(spacing)
+
+    def repeat_symbol(self):
+        """Valid again in the cycle after the last symbol, with the same lanes (dropped)."""
+        last = self.now - 1
+        if self.lines[last][0]:
+            raise CaseError('%s: no idle line to fill' % self.name)
+        self.lines[last] = list(self.lines[last - 1])
+
+    def ready_low(self, start, length):
+        for line in range(start, start + length):
+            self.lines[line][3] = 0
+
+    # RING TRAFFIC
+
+    def ring(self, hop, address, data, read=False, index=None):
+        header = (CMD_READ << 6 if read else 0) | hop
+        self.events.append((self.now if index is None else index,
+                            (header << 16) | (address << 8) | (data & 0xFF)))
+
+    def configure(self, spacing_code, coefficients=None, mu=None, freeze=None):
+        """Start-up packets: only values that differ from reset are written."""
+        if spacing_code != 2:
+            self.ring(0, TOP_SPACING, spacing_code, index=0)
+        if coefficients is not None:
+            for base, values in zip((TOP_C0, TOP_C1, TOP_C2), coefficients):
+                for bin_index, value in enumerate(values):
+                    if value:
+                        self.ring(0, base + bin_index, value, index=0)
+        self.ring(0, TOP_COMMIT, 1, index=0)
+        for antenna in range(ANTENNAS):
+            if mu is not None and mu[antenna] != RESET_MU_SHIFT:
+                self.ring(antenna + 1, PART_MU_SHIFT, mu[antenna], index=0)
+            if freeze is not None and freeze[antenna]:
+                self.ring(antenna + 1, PART_FREEZE, 1, index=0)
+
+    def partition_writes(self, writes, spacing):
+        """Partition writes in a window with no read and no block start."""
+        self.idle(2 * (spacing + 4) + 60)
+        for hop, address, data in writes:
+            self.ring(hop, address, data)
+            self.idle(RING_GAP)
+        self.idle(LIVE_WINDOW - RING_GAP + 20)
+
+    def commit(self, staged=()):
+        for address, data in staged:
+            self.ring(0, address, data)
+            self.idle(RING_GAP)
+        self.ring(0, TOP_COMMIT, 1)
+        self.idle(LIVE_WINDOW + 20)
+
+    def core_reset(self, cycles=CORE_RESET_CYCLES):
+        start = self.now
+        self.events.append((start, (EVENT_CORE_RESET << 16) | cycles))
+        end = start + cycles + RESET_SYNC_EDGES
+        while self.now < end:
+            if (end - self.now) % 2 == 0:
+                self.data(1)
+            else:
+                self.idle(1)
+        count = (QUIET_AFTER_RESET + 1) // 2 + 4
+        self.data(count)
+        return end
+
+    def ring_reset(self, reads, cycles=RING_RESET_CYCLES):
+        self.events.append((self.now, (EVENT_RING_RESET << 16) | cycles))
+        for hop, address in reads:
+            self.ring(hop, address, 0, read=True)
+
+    # MODEL RUN AND TIMING RULES
+
+    def run(self, taps):
+        lines = [tuple(line) for line in self.lines]
+        self.events.sort(key=lambda event: event[0])
+        self.model = MeqModel(taps)
+        self.model.run(lines, self.events)
+        self.check_timing()
+        return self.model
+
+    def check_timing(self):
+        model = self.model
+        problems = []
+        starts = model.block_starts
+        reads = model.read_cycles
+
+        def inside(values, low, high):
+            return [v for v in values if low <= v <= high]
+
+        # packets sharing an index queue on purpose, others must not catch up with each other
+        ring_indices = sorted(index for index, _ in self.events if index > 0)
+        for before, after in zip(ring_indices, ring_indices[1:]):
+            if 0 < after - before < RING_GAP:
+                problems.append('events at %d and %d closer than %d cycles' % (before, after, RING_GAP))
+
+        for index, kind in model.live_changes:
+            if index == 0:
+                continue
+            hit = inside(starts, index, index + LIVE_WINDOW)
+            if hit:
+                problems.append('%s at %d: block start at %d' % (kind, index, hit[0]))
+            if kind == 'partition':
+                hit = inside(reads, index, index + LIVE_WINDOW)
+                if hit:
+                    problems.append('partition write at %d: read at %d' % (index, hit[0]))
+        for index, waiting in model.commit_states:
+            if index > 0 and waiting:
+                problems.append('commit at %d must wait for the other bank' % index)
+
+        for index, packet in self.events:
+            header = packet >> 16
+            if header == EVENT_CORE_RESET:
+                end = index + (packet & 0xFFFF) + RESET_SYNC_EDGES
+                if end >= len(self.lines) or not self.lines[end][0] or self.lines[end][1]:
+                    problems.append('no data symbol at line %d after the core reset' % end)
+                for line in range(end, min(end + QUIET_AFTER_RESET, len(self.lines))):
+                    if self.lines[line][0] and self.lines[line][1]:
+                        problems.append('pilot at line %d within %d cycles of reset end'
+                                        % (line, QUIET_AFTER_RESET))
+                        break
+                for other, _ in model.live_changes:
+                    if index - LIVE_WINDOW <= other <= end + QUIET_AFTER_RESET and other > 0:
+                        problems.append('live change at %d next to the core reset' % other)
+            if header == EVENT_RING_RESET:
+                for other, _ in model.live_changes:
+                    if index - LIVE_WINDOW <= other <= index and other > 0:
+                        problems.append('live change at %d before the ring reset' % other)
+        if problems:
+            raise CaseError('%s: %s' % (self.name, '; '.join(problems)))
+
+    # FILES
+
+    def write(self, directory):
+        model = self.model
+        prefix = os.path.join(directory, self.name)
+        with open(prefix + '.stim.hex', 'w') as out:
+            for valid, pilot, word, ready in self.lines:
+                value = (ready << 82) | (pilot << 81) | (valid << 80) | word
+                out.write('%022x\n' % value)
+        with open(prefix + '.evt.hex', 'w') as out:
+            for index, packet in self.events:
+                out.write('%012x\n' % ((index << 24) | packet))
+        with open(prefix + '.exp.hex', 'w') as out:
+            for beat in model.beats:
+                out.write('%024x\n' % beat)
+        with open(prefix + '.len.hex', 'w') as out:
+            out.write('%x\n%x\n%x\n' % (len(self.lines), len(model.beats), model.split))
+
+    # FIGURES
+
+    def decision_errors(self, select):
+        errors = 0
+        count = 0
+        for record in self.model.slots:
+            if record.pilot or not select(record):
+                continue
+            sent = self.sent[record.line]
+            for stream in range(4):
+                count += 1
+                level_i, level_q = record.levels[stream]
+                if level_i != sent[stream].real or level_q != sent[stream].imag:
+                    errors += 1
+        return errors, count
+
+    def pilot_error_peaks(self, epoch=None):
+        peaks = {}
+        for record in self.model.slots:
+            if not record.pilot or (epoch is not None and record.epoch != epoch):
+                continue
+            key = (record.epoch, record.interval)
+            peak = max(abs(e) for pair in record.errors for e in pair)
+            peaks[key] = max(peaks.get(key, 0), peak)
+        return [peaks[key] for key in sorted(peaks)]
+
+
+# CHANNELS
+
+def standard_channel(seed, isi=0.02):
+    return Channel(seed, matrix=los_matrix(0.5), isi=isi, snr_db=40.0, phase_step=0.0005)
+
+
+def ramp_set():
+    """Linear interpolation towards block j+1; bins scale with the spacing, so one ramp suits all."""
+    return [0] * 16, [8 * b for b in range(16)], [0] * 16
+
+
+# CASES
+
+def case_workload():
+    channel = Channel(11, matrix=los_matrix(0.5), isi=0.01, snr_db=48.0, phase_step=0.0002)
+    case = Case('workload', channel)
+    case.configure(1, channel.wiener_set(1), mu=[8] * 4)
+    case.data(5)
+    for _ in range(WORKLOAD_INTERVALS):
+        case.interval(64)
+    return case
+
+
+def report_workload(case):
+    model = case.model
+    if not model.acquisitions:
+        raise CaseError('workload: the link did not acquire')
+    _, block, cycle = model.acquisitions[0]
+    errors, count = case.decision_errors(lambda record: record.acquired)
+    rate = errors / count if count else 1.0
+    print('workload: acquired at block %d (cycle %d); symbol error rate after acquisition '
+          '%.2e (%d of %d); %d clipped lanes' % (block, cycle, rate, errors, count,
+                                                  case.channel.clipped))
+    if count < 8000:
+        raise CaseError('workload: only %d symbols after acquisition' % count)
+    if rate > 1e-3:
+        raise CaseError('workload: symbol error rate %.2e above 1e-3' % rate)
+
+
+def case_isi32():
+    channel = standard_channel(12, isi=0.12)
+    case = Case('isi32', channel)
+    case.configure(0, channel.wiener_set(0), mu=[8] * 4)
+    case.data(3)
+    for _ in range(30):
+        case.interval(32)
+    return case
+
+
+def report_isi32(case):
+    def next_to_pilots(record):
+        length = 36
+        return record.slot == 4 or record.slot == length - 1
+
+    near, near_count = case.decision_errors(next_to_pilots)
+    rest, rest_count = case.decision_errors(lambda record: not next_to_pilots(record))
+    near_rate = near / near_count
+    rest_rate = rest / rest_count
+    spread = math.sqrt(rest_rate * (1 - rest_rate) / near_count + 1e-12)
+    print('isi32: decision error rate next to pilot blocks %.3f (%d of %d), elsewhere %.3f '
+          '(%d of %d)' % (near_rate, near, near_count, rest_rate, rest, rest_count))
+    if abs(near_rate - rest_rate) > 3 * spread + 0.02:
+        raise CaseError('isi32: decision errors next to the pilots differ from the rest')
+
+
+def spacing_case(name, plan):
+    channel = standard_channel(13)
+    case = Case(name, channel)
+    case.configure(2, ramp_set(), mu=[9] * 4)
+    case.data(4)
+    for spacing, commit in plan:
+        if commit:
+            case.pilots(4)
+            case.data(20)
+            case.commit(staged=[(TOP_SPACING, 0)])
+            case.data(spacing - 20)
+        else:
+            case.interval(spacing)
+    return case
+
+
+def case_spacing_before():
+    plan = [(128, False)] * 3 + [(128, True)] + [(128, False)] * 2 + [(32, False)] * 6
+    return spacing_case('spacing_before', plan)
+
+
+def case_spacing_at():
+    plan = [(128, False)] * 3 + [(128, True)] + [(32, False)] * 7
+    return spacing_case('spacing_at', plan)
+
+
+def case_spacing_after():
+    plan = [(128, False)] * 3 + [(32, False)] * 3 + [(32, True)] + [(32, False)] * 5
+    return spacing_case('spacing_after', plan)
+
+
+def report_spacing(case):
+    model = case.model
+    tags = [(iv.number, iv.tag, len(iv.slots)) for iv in model.intervals]
+    print('%s: intervals (number, bank, slots): %s' % (case.name, tags))
+
+
+def case_cadence():
+    channel = standard_channel(14)
+    case = Case('cadence', channel)
+    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.data(6)
+    for _ in range(4):
+        case.interval(32)
+    case.pilots(4)
+    case.data(10)
+    case.repeat_symbol()
+    case.data(22)
+    case.interval(32, pilots=3)
+    case.interval(28)
+    case.interval(32)
+    case.interval(140)
+    for _ in range(5):
+        case.interval(32)
+    return case
+
+
+def report_cadence(case):
+    model = case.model
+    lengths = [len(iv.slots) for iv in model.intervals]
+    print('cadence: interval lengths %s; dropped for cadence %d, over 132 slots %d, before the '
+          'first block %d' % (lengths, len(model.cadence_drops), len(model.cap_drops),
+                              len(model.start_drops)))
+    if len(model.cadence_drops) != 1 or len(model.cap_drops) != 12:
+        raise CaseError('cadence: unexpected drops')
+
+
+def case_backpressure():
+    channel = standard_channel(15)
+    case = Case('backpressure', channel)
+    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.data(3)
+    for _ in range(8):
+        case.interval(32)
+    case.long_stall = (case.now, 700)
+    for _ in range(16):
+        case.interval(32)
+    case.short_stall = (case.now, 300)
+    for _ in range(7):
+        case.interval(32)
+    case.ready_low(*case.long_stall)
+    case.ready_low(*case.short_stall)
+    return case
+
+
+def report_backpressure(case):
+    reads = [record.cycle for record in case.model.slots if not record.pilot]
+
+    def sliced(start, length):
+        return sum(1 for cycle in reads if start - 12 <= cycle < start + length)
+
+    long_count = sliced(*case.long_stall)
+    short_count = sliced(*case.short_stall)
+    print('backpressure: about %d data slots sliced in the %d-cycle stall, %d in the %d-cycle '
+          'stall (256 fit)' % (long_count, case.long_stall[1], short_count, case.short_stall[1]))
+    if long_count < 256 + 20 or short_count > 256 - 40:
+        raise CaseError('backpressure: stalls do not straddle the buffer size')
+
+
+def case_core_reset():
+    channel = standard_channel(16)
+    case = Case('core_reset', channel)
+    case.configure(0, channel.wiener_set(0), mu=[9] * 4, freeze=[0, 0, 0, 1])
+    case.data(3)
+    for _ in range(8):
+        case.interval(32)
+    case.data(12)
+    case.core_reset()
+    for _ in range(8):
+        case.interval(32)
+    case.pilots(4)
+    case.data(10)
+    case.partition_writes([(4, PART_FREEZE, 0)], 32)
+    case.data(22)
+    for _ in range(9):
+        case.interval(32)
+    return case
+
+
+def report_core_reset(case):
+    model = case.model
+    after = case.pilot_error_peaks(epoch=1)
+    print('core_reset: split at beat %d of %d; %d symbols dropped in and after the reset; peak '
+          'pilot error per block after it: first %s, last %s'
+          % (model.split, len(model.beats), len(model.reset_drops), after[:3], after[-3:]))
+    if model.split == 0 or model.split == len(model.beats):
+        raise CaseError('core_reset: no beats on one side of the reset')
+    if not after or min(after[-3:]) >= min(after[:3]) // 2:
+        raise CaseError('core_reset: the lanes did not separate after the reset')
+
+
+def case_ring_reset():
+    channel = standard_channel(17)
+    case = Case('ring_reset', channel)
+    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.data(3)
+    for _ in range(10):
+        case.interval(32)
+    case.pilots(4)
+    case.data(8)
+    case.ring_reset([(0, TOP_SPACING), (0, TOP_LIVE_SPACING), (0, TOP_STATUS),
+                     (1, PART_MU_SHIFT), (1, PART_LIVE)])
+    case.data(24)
+    for _ in range(12):
+        case.interval(32)
+    return case
+
+
+def case_half_set():
+    channel = standard_channel(18)
+    case = Case('half_set', channel)
+    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.data(3)
+    for _ in range(6):
+        case.interval(32)
+    staged = [(TOP_SPACING, 1)] + [(TOP_C1 + b, 100 - 8 * b) for b in range(0, 16, 4)]
+    for number, (address, value) in enumerate(staged):
+        case.ring(0, address, value, index=case.now + 10 + number * RING_GAP)
+    for _ in range(12):
+        case.interval(32)
+    case.pilots(4)
+    case.data(8)
+    case.core_reset()
+    for _ in range(12):
+        case.interval(32)
+    return case
+
+
+def report_half_set(case):
+    model = case.model
+    live = model.banks[model.intervals[-1].tag]
+    print('half_set: after the reset the live set has spacing code %d and C1 %s'
+          % (live.spacing, live.c1[:4]))
+    if live.spacing != 0:
+        raise CaseError('half_set: the staged set became live')
+
+
+def case_freeze():
+    channel = standard_channel(19)
+    case = Case('freeze', channel)
+    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.data(3)
+    for _ in range(8):
+        case.interval(32)
+    case.pilots(4)
+    case.data(10)
+    case.partition_writes([(hop, PART_FREEZE, 1) for hop in range(1, 5)], 32)
+    case.data(22)
+    for _ in range(5):
+        case.interval(32)
+    case.pilots(4)
+    case.data(10)
+    case.partition_writes([(hop, PART_FREEZE, 0) for hop in range(1, 5)]
+                          + [(1, PART_MU_SHIFT, 8), (2, PART_MU_SHIFT, 8),
+                             (3, PART_MU_SHIFT, 10), (4, PART_MU_SHIFT, 10)], 32)
+    case.data(22)
+    for _ in range(8):
+        case.interval(32)
+    return case
+
+
+def report_freeze(case):
+    peaks = case.pilot_error_peaks()
+    print('freeze: peak pilot error per block %s' % peaks)
+
+
+CASES = (
+    (case_workload, report_workload),
+    (case_isi32, report_isi32),
+    (case_spacing_before, report_spacing),
+    (case_spacing_at, report_spacing),
+    (case_spacing_after, report_spacing),
+    (case_cadence, report_cadence),
+    (case_backpressure, report_backpressure),
+    (case_core_reset, report_core_reset),
+    (case_ring_reset, None),
+    (case_half_set, report_half_set),
+    (case_freeze, report_freeze),
+)
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the test cases into tests/cases.')
+    parser.add_argument('--taps', type=int, default=DEFAULT_TAPS)
+    parser.add_argument('--only', nargs='*', help='case names to write')
+    parser.add_argument('--out', default=CASE_DIR)
+    options = parser.parse_args()
+
+    os.makedirs(options.out, exist_ok=True)
+    total = 0
+    failed = []
+    for build, report in CASES:
+        case = build()
+        if options.only and case.name not in options.only:
+            continue
+        try:
+            case.run(options.taps)
+            if report is not None:
+                report(case)
+        except CaseError as error:
+            print('FAIL %s' % error)
+            failed.append(case.name)
+            continue
+        case.write(options.out)
+        total += len(case.lines)
+        print('%s: %d stimulus lines, %d beats, split %d'
+              % (case.name, len(case.lines), len(case.model.beats), case.model.split))
+    print('total %d stimulus lines' % total)
+    if failed:
+        print('failed: %s' % ' '.join(failed))
+        return 1
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
