@@ -284,7 +284,7 @@ Partition node registers (hop k + 1)
 =======  ============  ======  =====  =================================================
 address  name          access  reset  bits
 =======  ============  ======  =====  =================================================
-0x00     ``MU_SHIFT``  RW      10     3:0 step size 2^-mu
+0x00     ``MU_SHIFT``  RW      6      3:0 step size 2^-mu
 0x01     ``FREEZE``    RW      0      0 holds every tap
 0x02     ``LIVE``      RO      0      3:0 live mu, 4 live freeze, 5 config_valid
 =======  ============  ======  =====  =================================================

@@ -209,12 +209,22 @@ LMS update
 ~~~~~~~~~~
 
 For each output stream s and tap t, with the error e_s of slot m and the
-regressor x(m - t) that the filter used for that slot::
+regressor x(m - t) that the filter used for that slot, the gradient is formed
+at 8 bits on each side::
 
-    g_I = e_I*x_I + e_Q*x_Q              (e times the conjugate of x)
-    g_Q = e_Q*x_I - e_I*x_Q
+    a   = min(127, max(-127, e))         on each axis
+    b   = x >>> 4                        on each axis (8 bits)
+    g_I = a_I*b_I + a_Q*b_Q              (a times the conjugate of b)
+    g_Q = a_Q*b_I - a_I*b_Q
     u   = g when mu = 0, else (g + 2^(mu-1)) >>> mu
     w[s][t] = sat_18(w[s][t] + u)        unless freeze is set
+
+The gradient needs far less precision than the filter. Near convergence the
+error lies within -16 .. 16 and passes the clamp whole. During acquisition
+the clamp limits the step much as a clipped LMS does. With 8 x 8 products in
+place of 12 x 12, the update takes about a third of the area that it would,
+which is what lets two taps per branch fit the partition's outline at 52%
+(see Sizes).
 
 ``mu`` (``MU_SHIFT``) and ``freeze`` are the partition's live ring settings.
 
