@@ -228,12 +228,15 @@ which is what lets two taps per branch fit the partition's outline at 52%
 
 ``mu`` (``MU_SHIFT``) and ``freeze`` are the partition's live ring settings.
 
-The error of a pilot slot updates only the taps t = 0; the error of a data
-slot updates every tap. Consecutive pilot blocks carry the same sequence, so
-the delayed regressor of a pilot slot is mostly another pilot, and pilot
-updates of the later taps drag them away from the channel. Only the random
-data symbol before each block would pull them back, which made acquisition
-from the identity take about 200 blocks in the model.
+The error of a data slot updates every tap. The error of a pilot slot
+updates tap t only where t = 0 or the regressor x(m - t) is a data slot, so
+with two taps the pilot at position 0 updates both taps and the pilots at
+positions 1 to 3 only the taps t = 0. Consecutive pilot blocks carry the same
+sequence, so a delayed regressor that is itself a pilot repeats from block to
+block, and its updates drag the later taps away from the channel. In the
+model, updating every tap from every pilot made acquisition from the
+identity take about 200 blocks, and updating only t = 0 left the later taps
+untrained until acquisition, which failed at a post-cursor of 0.05.
 
 Tap reset
 ~~~~~~~~~
