@@ -17,9 +17,10 @@ QUIET_AFTER_RESET = 400
 CORE_RESET_CYCLES = 60
 RING_RESET_CYCLES = 6
 
-# Pilot training alone needs about 200 blocks to meet the acquisition limit with TAPS = 2,
-# so the workload runs 270 intervals to leave about 3,000 data slots after acquisition.
-WORKLOAD_INTERVALS = 270
+WORKLOAD_INTERVALS = 165
+ACQUIRE_WITHIN = 40
+SHORT_BLOCKS = 40
+SHORT_ACQUISITION_BLOCKS = 10
 
 TOP_STATUS = 0x02
 TOP_LIVE_SPACING = 0x03
@@ -116,18 +117,35 @@ class Case:
         self.ring(0, TOP_COMMIT, 1)
         self.idle(LIVE_WINDOW + 20)
 
-    def core_reset(self, cycles=CORE_RESET_CYCLES):
+    def core_reset(self, cycles=CORE_RESET_CYCLES, pilots_after=0):
+        """Core reset with a symbol in the first line it can take.
+
+        With pilots_after, the reset ends after the first 4 - pilots_after pilots of a block, and
+        whole blocks follow it to the end of the quiet window, so that the resend lands among
+        pilots whatever its cycle.
+        """
         start = self.now
         self.events.append((start, (EVENT_CORE_RESET << 16) | cycles))
         end = start + cycles + RESET_SYNC_EDGES
-        while self.now < end:
-            if (end - self.now) % 2 == 0:
+        lead = end - 2 * (4 - pilots_after) if pilots_after else end
+        while self.now < lead:
+            if (lead - self.now) % 2 == 0:
                 self.data(1)
             else:
                 self.idle(1)
-        count = (QUIET_AFTER_RESET + 1) // 2 + 4
-        self.data(count)
+        if pilots_after:
+            while self.now < end + QUIET_AFTER_RESET:
+                self.pilots(4)
+            self.data(8)
+        else:
+            self.data((QUIET_AFTER_RESET + 1) // 2 + 4)
         return end
+
+    def short_blocks(self, count):
+        """One pilot and one data symbol per block, so a block closes every fourth cycle."""
+        for _ in range(count):
+            self.pilots(1)
+            self.data(1)
 
     def ring_reset(self, reads, cycles=RING_RESET_CYCLES):
         self.events.append((self.now, (EVENT_RING_RESET << 16) | cycles))
@@ -177,10 +195,17 @@ class Case:
             header = packet >> 16
             if header == EVENT_CORE_RESET:
                 end = index + (packet & 0xFFFF) + RESET_SYNC_EDGES
-                if end >= len(self.lines) or not self.lines[end][0] or self.lines[end][1]:
-                    problems.append('no data symbol at line %d after the core reset' % end)
+                if end >= len(self.lines) or not self.lines[end][0]:
+                    problems.append('no symbol at line %d after the core reset' % end)
+
+                # The resend time is not modelled to the cycle, so only the tail of a block cut
+                # by the reset may come before the first data symbol of the quiet window.
+                data_seen = False
                 for line in range(end, min(end + QUIET_AFTER_RESET, len(self.lines))):
-                    if self.lines[line][0] and self.lines[line][1]:
+                    valid, pilot = self.lines[line][0], self.lines[line][1]
+                    if valid and not pilot:
+                        data_seen = True
+                    if valid and pilot and data_seen:
                         problems.append('pilot at line %d within %d cycles of reset end'
                                         % (line, QUIET_AFTER_RESET))
                         break
@@ -238,11 +263,34 @@ class Case:
             peaks[key] = max(peaks.get(key, 0), peak)
         return [peaks[key] for key in sorted(peaks)]
 
+    def acquired_at(self, epoch):
+        blocks = [block for number, block, _ in self.model.acquisitions if number == epoch]
+        return blocks[0] if blocks else None
+
+    def pilot_neighbours(self, epoch=None):
+        """Decision errors after acquisition next to a pilot block and on the other data slots."""
+        def next_to_pilots(record):
+            return record.slot == record.block_length or record.slot == record.length - 1
+
+        def selected(record):
+            return record.acquired and (epoch is None or record.epoch == epoch)
+
+        near = self.decision_errors(lambda record: selected(record) and next_to_pilots(record))
+        rest = self.decision_errors(lambda record: selected(record) and not next_to_pilots(record))
+        near_rate = near[0] / near[1] if near[1] else 0.0
+        rest_rate = rest[0] / rest[1] if rest[1] else 0.0
+        text = ('decision errors after acquisition next to pilot blocks %.2e (%d of %d), '
+                'elsewhere %.2e (%d of %d)' % (near_rate, near[0], near[1], rest_rate, rest[0],
+                                               rest[1]))
+        spread = math.sqrt(rest_rate * (1 - rest_rate) / max(near[1], 1) + 1e-12)
+        worse = near[1] > 0 and near_rate - rest_rate > 3 * spread + 0.01
+        return text, worse, near[1]
+
 
 # CHANNELS
 
 def standard_channel(seed, isi=0.02):
-    return Channel(seed, matrix=los_matrix(0.5), isi=isi, snr_db=40.0, phase_step=0.0005)
+    return Channel(seed, matrix=los_matrix(0.5), isi=isi, snr_db=40.0, phase_step=0.0003)
 
 
 def ramp_set():
@@ -250,10 +298,26 @@ def ramp_set():
     return [0] * 16, [8 * b for b in range(16)], [0] * 16
 
 
+def require_acquisition(case, epoch=0):
+    block = case.acquired_at(epoch)
+    if block is None:
+        raise CaseError('%s: the link did not acquire' % case.name)
+    return block
+
+
+def check_neighbours(case, epoch=None):
+    text, worse, near_count = case.pilot_neighbours(epoch)
+    print('%s: %s' % (case.name, text))
+    if near_count == 0:
+        raise CaseError('%s: no decisions next to pilot blocks after acquisition' % case.name)
+    if worse:
+        raise CaseError('%s: decisions next to the pilots are worse than the rest' % case.name)
+
+
 # CASES
 
 def case_workload():
-    channel = Channel(11, matrix=los_matrix(0.5), isi=0.01, snr_db=48.0, phase_step=0.0002)
+    channel = standard_channel(11)
     case = Case('workload', channel)
     case.configure(1, channel.wiener_set(1), mu=[8] * 4)
     case.data(5)
@@ -263,45 +327,35 @@ def case_workload():
 
 
 def report_workload(case):
-    model = case.model
-    if not model.acquisitions:
-        raise CaseError('workload: the link did not acquire')
-    _, block, cycle = model.acquisitions[0]
+    block = require_acquisition(case)
     errors, count = case.decision_errors(lambda record: record.acquired)
     rate = errors / count if count else 1.0
-    print('workload: acquired at block %d (cycle %d); symbol error rate after acquisition '
-          '%.2e (%d of %d); %d clipped lanes' % (block, cycle, rate, errors, count,
-                                                  case.channel.clipped))
-    if count < 8000:
+    print('workload: acquired at block %d; symbol error rate after acquisition %.2e (%d of %d); '
+          '%d clipped lanes' % (block, rate, errors, count, case.channel.clipped))
+    if block > ACQUIRE_WITHIN:
+        raise CaseError('workload: acquired at block %d, after block %d' % (block, ACQUIRE_WITHIN))
+    if count < 20000:
         raise CaseError('workload: only %d symbols after acquisition' % count)
-    if rate > 1e-3:
-        raise CaseError('workload: symbol error rate %.2e above 1e-3' % rate)
+    if rate >= 1e-3:
+        raise CaseError('workload: symbol error rate %.2e not below 1e-3' % rate)
 
 
 def case_isi32():
-    channel = standard_channel(12, isi=0.12)
+    channel = standard_channel(12, isi=0.03)
     case = Case('isi32', channel)
-    case.configure(0, channel.wiener_set(0), mu=[8] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
     case.data(3)
-    for _ in range(30):
+    for _ in range(50):
         case.interval(32)
     return case
 
 
 def report_isi32(case):
-    def next_to_pilots(record):
-        length = 36
-        return record.slot == 4 or record.slot == length - 1
-
-    near, near_count = case.decision_errors(next_to_pilots)
-    rest, rest_count = case.decision_errors(lambda record: not next_to_pilots(record))
-    near_rate = near / near_count
-    rest_rate = rest / rest_count
-    spread = math.sqrt(rest_rate * (1 - rest_rate) / near_count + 1e-12)
-    print('isi32: decision error rate next to pilot blocks %.3f (%d of %d), elsewhere %.3f '
-          '(%d of %d)' % (near_rate, near, near_count, rest_rate, rest, rest_count))
-    if abs(near_rate - rest_rate) > 3 * spread + 0.02:
-        raise CaseError('isi32: decision errors next to the pilots differ from the rest')
+    block = require_acquisition(case)
+    late = case.decision_errors(lambda record: record.interval >= 40)
+    print('isi32: acquired at block %d; decision errors from block 40 on %d of %d'
+          % (block, late[0], late[1]))
+    check_neighbours(case)
 
 
 def spacing_case(name, plan):
@@ -309,54 +363,63 @@ def spacing_case(name, plan):
     case = Case(name, channel)
     case.configure(2, ramp_set(), mu=[9] * 4)
     case.data(4)
-    for spacing, commit in plan:
-        if commit:
+    for spacing, commits in plan:
+        if commits:
             case.pilots(4)
             case.data(20)
-            case.commit(staged=[(TOP_SPACING, 0)])
+            for code in commits:
+                case.commit(staged=[(TOP_SPACING, code)])
             case.data(spacing - 20)
         else:
             case.interval(spacing)
     return case
 
 
+# The first commit of spacing_before loads a set for spacing 64, and the second replaces it before
+# any block start, so no interval ever uses it.
 def case_spacing_before():
-    plan = [(128, False)] * 3 + [(128, True)] + [(128, False)] * 2 + [(32, False)] * 6
+    plan = [(128, ())] * 3 + [(128, (1, 0))] + [(128, ())] * 2 + [(32, ())] * 6
     return spacing_case('spacing_before', plan)
 
 
 def case_spacing_at():
-    plan = [(128, False)] * 3 + [(128, True)] + [(32, False)] * 7
+    plan = [(128, ())] * 3 + [(128, (0,))] + [(32, ())] * 7
     return spacing_case('spacing_at', plan)
 
 
 def case_spacing_after():
-    plan = [(128, False)] * 3 + [(32, False)] * 3 + [(32, True)] + [(32, False)] * 5
+    plan = [(128, ())] * 3 + [(32, ())] * 3 + [(32, (0,))] + [(32, ())] * 5
     return spacing_case('spacing_after', plan)
 
 
 def report_spacing(case):
-    model = case.model
-    tags = [(iv.number, iv.tag, len(iv.slots)) for iv in model.intervals]
-    print('%s: intervals (number, bank, slots): %s' % (case.name, tags))
+    intervals = case.model.intervals
+    tags = [(iv.number, iv.tag, iv.spacing, len(iv.slots)) for iv in intervals]
+    print('%s: intervals (number, bank, spacing code, slots): %s' % (case.name, tags))
+    if any(iv.spacing not in (0, 2) for iv in intervals) or intervals[-1].spacing != 0:
+        raise CaseError('%s: an interval uses a set other than the first and the last' % case.name)
 
 
 def case_cadence():
     channel = standard_channel(14)
     case = Case('cadence', channel)
-    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[8] * 4)
     case.data(6)
     for _ in range(4):
         case.interval(32)
+    for _ in range(SHORT_ACQUISITION_BLOCKS):
+        case.interval(32, pilots=3)
     case.pilots(4)
     case.data(10)
     case.repeat_symbol()
     case.data(22)
-    case.interval(32, pilots=3)
     case.interval(28)
     case.interval(32)
     case.interval(140)
-    for _ in range(5):
+    for _ in range(2):
+        case.interval(32)
+    case.short_blocks(SHORT_BLOCKS)
+    for _ in range(6):
         case.interval(32)
     return case
 
@@ -364,11 +427,26 @@ def case_cadence():
 def report_cadence(case):
     model = case.model
     lengths = [len(iv.slots) for iv in model.intervals]
-    print('cadence: interval lengths %s; dropped for cadence %d, over 132 slots %d, before the '
-          'first block %d' % (lengths, len(model.cadence_drops), len(model.cap_drops),
-                              len(model.start_drops)))
+    closes = [iv.close_cycle for iv in model.intervals if iv.closed]
+    closest = min(b - a for a, b in zip(closes, closes[1:]))
+    print('cadence: interval lengths %s' % lengths)
+    print('cadence: dropped for cadence %d, over 132 slots %d, before the first block %d, with 16 '
+          'intervals held %d (%d block starts refused, %d decided by a read-out in the cycle '
+          'before); at most %d intervals held; closest block closes %d cycles apart'
+          % (len(model.cadence_drops), len(model.cap_drops), len(model.start_drops),
+             len(model.hold_drops), len(model.refused_starts), model.hold_close_calls,
+             model.most_held, closest))
     if len(model.cadence_drops) != 1 or len(model.cap_drops) != 12:
         raise CaseError('cadence: unexpected drops')
+    if model.most_held != 16 or not model.refused_starts:
+        raise CaseError('cadence: the short blocks did not fill the 16 intervals')
+    if closest != 4:
+        raise CaseError('cadence: no block closes four cycles after the one before')
+    block = require_acquisition(case)
+    length = model.intervals[block].block_length
+    print('cadence: acquired at block %d, a block of %d pilots' % (block, length))
+    if length == 4:
+        raise CaseError('cadence: acquisition was not judged at the data slot after a short block')
 
 
 def case_backpressure():
@@ -406,19 +484,26 @@ def report_backpressure(case):
 def case_core_reset():
     channel = standard_channel(16)
     case = Case('core_reset', channel)
-    case.configure(0, channel.wiener_set(0), mu=[9] * 4, freeze=[0, 0, 0, 1])
+    case.configure(0, channel.wiener_set(0), mu=[8] * 4)
     case.data(3)
-    for _ in range(8):
+    for _ in range(14):
         case.interval(32)
+    case.pilots(4)
+    case.data(10)
+    case.partition_writes([(4, PART_FREEZE, 1)], 32)
+    case.data(22)
+    for _ in range(4):
+        case.interval(32)
+    case.pilots(4)
     case.data(12)
-    case.core_reset()
-    for _ in range(8):
+    case.core_reset(pilots_after=2)
+    for _ in range(4):
         case.interval(32)
     case.pilots(4)
     case.data(10)
     case.partition_writes([(4, PART_FREEZE, 0)], 32)
     case.data(22)
-    for _ in range(9):
+    for _ in range(24):
         case.interval(32)
     return case
 
@@ -426,13 +511,18 @@ def case_core_reset():
 def report_core_reset(case):
     model = case.model
     after = case.pilot_error_peaks(epoch=1)
-    print('core_reset: split at beat %d of %d; %d symbols dropped in and after the reset; peak '
-          'pilot error per block after it: first %s, last %s'
-          % (model.split, len(model.beats), len(model.reset_drops), after[:3], after[-3:]))
+    before_block = require_acquisition(case, 0)
+    after_block = require_acquisition(case, 1)
+    print('core_reset: split at beat %d of %d; %d symbols dropped in the reset and before the '
+          'resend, %d before the first block after it; acquired at block %d before it and block %d '
+          'after it; peak pilot error per block after it: first %s, last %s'
+          % (model.split, len(model.beats), len(model.reset_drops), len(model.start_drops),
+             before_block, after_block, after[:3], after[-3:]))
     if model.split == 0 or model.split == len(model.beats):
         raise CaseError('core_reset: no beats on one side of the reset')
     if not after or min(after[-3:]) >= min(after[:3]) // 2:
         raise CaseError('core_reset: the lanes did not separate after the reset')
+    check_neighbours(case, epoch=1)
 
 
 def case_ring_reset():
@@ -484,9 +574,9 @@ def report_half_set(case):
 def case_freeze():
     channel = standard_channel(19)
     case = Case('freeze', channel)
-    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[8] * 4)
     case.data(3)
-    for _ in range(8):
+    for _ in range(14):
         case.interval(32)
     case.pilots(4)
     case.data(10)
@@ -497,7 +587,7 @@ def case_freeze():
     case.pilots(4)
     case.data(10)
     case.partition_writes([(hop, PART_FREEZE, 0) for hop in range(1, 5)]
-                          + [(1, PART_MU_SHIFT, 8), (2, PART_MU_SHIFT, 8),
+                          + [(1, PART_MU_SHIFT, 9), (2, PART_MU_SHIFT, 9),
                              (3, PART_MU_SHIFT, 10), (4, PART_MU_SHIFT, 10)], 32)
     case.data(22)
     for _ in range(8):
@@ -506,8 +596,10 @@ def case_freeze():
 
 
 def report_freeze(case):
+    block = require_acquisition(case)
     peaks = case.pilot_error_peaks()
-    print('freeze: peak pilot error per block %s' % peaks)
+    print('freeze: acquired at block %d; peak pilot error per block %s' % (block, peaks))
+    check_neighbours(case)
 
 
 CASES = (

@@ -25,7 +25,9 @@ SINE_TABLE = tuple(int(math.floor(512 * math.sin(math.pi / 2 * (i + 0.5) / 256) 
 SPACING_BY_CODE = (32, 64, 128, 128)
 BIN_SHIFT_BY_CODE = (1, 2, 3, 3)
 UNITY_TAP = 16384
-ACQUIRE_LIMIT = 8
+MAX_INTERVALS = 16
+ACQUIRE_LIMIT = 15          # a pilot error outside -15 .. 15 is counted
+ACQUIRE_COUNT = 8           # counted errors allowed over the last four blocks
 ACQUIRE_BLOCKS = 4
 
 # ring packet fields
@@ -211,6 +213,7 @@ class RingNodes:
 class Interval:
     number: int
     tag: int
+    spacing: int
     slots: list = field(default_factory=list)
     block_length: int = 0
     block_pilots: list = field(default_factory=list)
@@ -235,6 +238,8 @@ class SlotRecord:
     acquired: bool
     serial: int
     newest_update: int
+    length: int
+    block_length: int
 
 
 class ModelError(Exception):
@@ -260,10 +265,14 @@ class MeqModel:
         self.live_freeze = [0] * ANTENNAS
 
         self.last_accepted = False
+        self.data_seen = False
         self.block_seen = False
+        self.dropping = False
         self.pilot_position = -1
         self.previous_pilot = False
         self.intervals = []
+        self.held = 0
+        self.last_finish = None
         self.buffered = 0
 
         self.read_interval = 0
@@ -278,8 +287,8 @@ class MeqModel:
         self.regressor_q = np.zeros((ANTENNAS, taps), dtype=np.int64)
         self.updates = deque()
 
-        self.good_blocks = 0
-        self.block_ok = True
+        self.block_count = 0
+        self.counts_before = deque(maxlen=ACQUIRE_BLOCKS - 1)
         self.acquired = False
 
     # TRANSFERS INTO THE CORE
@@ -303,8 +312,9 @@ class MeqModel:
             self._load_first_set(pilot_set)
             self.pending_transfer = None
             return
+        # A set loaded but not yet live tags no interval, so a later load may replace it.
         other = 1 - self.live_bank
-        if self.switch_pending or self._bank_busy(other):
+        if self._bank_busy(other):
             return
         self.banks[other] = pilot_set.copy()
         self.switch_pending = True
@@ -327,6 +337,9 @@ class MeqModel:
             return
         if header == EVENT_RING_RESET:
             self.ring.reset()
+            if self.pending_transfer is not None:
+                self.dropped_transfers.append(index)
+                self.pending_transfer = None
             return
         command = header >> 6
         hop = header & 7
@@ -337,8 +350,7 @@ class MeqModel:
         effect = self.ring.write(hop, address, data)
         when = index if immediate else index + RING_EFFECT_DELAY
         if effect == 'commit':
-            waiting = (self.pending_transfer is not None or self.switch_pending
-                       or self._bank_busy(1 - self.live_bank))
+            waiting = self.pending_transfer is not None or self._bank_busy(1 - self.live_bank)
             self._queue_commit(when)
             self.live_changes.append((index, 'commit'))
             self.commit_states.append((index, waiting))
@@ -372,13 +384,19 @@ class MeqModel:
             self.last_accepted = False
             self.cadence_drops.append(line)
             return
+        self.last_accepted = False
         if self.in_reset or not self.config_valid:
-            self.last_accepted = False
             self.reset_drops.append(line)
             return
 
-        # Positions count accepted symbols only. A dropped symbol neither advances nor restarts
-        # the count.
+        # Pilots count no position until a data symbol has been seen since the core reset, so the
+        # tail of a block cut by the reset never starts one.
+        if pilot and not self.data_seen:
+            self.start_drops.append(line)
+            return
+
+        # Positions run on over the drops below, so the later pilots of a refused block start
+        # none of their own.
         if pilot:
             if self.previous_pilot and self.pilot_position < 3:
                 position = self.pilot_position + 1
@@ -386,35 +404,44 @@ class MeqModel:
                 position = 0
         else:
             position = -1
-            if not self.block_seen:
-                self.last_accepted = False
-                self.start_drops.append(line)
+            self.data_seen = True
+        self.previous_pilot = pilot
+        self.pilot_position = position
+
+        if position == 0:
+            # An interval whose last slot was read in the cycle before is no longer held.
+            if self.held == MAX_INTERVALS - 1 and self.last_finish == cycle - 1:
+                self.hold_close_calls += 1
+            if self.held >= MAX_INTERVALS:
+                self.dropping = True
+                self.hold_drops.append(line)
+                self.refused_starts.append(cycle)
                 return
-            current = self.intervals[-1]
-            if len(current.slots) >= MAX_SLOTS:
-                self.last_accepted = False
-                self.cap_drops.append(line)
-                return
+            self.dropping = False
+        elif not self.block_seen:
+            self.start_drops.append(line)
+            return
+        elif self.dropping:
+            self.hold_drops.append(line)
+            return
+        elif not pilot and len(self.intervals[-1].slots) >= MAX_SLOTS:
+            self.cap_drops.append(line)
+            return
         self.last_accepted = True
         self._accept(line, pilot, position, word, cycle)
 
     def _accept(self, line, pilot, position, word, cycle):
         lanes = [lane_fields(word, antenna) for antenna in range(ANTENNAS)]
-        if pilot and position == 0:
+        if position == 0:
             self._block_start(cycle)
         current = self.intervals[-1]
         if pilot:
             current.block_length = position + 1
             current.block_pilots.append(lanes)
-            self.pilot_position = position
-            self.previous_pilot = True
             if position == 3:
                 self._block_close(current, cycle)
-        else:
-            if not current.closed:
-                self._block_close(current, cycle)
-            self.previous_pilot = False
-            self.pilot_position = -1
+        elif not current.closed:
+            self._block_close(current, cycle)
         current.slots.append((line, pilot, lanes))
         self.buffered += 1
         if self.buffered > BUFFER_DEPTH:
@@ -431,9 +458,11 @@ class MeqModel:
             self.live_bank = 1 - self.live_bank
             self.switch_pending = False
         number = len(self.intervals)
-        self.intervals.append(Interval(number, self.live_bank))
+        self.intervals.append(Interval(number, self.live_bank, self.banks[self.live_bank].spacing))
+        self.held += 1
         self.block_seen = True
         self.block_starts.append(cycle)
+        self.most_held = max(self.most_held, self.held)
 
     def _block_close(self, interval, cycle):
         interval.closed = True
@@ -447,9 +476,7 @@ class MeqModel:
         while self.read_interval < len(self.intervals):
             interval = self.intervals[self.read_interval]
             if interval.length_final and self.read_slot >= len(interval.slots):
-                interval.read_done = True
-                self.read_interval += 1
-                self.read_slot = 0
+                self._finish_interval(interval, cycle)
                 continue
             ahead = self.read_interval + 2
             if ahead >= len(self.intervals) or not self.intervals[ahead].closed:
@@ -526,26 +553,31 @@ class MeqModel:
             soft.append((sat(y_i, 12), sat(y_q, 12)))
             levels.append((level_i, level_q))
 
-        # Blocks are judged in slot order when their last pilot is sliced, a short block with
-        # the pilots it has. The data slot right after the fourth good block sends its error.
+        # ACQUISITION
+        # A block is judged at its fourth pilot slot, or at the data slot after a shorter block,
+        # and the verdict applies from the next slot sliced.
+        acquired = self.acquired
         if pilot:
             if m == 0:
-                self.block_ok = True
-            if any(abs(e) > ACQUIRE_LIMIT for pair in errors for e in pair):
-                self.block_ok = False
-            if m == interval.block_length - 1:
-                self.good_blocks = self.good_blocks + 1 if self.block_ok else 0
-                if self.good_blocks >= ACQUIRE_BLOCKS and not self.acquired:
-                    self.acquired = True
-                    self.acquisitions.append((self.epoch, interval.number, cycle))
-            sent = errors
-        elif self.acquired:
+                self.block_count = 0
+            self.block_count += sum(1 for pair in errors for e in pair if abs(e) > ACQUIRE_LIMIT)
             sent = errors
         else:
-            sent = [(0, 0)] * STREAMS
+            sent = errors if self.acquired else [(0, 0)] * STREAMS
+        judged = (pilot and m == 3) or (not pilot and m == interval.block_length < 4)
+        if judged:
+            total = self.block_count + sum(self.counts_before)
+            if (not self.acquired and len(self.counts_before) == ACQUIRE_BLOCKS - 1
+                    and total <= ACQUIRE_COUNT):
+                self.acquired = True
+                self.acquisitions.append((self.epoch, interval.number, cycle))
+            self.counts_before.append(self.block_count)
+            self.block_counts.append((self.epoch, interval.number, self.block_count))
 
-        # LMS update, in the taps for reads UPDATE_DISTANCE or more cycles later. Step size and
-        # freeze are taken at the read, because cases change them only with no read near.
+        # LMS UPDATE
+        # The update is in the taps for reads UPDATE_DISTANCE or more cycles later. Step size and
+        # freeze are taken at the read, because cases change them only with no read near. A pilot
+        # slot trains the delay-zero taps alone.
         if any(e != 0 for pair in sent for e in pair):
             error_i = np.array([pair[0] for pair in sent], dtype=np.int64)[None, :, None]
             error_q = np.array([pair[1] for pair in sent], dtype=np.int64)[None, :, None]
@@ -555,11 +587,15 @@ class MeqModel:
             rounding = np.where(mu > 0, np.left_shift(1, np.maximum(mu - 1, 0)), 0)
             update_i = (gradient_i + rounding) >> mu
             update_q = (gradient_q + rounding) >> mu
+            if pilot:
+                update_i[:, :, 1:] = 0
+                update_q[:, :, 1:] = 0
             hold = np.array(self.live_freeze, dtype=bool)[:, None, None]
             self.updates.append((cycle, update_i, update_q, hold))
 
         record = SlotRecord(cycle, self.epoch, interval.number, m, line, pilot,
-                            soft, levels, sent, self.acquired, serial, newest)
+                            soft, levels, sent, acquired, serial, newest,
+                            len(interval.slots), interval.block_length)
         self.slots.append(record)
         if not pilot:
             self.beats.append(pack_beat(soft))
@@ -567,9 +603,14 @@ class MeqModel:
         self.buffered -= 1
         self.read_slot += 1
         if interval.length_final and self.read_slot >= len(interval.slots):
-            interval.read_done = True
-            self.read_interval += 1
-            self.read_slot = 0
+            self._finish_interval(interval, cycle)
+
+    def _finish_interval(self, interval, cycle):
+        interval.read_done = True
+        self.held -= 1
+        self.last_finish = cycle
+        self.read_interval += 1
+        self.read_slot = 0
 
     # MAIN LOOP
 
@@ -586,6 +627,12 @@ class MeqModel:
         self.start_drops = []
         self.cap_drops = []
         self.acquisitions = []
+        self.block_counts = []
+        self.hold_drops = []
+        self.refused_starts = []
+        self.dropped_transfers = []
+        self.most_held = 0
+        self.hold_close_calls = 0
         self.live_changes = []
         self.commit_states = []
         self.partition_changes = []

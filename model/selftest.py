@@ -3,7 +3,8 @@ import random
 import sys
 
 from channel import Channel, los_matrix, pilot_levels, wiener_coefficients
-from meq_model import (ANTENNAS, SINE_TABLE, MeqModel, cordic_angle, decision, derotate,
+from meq_model import (ACQUIRE_BLOCKS, ACQUIRE_COUNT, ACQUIRE_LIMIT, ANTENNAS, MAX_INTERVALS,
+                       PART_MU_SHIFT, SINE_TABLE, MeqModel, cordic_angle, decision, derotate,
                        pack_lanes, pilot_phase, sin_cos)
 
 TURN = 4096
@@ -80,18 +81,46 @@ def check_wiener():
     assert all(31 <= value <= 33 for values in flat for value in values), 'noise only: equal weights'
 
 
+# STIMULUS
+
+def stream(channel, blocks, spacing, pilots=4, lead_pilots=0, lead_data=0):
+    lines = []
+
+    def send(pilot, levels):
+        lines.append((1, int(pilot), pack_lanes(channel.transmit(levels)), 1))
+        lines.append((0, 0, 0, 1))
+
+    for position in range(4 - lead_pilots, 4):
+        send(True, pilot_levels(position))
+    for _ in range(lead_data):
+        send(False, channel.random_symbols())
+    for _ in range(blocks):
+        for position in range(pilots):
+            send(True, pilot_levels(position))
+        for _ in range(spacing):
+            send(False, channel.random_symbols())
+    return lines
+
+
+def run_stream(lines, mu=None):
+    events = [(0, 0x000000), (0, 0x000101)]
+    if mu is not None:
+        events += [(0, ((antenna + 1) << 16) | (PART_MU_SHIFT << 8) | mu)
+                   for antenna in range(ANTENNAS)]
+    model = MeqModel()
+    model.run(lines, events)
+    return model
+
+
+# READ SCHEDULE
+
 def check_schedule():
     channel = Channel(1, matrix=los_matrix(0.5), snr_db=40.0)
-    lines = []
-    for _ in range(12):
-        for position in range(4):
-            lines.append((1, 1, pack_lanes(channel.transmit(pilot_levels(position))), 1))
-            lines.append((0, 0, 0, 1))
-        for _ in range(32):
-            lines.append((1, 0, pack_lanes(channel.transmit(channel.random_symbols())), 1))
-            lines.append((0, 0, 0, 1))
-    model = MeqModel()
-    model.run(lines, [(0, 0x000000), (0, 0x000101)])
+    lines = stream(channel, 12, 32, lead_pilots=2, lead_data=3)
+    model = run_stream(lines)
+
+    # The two pilots before the first data symbol are the tail of a block and start none.
+    assert [line // 2 for line in model.start_drops] == list(range(5)), model.start_drops
     valid_cycles = {line + 1 for line, entry in enumerate(lines) if entry[0]}
     reads = [record.cycle for record in model.slots]
     assert not valid_cycles.intersection(reads), 'read in a cycle with sym_valid'
@@ -105,6 +134,55 @@ def check_schedule():
     return len(reads)
 
 
+# PILOT TRAINING
+
+def check_pilot_training():
+    channel = Channel(2, matrix=los_matrix(0.5), isi=0.05, snr_db=40.0)
+    model = run_stream(stream(channel, 8, 32, lead_data=2), mu=8)
+    assert not model.acquisitions
+    assert not model.weight_i[:, :, 1:].any() and not model.weight_q[:, :, 1:].any(), \
+        'a pilot slot moved a delay-one tap'
+    assert model.weight_q[:, :, 0].any(), 'pilot slots left the delay-zero taps alone'
+
+
+# ACQUISITION
+
+def check_acquisition():
+    channel = Channel(3, matrix=los_matrix(0.5), isi=0.02, snr_db=40.0, phase_step=0.0003)
+    model = run_stream(stream(channel, 24, 32, lead_data=2), mu=8)
+    assert model.acquisitions, 'no acquisition'
+
+    # recount the blocks from the slot records
+    counts = {}
+    for record in model.slots:
+        if record.pilot:
+            wrong = sum(1 for pair in record.errors for e in pair if abs(e) > ACQUIRE_LIMIT)
+            counts[record.interval] = counts.get(record.interval, 0) + wrong
+    judged = [counts[number] for number in sorted(counts)]
+    first = next(block for block in range(ACQUIRE_BLOCKS - 1, len(judged))
+                 if sum(judged[block - ACQUIRE_BLOCKS + 1:block + 1]) <= ACQUIRE_COUNT)
+    assert model.acquisitions[0][1] == first, (model.acquisitions, judged)
+
+    # the data slot right after the judging pilot is the first one that sends its error
+    flags = [(record.interval, record.slot, record.acquired) for record in model.slots]
+    first_on = next(index for index, (_, _, on) in enumerate(flags) if on)
+    assert flags[first_on][:2] == (first, 4), flags[first_on]
+    return first, judged[first - ACQUIRE_BLOCKS + 1:first + 1]
+
+
+# INTERVAL HOLD LIMIT
+
+def check_hold_limit():
+    channel = Channel(4, matrix=los_matrix(0.5), snr_db=40.0)
+    lines = stream(channel, 4, 32, lead_data=2) + stream(channel, 60, 1, pilots=1) \
+        + stream(channel, 4, 32)
+    model = run_stream(lines)
+    assert model.most_held == MAX_INTERVALS and model.refused_starts
+    starts = set(model.block_starts)
+    assert not starts.intersection(record.cycle for record in model.slots)
+    return len(model.refused_starts), len(model.hold_drops)
+
+
 def main():
     generator = random.Random(7)
     print('cordic: worst %.2f phase units' % check_cordic(generator))
@@ -114,6 +192,9 @@ def main():
     check_pilot_phase()
     check_wiener()
     print('read schedule: %d reads checked' % check_schedule())
+    check_pilot_training()
+    print('acquisition: block %d, counts of the last four blocks %s' % check_acquisition())
+    print('hold limit: %d block starts refused, %d symbols dropped' % check_hold_limit())
     print('selftest passed')
     return 0
 
