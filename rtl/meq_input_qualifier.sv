@@ -142,7 +142,7 @@ module meq_input_qualifier (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) intervals_held <= INTERVALS_HELD_MAX);
-  assert property (@(posedge clk) disable iff (!rst_n) !(sym_block_start && interval_read));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) intervals_held <= INTERVALS_HELD_MAX);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sym_block_start && interval_read));
 
 endmodule

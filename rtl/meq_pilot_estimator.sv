@@ -116,9 +116,9 @@ module meq_pilot_estimator (
 
   // ASSERTIONS
   // The partitions must return exactly the pilots that were written.
-  assert property (@(posedge clk) disable iff (!rst_n) pilot_hold_valid == {4{expected_pilot[2]}});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pilot_hold_valid == {4{expected_pilot[2]}});
 
   // Blocks close at least four cycles apart, so one CORDIC serves all four antennas.
-  assert property (@(posedge clk) disable iff (!rst_n) estimate_step[0] |-> !(|estimate_step[3:1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) estimate_step[0] |-> !(|estimate_step[3:1]));
 
 endmodule

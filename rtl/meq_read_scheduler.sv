@@ -78,7 +78,7 @@ module meq_read_scheduler (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) buffered_slots <= 10'd512);
-  assert property (@(posedge clk) disable iff (!rst_n) phase_valid |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffered_slots <= 10'd512);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) phase_valid |-> head_valid);
 
 endmodule

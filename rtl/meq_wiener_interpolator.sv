@@ -286,7 +286,7 @@ module meq_wiener_interpolator (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !(estimate_done && !shift_in && (history_count == 5'd16)));
-  assert property (@(posedge clk) disable iff (!rst_n) phase_valid |-> $past(head_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(estimate_done && !shift_in && (history_count == 5'd16)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) phase_valid |-> $past(head_valid));
 
 endmodule
