@@ -1,0 +1,151 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC_meq_antenna ?= constraints/meq_antenna_flow.sdc
+SDC_meq_top ?= constraints/meq_top_flow.sdc
+
+VIEW_LEFS_meq_top := $(CURDIR)/$(BUILD)/meq_antenna/meq_antenna.lef
+VIEW_LIBS_meq_top := $(CURDIR)/$(BUILD)/meq_antenna/meq_antenna.lib
+
+FLOW_COMMON := flow/kit.tcl flow/common.tcl $(TOOL_FILES)
+
+flow_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(1) \
+	FLOW_SDC=$(abspath $(SDC_$(1))) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
+	FLOW_VIEW_LEFS="$(VIEW_LEFS_$(1))" FLOW_VIEW_LIBS="$(VIEW_LIBS_$(1))" FLOW_RTL="$(abspath $(RTL))"
+
+# TARGETS
+# The partition goes first, through 6_stitch for CI and on to its placed views. The top
+# is placed on those views.
+.PHONY: antenna-gplace antenna-place top-place antenna-equivalence check-floorplan \
+  check-floorplan-top check-floorplan-bad pictures figures clean
+antenna-gplace: $(BUILD)/meq_antenna/6_stitch.stamp
+antenna-place: $(BUILD)/meq_antenna/abstract.stamp
+top-place: $(BUILD)/meq_top/7_dplace.stamp
+
+# STAGE STAMPS
+# A stage runs again only when the content of its inputs changes. Its stamp holds the
+# hash of those inputs, and the stamp of the stage before is one of them, so a change
+# restarts the flow from the stage that it touches.
+# $(1) level, $(2) stage, $(3) inputs, $(4) command, $(5) output that must exist
+define run_stage
+	@mkdir -p $(BUILD)/$(1)
+	@hash=$$(for file in $(3); do echo "== $$file"; cat $$file || exit 1; done | sha256sum | cut -c1-64); \
+	test -n "$$hash" || exit 1; \
+	stamp=$(BUILD)/$(1)/$(2).stamp; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && [ -f $(5) ]; then \
+	  echo "$(1) $(2): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; echo "$(1) $(2): running"; start=$$(date +%s); \
+	  if $(4) > $(BUILD)/$(1)/$(2).log 2>&1; then \
+	    echo $$hash > $$stamp; echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "$(1) $(2): FAILED, see $(BUILD)/$(1)/$(2).log"; tail -20 $(BUILD)/$(1)/$(2).log; exit 1; \
+	  fi; \
+	fi
+endef
+
+.PHONY: FORCE
+.SECONDARY:
+
+$(BUILD)/%/1_synth.stamp: FORCE
+	$(call run_stage,$*,1_synth,$(RTL) $(SDC_$*) flow/$*.tcl $(FLOW_COMMON) $(VIEW_LIBS_$*),\
+	  $(call flow_env,$*) $(SYNTH_RUN),$(BUILD)/$*/1_synth.v)
+
+# One rule per layout stage, each on the stamp of the stage before.
+define layout_stage
+$(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2).stamp FORCE
+	$$(call run_stage,$$*,$(1),$$< flow/$(1).tcl flow/$$*.tcl $$(FLOW_COMMON) $$(VIEW_LEFS_$$*),\
+	  $$(call flow_env,$$*) $$(PNR_RUN) flow/$(1).tcl,$$(BUILD)/$$*/$(1).odb)
+endef
+
+$(eval $(call layout_stage,2_floorplan,1_synth))
+$(eval $(call layout_stage,3_pdn,2_floorplan))
+$(eval $(call layout_stage,4_scan,3_pdn))
+$(eval $(call layout_stage,5_gplace,4_scan))
+$(eval $(call layout_stage,6_stitch,5_gplace))
+$(eval $(call layout_stage,7_dplace,6_stitch))
+
+# PARTITION VIEWS
+$(BUILD)/meq_antenna/abstract.stamp: $(BUILD)/meq_antenna/7_dplace.stamp FORCE
+	$(call run_stage,meq_antenna,abstract,$< flow/abstract.tcl flow/meq_antenna.tcl $(FLOW_COMMON),\
+	  $(call flow_env,meq_antenna) $(PNR_RUN) flow/abstract.tcl,$(BUILD)/meq_antenna/meq_antenna.lib)
+
+$(BUILD)/meq_top/1_synth.stamp: $(BUILD)/meq_antenna/abstract.stamp
+
+# EQUIVALENCE
+# The last netlist of the partition flow, scan held off, against the RTL.
+level_libs = $(shell printf 'source flow/kit.tcl\nsource flow/%s.tcl\nputs [concat [cell_libs SS] [lmap master $$macro_masters {macro_lib $$master}]]\n' $(1) | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
+EQUIV_LIBS_meq_antenna = $(call level_libs,meq_antenna)
+
+antenna-equivalence: $(BUILD)/meq_antenna/6_stitch.stamp
+	$(call flow_env,meq_antenna) FLOW_EQUIVALENCE_NETLIST=$(CURDIR)/$(BUILD)/meq_antenna/6_stitch_noscan.v \
+	  $(PNR_RUN) flow/equivalence_netlist.tcl > $(BUILD)/meq_antenna/equivalence_netlist.log 2>&1
+	$(call equivalence_check,meq_antenna,$(realpath $(BUILD))/meq_antenna/eqcheck,\
+	  $(BUILD)/meq_antenna/6_stitch_noscan.v,core_clk ring_clk shift_clk,scan_out,$(RTL))
+
+# FLOORPLAN CHECK
+OPENROAD ?= openroad
+CHECK_STAGE_meq_antenna ?= 6_stitch
+CHECK_STAGE_meq_top ?= 7_dplace
+
+# $(1) level, $(2) stage
+floorplan_check = FLOW_ROOT=$(CURDIR) CHECK_SETTINGS=flow/$(1).tcl CHECK_DEF=$(BUILD)/$(1)/$(2).def \
+	CHECK_LEFS="$(VIEW_LEFS_$(1))" CHECK_CHAINS_OUT=$(BUILD)/$(1)/chain_lengths.txt \
+	$(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit checks/floorplan_check.tcl
+
+check-floorplan: antenna-gplace
+	@$(call floorplan_check,meq_antenna,$(CHECK_STAGE_meq_antenna)) 2>&1 | grep -v "^\[INFO\|^read "; \
+	  exit $${PIPESTATUS[0]}
+
+check-floorplan-top: top-place check-floorplan
+	@CHECK_OTHER_CHAINS=$(BUILD)/meq_antenna/chain_lengths.txt \
+	  $(call floorplan_check,meq_top,$(CHECK_STAGE_meq_top)) 2>&1 | grep -v "^\[INFO\|^read "; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must fail on a small floorplan that breaks the rules in known ways.
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/checks
+	@FLOW_ROOT=$(CURDIR) CHECK_SETTINGS=$(BAD_CASE)/settings.tcl CHECK_DEF=$(BAD_CASE)/design.def \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit checks/floorplan_check.tcl \
+	  > $(BUILD)/checks/floorplan_bad.log 2>&1; status=$$?; \
+	  grep "^PASS\|^FAIL\|passed" $(BUILD)/checks/floorplan_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "floorplan check did not fail on the bad case (exit $$status)"; exit 1; fi; \
+	  while read -r line; do \
+	    grep -qF "$$line" $(BUILD)/checks/floorplan_bad.log || { echo "missing: $$line"; exit 1; }; \
+	  done < $(BAD_CASE)/expected.txt; \
+	  echo "floorplan check fails on the bad case as expected"
+
+# PICTURES
+# $(1) level
+picture = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(1) FLOW_PICTURE_STAGE=7_dplace \
+	FLOW_VIEW_LEFS="$(VIEW_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	&& test -s $(BUILD)/$(1)/$(1).png && echo "wrote $(BUILD)/$(1)/$(1).png" \
+	|| { tail $(BUILD)/$(1)/picture.log; echo "no picture of $(1)"; exit 1; }
+
+pictures: top-place
+	@$(call picture,meq_antenna)
+	@$(call picture,meq_top)
+
+# FIGURES
+# One line per stage from the figures that each stage writes.
+FIGURE_KEYS := cells registers cell_area_um2 utilization slvt_share wns_ps tns_ps runtime_s
+figures:
+	@for level in meq_antenna meq_top; do \
+	  printf "%-12s %-12s" level stage; for key in $(FIGURE_KEYS); do printf " %13s" $$key; done; echo; \
+	  for file in $(BUILD)/$$level/*.figures; do \
+	    [ -f $$file ] || continue; \
+	    printf "%-12s %-12s" $$level $$(basename $$file .figures); \
+	    for key in $(FIGURE_KEYS); do printf " %13s" $$(awk -v key=$$key '$$1 == key {print $$2}' $$file); done; echo; \
+	  done; \
+	done
+
+clean:
+	rm -rf $(BUILD)/meq_antenna $(BUILD)/meq_top $(BUILD)/checks

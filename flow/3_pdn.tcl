@@ -1,0 +1,123 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+load_stage 2_floorplan
+flow_hook pdn_start
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ROWS AND LOCAL MESH
+# Rails on M1 and M2 under every row, M5 and M6 straps over the logic.
+proc cell_grid {grid} {
+  add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+  add_pdn_connect -grid $grid -layers {M1 M2}
+  add_pdn_connect -grid $grid -layers {M2 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
+# The memories bring their supply on M4 bars, which the M5 straps cross.
+proc memory_grid {masters} {
+  global memory_halo
+  define_pdn_grid -name memories -voltage_domains CORE -macro -cells $masters \
+    -halo [lrepeat 4 $memory_halo]
+  add_pdn_connect -grid memories -layers {M4 M5}
+}
+
+if {$role eq "partition"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+  cell_grid core
+  memory_grid $macro_masters
+} else {
+  # UPPER MESH
+  # M9 pairs straddle each bump column and M8 pairs each bump row, with a second pair
+  # midway, so every bump lands on a strap of its own net. The offset places the centre
+  # of the first strap of a pair.
+  set pair_offset $mesh_upper_width
+  set strap_pitch [expr {$bump_pitch / 2.0}]
+  set first_column [expr {($die_width - floor($die_width / $bump_pitch) * $bump_pitch) / 2.0}]
+  set first_row [expr {($die_height - $bump_pitch) / 2.0}]
+
+  define_pdn_grid -name core -voltage_domains CORE
+  cell_grid core
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.16
+  add_pdn_stripe -grid core -layer M8 -width $mesh_upper_width -spacing $mesh_upper_width \
+    -pitch $strap_pitch -offset [expr {$first_row - $pair_offset}]
+  add_pdn_stripe -grid core -layer M9 -width $mesh_upper_width -spacing $mesh_upper_width \
+    -pitch $strap_pitch -offset [expr {$first_column - $pair_offset}]
+  # Wider cut pitches keep the stacked vias apart by the V6 and V8 spacing rules.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # The partitions bring their supply on M6, which the M7 straps cross.
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
+    -halo {0.5 0.5 0.5 0.5}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+  memory_grid $macro_masters
+}
+
+pdngen
+flow_hook pdn_end
+
+# SUPPLY CHECK
+# Every supply pin must sit on its net, and each net must be one connected grid.
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "supply net $net is not one connected grid"
+  }
+}
+
+# BUMPS
+# Bumps sit on a square grid and alternate between the rails in both directions.
+# Each is written with the centre of the strap of its net under it.
+proc strap_centres {net_name layer_name} {
+  set centres {}
+  set net [[block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+        lappend centres [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+if {$role eq "top"} {
+  set columns [expr {int(floor(($die_width - 2 * $first_column) / $bump_pitch)) + 1}]
+  set rows [expr {int(floor(($die_height - 2 * $first_row) / $bump_pitch)) + 1}]
+  set file [open $out/bumps.tsv w]
+  puts $file "net\tlayer\tx_um\ty_um"
+  foreach net {VDD VSS} {
+    set straps($net) [strap_centres $net M9]
+  }
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$first_column + $column * $bump_pitch}]
+      set y [expr {$first_row + $row * $bump_pitch}]
+      set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+      set nearest {}
+      foreach centre $straps($net) {
+        if {$nearest eq "" || abs($centre - $x) < abs($nearest - $x)} {
+          set nearest $centre
+        }
+      }
+      puts $file [format "%s\tM9\t%.3f\t%.3f" $net $nearest $y]
+    }
+  }
+  close $file
+}
+
+save_stage 3_pdn
+report_stage 3_pdn 0

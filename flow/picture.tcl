@@ -1,0 +1,17 @@
+source $::env(FLOW_ROOT)/flow/common.tcl
+read_lef $tech_lef
+foreach lef [cell_lefs] {
+  read_lef $lef
+}
+foreach master $macro_masters {
+  read_lef [macro_lef $master]
+}
+foreach lef [env_list FLOW_VIEW_LEFS] {
+  read_lef $lef
+}
+read_def $out/$::env(FLOW_PICTURE_STAGE).def
+
+set die [[block] getDieArea]
+set width [um [$die dx]]
+save_image -resolution [expr {$width / 1600.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$design.png
