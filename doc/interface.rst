@@ -208,8 +208,8 @@ byte   contents
 cmd 0 is a write, 1 a read, 2 a response and 3 is reserved. Header bits 5:3
 are ignored and passed on. The top's node is
 hop 0 and ``u_antk``'s node is hop k + 1. Every node delays every byte by one
-``ring_clk`` cycle, so a packet leaves ``ring_out`` five cycles after it
-enters. A node changes packets as follows:
+``ring_clk`` cycle, and the top registers ``ring_out`` once more near its
+west-edge port, so a packet leaves ``ring_out`` six cycles after it enters. A node changes packets as follows:
 
 * a write or read with hop 0 is taken and sent on as a response with header
   0x87. A write keeps its data byte, and a read's data byte is replaced by the

@@ -243,8 +243,18 @@ module meq_top (
     .scan_out      (scan_out[27:22])
   );
 
-  assign ring_out_data = ring_data[ANTENNAS];
-  assign ring_out_valid = ring_valid[ANTENNAS];
+  // RING OUTPUT REGISTER
+  // The ring leaves u_ant3 at the east end and its port is on the west edge, so one
+  // more register in the top takes the flight across the strip before the port budget.
+  always_ff @(posedge ring_domain_clk) begin
+    if (!ring_reset_n) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data <= 8'd0;
+    end else begin
+      ring_out_valid <= ring_valid[ANTENNAS];
+      ring_out_data <= ring_data[ANTENNAS];
+    end
+  end
 
   // The chains of the top are stitched after synthesis.
   assign scan_out[3:0] = 4'd0;
