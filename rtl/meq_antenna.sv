@@ -131,6 +131,7 @@ module meq_antenna #(
   logic signed [17:0] tap_q [4][TAPS];
   logic signed [11:0] regressor_i [TAPS];
   logic signed [11:0] regressor_q [TAPS];
+  logic [TAPS-1:0]    regressor_pilot;
   logic               regressor_valid;
 
   meq_equalizer_column #(
@@ -146,6 +147,7 @@ module meq_antenna #(
     .tap_q          (tap_q),
     .regressor_i    (regressor_i),
     .regressor_q    (regressor_q),
+    .regressor_pilot(regressor_pilot),
     .regressor_valid(regressor_valid),
     .partial_data   (partial_data),
     .partial_pilot  (partial_pilot),
@@ -153,8 +155,9 @@ module meq_antenna #(
   );
 
   // LMS UPDATE
-  logic signed [24:0] update_i [4][TAPS];
-  logic signed [24:0] update_q [4][TAPS];
+  logic signed [15:0] update_i [4][TAPS];
+  logic signed [15:0] update_q [4][TAPS];
+  logic [TAPS-1:0]    update_pilot;
   logic               update_valid;
 
   meq_lms_update #(
@@ -164,12 +167,14 @@ module meq_antenna #(
     .rst_n          (core_rst_n),
     .regressor_i    (regressor_i),
     .regressor_q    (regressor_q),
+    .regressor_pilot(regressor_pilot),
     .regressor_valid(regressor_valid),
     .error_data     (error_data),
     .error_valid    (error_valid),
     .step_shift     (step_shift),
     .update_i       (update_i),
     .update_q       (update_q),
+    .update_pilot   (update_pilot),
     .update_valid   (update_valid)
   );
 
@@ -183,6 +188,7 @@ module meq_antenna #(
     .antenna_index(antenna_index),
     .update_i     (update_i),
     .update_q     (update_q),
+    .update_pilot (update_pilot),
     .update_valid (update_valid),
     .freeze       (freeze),
     .tap_i        (tap_i),

@@ -15,7 +15,7 @@ module meq_antenna_ring_node (
   localparam logic [7:0] ADDRESS_MU_SHIFT = 8'h00;
   localparam logic [7:0] ADDRESS_FREEZE = 8'h01;
   localparam logic [7:0] ADDRESS_LIVE = 8'h02;
-  localparam logic [3:0] MU_SHIFT_RESET = 4'd10;
+  localparam logic [3:0] MU_SHIFT_RESET = 4'd6;
 
   // RING LINK
   logic       register_write;

@@ -12,6 +12,7 @@ module meq_equalizer_column #(
   input  logic signed [17:0] tap_q [4][TAPS],
   output logic signed [11:0] regressor_i [TAPS],
   output logic signed [11:0] regressor_q [TAPS],
+  output logic [TAPS-1:0]    regressor_pilot,  // bit t: x(m - t) is a pilot slot
   output logic               regressor_valid,
   output logic [127:0]       partial_data,
   output logic               partial_pilot,
@@ -24,13 +25,16 @@ module meq_equalizer_column #(
       for (int t = 0; t < TAPS; t++) begin
         regressor_i[t] <= 12'sd0;
         regressor_q[t] <= 12'sd0;
+        regressor_pilot[t] <= 1'b0;
       end
     end else if (rotated_valid) begin
       regressor_i[0] <= rotated_i;
       regressor_q[0] <= rotated_q;
+      regressor_pilot[0] <= rotated_pilot;
       for (int t = 1; t < TAPS; t++) begin
         regressor_i[t] <= regressor_i[t-1];
         regressor_q[t] <= regressor_q[t-1];
+        regressor_pilot[t] <= regressor_pilot[t-1];
       end
     end
   end
@@ -126,12 +130,10 @@ module meq_equalizer_column #(
   logic product_pilot;
   logic term_valid;
   logic term_pilot;
-  logic regressor_pilot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       regressor_valid <= 1'b0;
-      regressor_pilot <= 1'b0;
       product_valid <= 1'b0;
       product_pilot <= 1'b0;
       term_valid <= 1'b0;
@@ -140,9 +142,8 @@ module meq_equalizer_column #(
       partial_pilot <= 1'b0;
     end else begin
       regressor_valid <= rotated_valid;
-      regressor_pilot <= rotated_pilot;
       product_valid <= regressor_valid;
-      product_pilot <= regressor_pilot;
+      product_pilot <= regressor_valid && regressor_pilot[0];
       term_valid <= product_valid;
       term_pilot <= product_pilot;
       partial_valid <= term_valid;

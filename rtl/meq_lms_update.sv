@@ -6,12 +6,14 @@ module meq_lms_update #(
   input  logic               rst_n,
   input  logic signed [11:0] regressor_i [TAPS],
   input  logic signed [11:0] regressor_q [TAPS],
+  input  logic [TAPS-1:0]    regressor_pilot,
   input  logic               regressor_valid,
   input  logic [95:0]        error_data,
   input  logic               error_valid,
   input  logic [3:0]         step_shift,
-  output logic signed [24:0] update_i [4][TAPS],
-  output logic signed [24:0] update_q [4][TAPS],
+  output logic signed [15:0] update_i [4][TAPS],
+  output logic signed [15:0] update_q [4][TAPS],
+  output logic [TAPS-1:0]    update_pilot,
   output logic               update_valid
 );
 
@@ -21,15 +23,34 @@ module meq_lms_update #(
   localparam int UPDATE_DELAY = 11;
 
   // REGRESSOR DELAY
-  logic signed [11:0] delayed_i [REGRESSOR_DELAY][TAPS];
-  logic signed [11:0] delayed_q [REGRESSOR_DELAY][TAPS];
+  // The gradient uses only the top 8 bits of each regressor, so only those are delayed.
+  logic signed [7:0] delayed_i [REGRESSOR_DELAY][TAPS];
+  logic signed [7:0] delayed_q [REGRESSOR_DELAY][TAPS];
 
   always_ff @(posedge clk) begin
-    delayed_i[0] <= regressor_i;
-    delayed_q[0] <= regressor_q;
+    for (int t = 0; t < TAPS; t++) begin
+      delayed_i[0][t] <= 8'(regressor_i[t] >>> 4);
+      delayed_q[0][t] <= 8'(regressor_q[t] >>> 4);
+    end
     for (int d = 1; d < REGRESSOR_DELAY; d++) begin
       delayed_i[d] <= delayed_i[d-1];
       delayed_q[d] <= delayed_q[d-1];
+    end
+  end
+
+  // PILOT FLAG DELAY
+  logic [TAPS-1:0] delayed_pilot [REGRESSOR_DELAY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int d = 0; d < REGRESSOR_DELAY; d++) begin
+        delayed_pilot[d] <= '0;
+      end
+    end else begin
+      delayed_pilot[0] <= regressor_pilot;
+      for (int d = 1; d < REGRESSOR_DELAY; d++) begin
+        delayed_pilot[d] <= delayed_pilot[d-1];
+      end
     end
   end
 
@@ -45,13 +66,34 @@ module meq_lms_update #(
     end
   end
 
+  // ERROR CLAMP
+  function automatic logic signed [7:0] clamp(input logic signed [11:0] value);
+    if (value > 12'sd127) begin
+      return 8'sd127;
+    end else if (value < -12'sd127) begin
+      return -8'sd127;
+    end
+    return value[7:0];
+  endfunction
+
+  logic signed [7:0] clamped_i [4];
+  logic signed [7:0] clamped_q [4];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      clamped_i[s] = clamp(error_i[s]);
+      clamped_q[s] = clamp(error_q[s]);
+    end
+  end
+
   // ERROR TIMES CONJUGATE REGRESSOR
-  logic signed [11:0] aligned_i [TAPS];
-  logic signed [11:0] aligned_q [TAPS];
-  logic signed [23:0] product_ii [4][TAPS];
-  logic signed [23:0] product_qq [4][TAPS];
-  logic signed [23:0] product_qi [4][TAPS];
-  logic signed [23:0] product_iq [4][TAPS];
+  // The clamp keeps every product within 127 * 128, so 15 bits hold it.
+  logic signed [7:0]  aligned_i [TAPS];
+  logic signed [7:0]  aligned_q [TAPS];
+  logic signed [14:0] product_ii [4][TAPS];
+  logic signed [14:0] product_qq [4][TAPS];
+  logic signed [14:0] product_qi [4][TAPS];
+  logic signed [14:0] product_iq [4][TAPS];
 
   assign aligned_i = delayed_i[REGRESSOR_DELAY-1];
   assign aligned_q = delayed_q[REGRESSOR_DELAY-1];
@@ -59,38 +101,38 @@ module meq_lms_update #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int t = 0; t < TAPS; t++) begin
-        product_ii[s][t] <= error_i[s] * aligned_i[t];
-        product_qq[s][t] <= error_q[s] * aligned_q[t];
-        product_qi[s][t] <= error_q[s] * aligned_i[t];
-        product_iq[s][t] <= error_i[s] * aligned_q[t];
+        product_ii[s][t] <= 15'(clamped_i[s] * aligned_i[t]);
+        product_qq[s][t] <= 15'(clamped_q[s] * aligned_q[t]);
+        product_qi[s][t] <= 15'(clamped_q[s] * aligned_i[t]);
+        product_iq[s][t] <= 15'(clamped_i[s] * aligned_q[t]);
       end
     end
   end
 
-  logic signed [24:0] gradient_i [4][TAPS];
-  logic signed [24:0] gradient_q [4][TAPS];
+  logic signed [15:0] gradient_i [4][TAPS];
+  logic signed [15:0] gradient_q [4][TAPS];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int t = 0; t < TAPS; t++) begin
-        gradient_i[s][t] <= product_ii[s][t] + product_qq[s][t];
-        gradient_q[s][t] <= product_qi[s][t] - product_iq[s][t];
+        gradient_i[s][t] <= 16'(product_ii[s][t]) + 16'(product_qq[s][t]);
+        gradient_q[s][t] <= 16'(product_qi[s][t]) - 16'(product_iq[s][t]);
       end
     end
   end
 
   // STEP SIZE AND ROUNDING
-  logic signed [25:0] rounding;
-  logic signed [25:0] rounded_i [4][TAPS];
-  logic signed [25:0] rounded_q [4][TAPS];
+  logic signed [16:0] rounding;
+  logic signed [16:0] rounded_i [4][TAPS];
+  logic signed [16:0] rounded_q [4][TAPS];
 
-  assign rounding = (step_shift == 4'd0) ? 26'sd0 : 26'sd1 <<< (step_shift - 4'd1);
+  assign rounding = (step_shift == 4'd0) ? 17'sd0 : 17'sd1 <<< (step_shift - 4'd1);
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       for (int t = 0; t < TAPS; t++) begin
-        rounded_i[s][t] = (gradient_i[s][t] + rounding) >>> step_shift;
-        rounded_q[s][t] = (gradient_q[s][t] + rounding) >>> step_shift;
+        rounded_i[s][t] = (17'(gradient_i[s][t]) + rounding) >>> step_shift;
+        rounded_q[s][t] = (17'(gradient_q[s][t]) + rounding) >>> step_shift;
       end
     end
   end
@@ -98,34 +140,44 @@ module meq_lms_update #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int t = 0; t < TAPS; t++) begin
-        update_i[s][t] <= rounded_i[s][t][24:0];
-        update_q[s][t] <= rounded_q[s][t][24:0];
+        update_i[s][t] <= rounded_i[s][t][15:0];
+        update_q[s][t] <= rounded_q[s][t][15:0];
       end
     end
   end
 
-  // UPDATE VALID
-  logic product_valid;
-  logic gradient_valid;
+  // UPDATE VALID AND PILOT FLAG
+  logic            product_valid;
+  logic            gradient_valid;
+  logic [TAPS-1:0] product_pilot;
+  logic [TAPS-1:0] gradient_pilot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_taken <= 1'b0;
       product_valid <= 1'b0;
+      product_pilot <= '0;
       gradient_valid <= 1'b0;
+      gradient_pilot <= '0;
       update_valid <= 1'b0;
+      update_pilot <= '0;
     end else begin
       error_taken <= error_valid;
       product_valid <= error_taken;
+      product_pilot <= delayed_pilot[REGRESSOR_DELAY-1];
       gradient_valid <= product_valid;
+      gradient_pilot <= product_pilot;
       update_valid <= gradient_valid;
+      update_pilot <= gradient_pilot;
     end
   end
 
   // ASSERTIONS
-  // The check looks back from the update, because not every simulator takes a delay after an
+  // The checks look back from the update, because not every simulator takes a delay after an
   // implication. The tap register takes the update one cycle after it is presented.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_valid |-> $past(regressor_valid, UPDATE_DELAY - 1));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    update_valid |-> update_pilot == $past(regressor_pilot, UPDATE_DELAY - 1));
 
 endmodule

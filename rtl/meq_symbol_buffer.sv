@@ -111,7 +111,7 @@ module meq_symbol_buffer (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_strobe && read_strobe));
-  assert property (@(posedge clk) disable iff (!rst_n) read_strobe |=> !read_strobe);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_strobe && read_strobe));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_strobe |=> !read_strobe);
 
 endmodule
