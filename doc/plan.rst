@@ -330,3 +330,95 @@ the top needs 4/6 of a partition's registers, so the ratio must lie in 0.60
 to 0.74. A chain never leaves its level or phase, so no lockup latch is
 needed, and no chain ends on the first stage of a synchronizer. The tester
 changes ``scan_en`` and ``test_mode`` only while the clocks are stopped.
+
+Sizes
+-----
+
+``TAPS`` is 2. The first synthesis (runs/, record 01) counted cells and
+registers of the partition at each legal value:
+
+====  ========  ==========  ================  ===================
+TAPS  cells     registers   cell area (um2)   note
+====  ========  ==========  ================  ===================
+1     12,691    1,793       1,814             8-bit gradient
+2     22,688    3,230       3,320             8-bit gradient
+3     33,041    4,601       4,816             8-bit gradient
+2     30,690    3,897       4,408             12-bit gradient
+====  ========  ==========  ================  ===================
+
+Two taps come nearest the estimate of 27,000 cells. With the 12-bit
+gradient the partition would need 10,350 um2 at 52%, against the 8,400 um2
+that the strip leaves it, so the gradient is formed at 8 bits.
+
+The top synthesizes to about 18,000 cells and 5,400 registers, 1.68 times a
+partition's registers. Equal chains need 0.60 to 0.74 (see Scan), and no
+legal ``TAPS`` reaches it: at three taps the ratio is still 1.18 and the
+partition no longer fits. The top's registers are set by the specification,
+chiefly the five copies of the 386-bit pilot set (staged, committed and
+transfer in the ring node, two banks in the core, about 1,930), the 16
+intervals of phases and the four streams' pipeline registers of the LMS
+loop (about 750). The chain target is therefore missed and stays open.
+
+Floorplan
+---------
+
+The strip is 480 x 96 um, fixed by its neighbours. From west to east it
+holds ``u_ant0`` (R0), ``u_ant1`` (R0), the centre column of the top,
+``u_ant2`` (MY) and ``u_ant3`` (MY). The mirrored pair faces its
+centre-facing pins west, towards the centre.
+
+Partition
+~~~~~~~~~
+
+The outline follows from the placed scan netlist at 52% utilization::
+
+    core area = (scan cell area * (1 + growth) + SRAMs + taps) / 0.52
+              = (3,334.5 * 1.01 + 702.2 + 52.5) / 0.52 = 7,928 um2
+    height    = 300 rows = 81.0 um
+    width     = 7,928 / 81.0 = 97.9 um, rounded up to 98.496 um (57 steps of 1.728 um)
+
+The growth allowance of 1% is the repair growth measured through placement.
+The clock tree and hold buffers come on top and are taken from the 2% the
+outline rounding leaves and from the channels. The two SRAMs stand back to
+back against the north edge, R0 and MY, so both pin columns face the logic.
+``sym_data`` enters on the north edge next to them, the 265 centre-facing
+ports are spread over the east edge, and the clocks, resets, ring and scan
+ports sit on the south edge. Routing uses M1 to M6, with the supply pins on
+M6.
+
+Top
+~~~
+
+========================  =====================
+item                      place (um)
+========================  =====================
+``u_ant0``                x 1.728, y 12.96
+``u_ant1``                x 112.224, y 12.96
+centre column             x 210.72 to 269.28
+``u_ant2`` (MY)           x 269.304, y 12.96
+``u_ant3`` (MY)           x 379.8, y 12.96
+corridor                  y 0 to 12.96 (48 rows)
+========================  =====================
+
+The channel between ``u_ant0`` and ``u_ant1``, and between ``u_ant2`` and
+``u_ant3``, is 12 um. A 12 um channel has about 770 vertical tracks on M3,
+M5 and M7, so the 265 centre-facing ports of ``u_ant0`` use about a third of
+it. The corridor under the partitions carries the end partitions' traffic
+east and west on M2, M4 and M6, because M7 is vertical and M8 and M9 carry
+only power. The four register files stand in two back-to-back pairs on the
+centre column's south edge, above the FEC pins. The longest flight of the LMS
+loop, from ``u_ant0``'s east edge to the middle of the centre column, is about
+140 um, and the partition registers its centre-facing ports, so each flight
+has a cycle of its own as the budget plans.
+
+Power
+-----
+
+Bumps lie on a 50 um grid over the strip, ten columns from x 15 to 465 and
+two rows at y 23 and 73, VDD and VSS alternating. The mesh runs M9 and M8
+straps in pairs of 1.6 um every 25 um over the bump columns and rows, M7 down
+to the partitions' M6 supply pins and the centre column's grid. The static
+IR limit of 3% per rail at 1.25 times each workload's peak is shared as 2.0%
+for the top and 1.0% for the partition, that is 1.6% and 0.8% at the
+measured power, since their drops add. SRAM power for IR is 1.5 mW per
+256x32 and 2.5 mW per 128x64 in ``func`` and 0.2 mW each in ``shift``.
