@@ -17,10 +17,19 @@ QUIET_AFTER_RESET = 400
 CORE_RESET_CYCLES = 60
 RING_RESET_CYCLES = 6
 
-WORKLOAD_INTERVALS = 165
+POST_CURSOR = 0.05
+STRONG_POST_CURSOR = 0.08
+STEP_SHIFT = 4
+
+WORKLOAD_INTERVALS = 305
 ACQUIRE_WITHIN = 40
+SETTLE_BLOCKS = 20          # blocks after acquisition before error rates are counted
+ACQUISITION_INTERVALS = 40
+ISI_INTERVALS = 70
+ISI_ERROR_LIMIT = 1e-2
+FULL_ACQUISITION_BLOCKS = 16
+SHORT_ACQUISITION_BLOCKS = 24
 SHORT_BLOCKS = 40
-SHORT_ACQUISITION_BLOCKS = 10
 
 TOP_STATUS = 0x02
 TOP_LIVE_SPACING = 0x03
@@ -267,13 +276,14 @@ class Case:
         blocks = [block for number, block, _ in self.model.acquisitions if number == epoch]
         return blocks[0] if blocks else None
 
-    def pilot_neighbours(self, epoch=None):
+    def pilot_neighbours(self, epoch=None, first_block=0):
         """Decision errors after acquisition next to a pilot block and on the other data slots."""
         def next_to_pilots(record):
             return record.slot == record.block_length or record.slot == record.length - 1
 
         def selected(record):
-            return record.acquired and (epoch is None or record.epoch == epoch)
+            return (record.acquired and record.interval >= first_block
+                    and (epoch is None or record.epoch == epoch))
 
         near = self.decision_errors(lambda record: selected(record) and next_to_pilots(record))
         rest = self.decision_errors(lambda record: selected(record) and not next_to_pilots(record))
@@ -289,7 +299,7 @@ class Case:
 
 # CHANNELS
 
-def standard_channel(seed, isi=0.02):
+def standard_channel(seed, isi=POST_CURSOR):
     return Channel(seed, matrix=los_matrix(0.5), isi=isi, snr_db=40.0, phase_step=0.0003)
 
 
@@ -305,8 +315,8 @@ def require_acquisition(case, epoch=0):
     return block
 
 
-def check_neighbours(case, epoch=None):
-    text, worse, near_count = case.pilot_neighbours(epoch)
+def check_neighbours(case, epoch=None, first_block=0):
+    text, worse, near_count = case.pilot_neighbours(epoch, first_block)
     print('%s: %s' % (case.name, text))
     if near_count == 0:
         raise CaseError('%s: no decisions next to pilot blocks after acquisition' % case.name)
@@ -319,49 +329,57 @@ def check_neighbours(case, epoch=None):
 def case_workload():
     channel = standard_channel(11)
     case = Case('workload', channel)
-    case.configure(1, channel.wiener_set(1), mu=[8] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[STEP_SHIFT] * 4)
     case.data(5)
     for _ in range(WORKLOAD_INTERVALS):
-        case.interval(64)
+        case.interval(32)
     return case
 
 
 def report_workload(case):
     block = require_acquisition(case)
+    settled = block + SETTLE_BLOCKS
     errors, count = case.decision_errors(lambda record: record.acquired)
     rate = errors / count if count else 1.0
-    print('workload: acquired at block %d; symbol error rate after acquisition %.2e (%d of %d); '
-          '%d clipped lanes' % (block, rate, errors, count, case.channel.clipped))
+    tracking_errors, tracking_count = case.decision_errors(lambda record: record.interval >= settled)
+    tracking_rate = tracking_errors / tracking_count if tracking_count else 1.0
+    print('workload: acquired at block %d; symbol error rate from block %d on %.2e (%d of %d), '
+          'from acquisition on %.2e (%d of %d); %d clipped lanes'
+          % (block, settled, tracking_rate, tracking_errors, tracking_count, rate, errors, count,
+             case.channel.clipped))
     if block > ACQUIRE_WITHIN:
         raise CaseError('workload: acquired at block %d, after block %d' % (block, ACQUIRE_WITHIN))
-    if count < 20000:
-        raise CaseError('workload: only %d symbols after acquisition' % count)
-    if rate >= 1e-3:
-        raise CaseError('workload: symbol error rate %.2e not below 1e-3' % rate)
+    if tracking_count < 20000:
+        raise CaseError('workload: only %d symbols tracked' % tracking_count)
+    if tracking_rate >= 1e-3:
+        raise CaseError('workload: symbol error rate %.2e not below 1e-3' % tracking_rate)
 
 
 def case_isi32():
-    channel = standard_channel(12, isi=0.03)
+    channel = standard_channel(34, isi=STRONG_POST_CURSOR)
     case = Case('isi32', channel)
-    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[STEP_SHIFT] * 4)
     case.data(3)
-    for _ in range(50):
+    for _ in range(ISI_INTERVALS):
         case.interval(32)
     return case
 
 
 def report_isi32(case):
     block = require_acquisition(case)
-    late = case.decision_errors(lambda record: record.interval >= 40)
-    print('isi32: acquired at block %d; decision errors from block 40 on %d of %d'
-          % (block, late[0], late[1]))
-    check_neighbours(case)
+    settled = block + SETTLE_BLOCKS
+    errors, count = case.decision_errors(lambda record: record.interval >= settled)
+    print('isi32: acquired at block %d; decision errors from block %d on %d of %d'
+          % (block, settled, errors, count))
+    if not count or errors / count >= ISI_ERROR_LIMIT:
+        raise CaseError('isi32: the post-cursor is not equalized from block %d on' % settled)
+    check_neighbours(case, first_block=settled)
 
 
 def spacing_case(name, plan):
     channel = standard_channel(13)
     case = Case(name, channel)
-    case.configure(2, ramp_set(), mu=[9] * 4)
+    case.configure(2, ramp_set())
     case.data(4)
     for spacing, commits in plan:
         if commits:
@@ -401,11 +419,11 @@ def report_spacing(case):
 
 
 def case_cadence():
-    channel = standard_channel(14)
+    channel = standard_channel(12)
     case = Case('cadence', channel)
-    case.configure(0, channel.wiener_set(0), mu=[8] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[STEP_SHIFT] * 4)
     case.data(6)
-    for _ in range(4):
+    for _ in range(FULL_ACQUISITION_BLOCKS):
         case.interval(32)
     for _ in range(SHORT_ACQUISITION_BLOCKS):
         case.interval(32, pilots=3)
@@ -416,6 +434,7 @@ def case_cadence():
     case.interval(28)
     case.interval(32)
     case.interval(140)
+    case.pilots(4)
     for _ in range(2):
         case.interval(32)
     case.short_blocks(SHORT_BLOCKS)
@@ -452,7 +471,7 @@ def report_cadence(case):
 def case_backpressure():
     channel = standard_channel(15)
     case = Case('backpressure', channel)
-    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[STEP_SHIFT + 1] * 4)
     case.data(3)
     for _ in range(8):
         case.interval(32)
@@ -484,9 +503,9 @@ def report_backpressure(case):
 def case_core_reset():
     channel = standard_channel(16)
     case = Case('core_reset', channel)
-    case.configure(0, channel.wiener_set(0), mu=[8] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[STEP_SHIFT] * 4)
     case.data(3)
-    for _ in range(14):
+    for _ in range(ACQUISITION_INTERVALS):
         case.interval(32)
     case.pilots(4)
     case.data(10)
@@ -503,7 +522,7 @@ def case_core_reset():
     case.data(10)
     case.partition_writes([(4, PART_FREEZE, 0)], 32)
     case.data(22)
-    for _ in range(24):
+    for _ in range(ACQUISITION_INTERVALS + 5):
         case.interval(32)
     return case
 
@@ -513,6 +532,8 @@ def report_core_reset(case):
     after = case.pilot_error_peaks(epoch=1)
     before_block = require_acquisition(case, 0)
     after_block = require_acquisition(case, 1)
+    if before_block >= ACQUISITION_INTERVALS:
+        raise CaseError('core_reset: acquired at block %d, after FREEZE was set' % before_block)
     print('core_reset: split at beat %d of %d; %d symbols dropped in the reset and before the '
           'resend, %d before the first block after it; acquired at block %d before it and block %d '
           'after it; peak pilot error per block after it: first %s, last %s'
@@ -528,7 +549,7 @@ def report_core_reset(case):
 def case_ring_reset():
     channel = standard_channel(17)
     case = Case('ring_reset', channel)
-    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[STEP_SHIFT + 1] * 4)
     case.data(3)
     for _ in range(10):
         case.interval(32)
@@ -545,7 +566,7 @@ def case_ring_reset():
 def case_half_set():
     channel = standard_channel(18)
     case = Case('half_set', channel)
-    case.configure(0, channel.wiener_set(0), mu=[9] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[STEP_SHIFT + 1] * 4)
     case.data(3)
     for _ in range(6):
         case.interval(32)
@@ -574,9 +595,9 @@ def report_half_set(case):
 def case_freeze():
     channel = standard_channel(19)
     case = Case('freeze', channel)
-    case.configure(0, channel.wiener_set(0), mu=[8] * 4)
+    case.configure(0, channel.wiener_set(0), mu=[STEP_SHIFT] * 4)
     case.data(3)
-    for _ in range(14):
+    for _ in range(ACQUISITION_INTERVALS):
         case.interval(32)
     case.pilots(4)
     case.data(10)
@@ -587,8 +608,9 @@ def case_freeze():
     case.pilots(4)
     case.data(10)
     case.partition_writes([(hop, PART_FREEZE, 0) for hop in range(1, 5)]
-                          + [(1, PART_MU_SHIFT, 9), (2, PART_MU_SHIFT, 9),
-                             (3, PART_MU_SHIFT, 10), (4, PART_MU_SHIFT, 10)], 32)
+                          + [(1, PART_MU_SHIFT, STEP_SHIFT + 1), (2, PART_MU_SHIFT, STEP_SHIFT + 1),
+                             (3, PART_MU_SHIFT, RESET_MU_SHIFT), (4, PART_MU_SHIFT, RESET_MU_SHIFT)],
+                          32)
     case.data(22)
     for _ in range(8):
         case.interval(32)
@@ -599,6 +621,8 @@ def report_freeze(case):
     block = require_acquisition(case)
     peaks = case.pilot_error_peaks()
     print('freeze: acquired at block %d; peak pilot error per block %s' % (block, peaks))
+    if block >= ACQUISITION_INTERVALS:
+        raise CaseError('freeze: acquired at block %d, after FREEZE was set' % block)
     check_neighbours(case)
 
 

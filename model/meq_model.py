@@ -45,7 +45,9 @@ PART_MU_SHIFT = 0x00
 PART_FREEZE = 0x01
 
 RESET_SPACING = 2
-RESET_MU_SHIFT = 10
+RESET_MU_SHIFT = 6
+ERROR_CLAMP = 127
+REGRESSOR_SHIFT = 4
 
 
 # FIXED-POINT HELPERS
@@ -134,6 +136,20 @@ def derotate(r_i, r_q, phase):
 
 def decision(y):
     return min(31, max(-31, 2 * (y >> 5) + 1))
+
+
+# LMS GRADIENT
+
+def lms_step(error_i, error_q, regressor_i, regressor_q, mu):
+    """Tap update from the error and the regressor, both at 8 bits, scaled by 2^-mu."""
+    clamped_i = np.clip(error_i, -ERROR_CLAMP, ERROR_CLAMP)
+    clamped_q = np.clip(error_q, -ERROR_CLAMP, ERROR_CLAMP)
+    short_i = regressor_i >> REGRESSOR_SHIFT
+    short_q = regressor_q >> REGRESSOR_SHIFT
+    gradient_i = clamped_i * short_i + clamped_q * short_q
+    gradient_q = clamped_q * short_i - clamped_i * short_q
+    rounding = np.where(mu > 0, np.left_shift(1, np.maximum(mu - 1, 0)), 0)
+    return (gradient_i + rounding) >> mu, (gradient_q + rounding) >> mu
 
 
 # LANE PACKING
@@ -285,6 +301,7 @@ class MeqModel:
             self.weight_i[antenna, antenna, 0] = UNITY_TAP
         self.regressor_i = np.zeros((ANTENNAS, taps), dtype=np.int64)
         self.regressor_q = np.zeros((ANTENNAS, taps), dtype=np.int64)
+        self.regressor_pilot = np.zeros(taps, dtype=bool)
         self.updates = deque()
 
         self.block_count = 0
@@ -503,6 +520,8 @@ class MeqModel:
         # derotate into the regressor line
         self.regressor_i[:, 1:] = self.regressor_i[:, :-1]
         self.regressor_q[:, 1:] = self.regressor_q[:, :-1]
+        self.regressor_pilot[1:] = self.regressor_pilot[:-1]
+        self.regressor_pilot[0] = pilot
         for antenna in range(ANTENNAS):
             phase = slot_phase(phases[antenna], pilot_set, m)
             x_i, x_q = derotate(lanes[antenna][0], lanes[antenna][1], phase)
@@ -576,20 +595,20 @@ class MeqModel:
 
         # LMS UPDATE
         # The update is in the taps for reads UPDATE_DISTANCE or more cycles later. Step size and
-        # freeze are taken at the read, because cases change them only with no read near. A pilot
-        # slot trains the delay-zero taps alone.
+        # freeze are taken at the read, because cases change them only with no read near.
         if any(e != 0 for pair in sent for e in pair):
             error_i = np.array([pair[0] for pair in sent], dtype=np.int64)[None, :, None]
             error_q = np.array([pair[1] for pair in sent], dtype=np.int64)[None, :, None]
-            gradient_i = error_i * reg_i + error_q * reg_q
-            gradient_q = error_q * reg_i - error_i * reg_q
             mu = np.array(self.live_mu, dtype=np.int64)[:, None, None]
-            rounding = np.where(mu > 0, np.left_shift(1, np.maximum(mu - 1, 0)), 0)
-            update_i = (gradient_i + rounding) >> mu
-            update_q = (gradient_q + rounding) >> mu
+            update_i, update_q = lms_step(error_i, error_q, reg_i, reg_q, mu)
+
+            # A pilot trains a later tap only through a data regressor. Pilot regressors repeat
+            # from block to block and would pull those taps off the channel.
             if pilot:
-                update_i[:, :, 1:] = 0
-                update_q[:, :, 1:] = 0
+                untrained = self.regressor_pilot.copy()
+                untrained[0] = False
+                update_i[:, :, untrained] = 0
+                update_q[:, :, untrained] = 0
             hold = np.array(self.live_freeze, dtype=bool)[:, None, None]
             self.updates.append((cycle, update_i, update_q, hold))
 

@@ -2,10 +2,12 @@ import math
 import random
 import sys
 
+import numpy as np
+
 from channel import Channel, los_matrix, pilot_levels, wiener_coefficients
 from meq_model import (ACQUIRE_BLOCKS, ACQUIRE_COUNT, ACQUIRE_LIMIT, ANTENNAS, MAX_INTERVALS,
                        PART_MU_SHIFT, SINE_TABLE, MeqModel, cordic_angle, decision, derotate,
-                       pack_lanes, pilot_phase, sin_cos)
+                       lms_step, pack_lanes, pilot_phase, sin_cos)
 
 TURN = 4096
 
@@ -62,6 +64,16 @@ def check_slicer():
     assert decision(10 ** 5) == 31 and decision(-10 ** 5) == -31
 
 
+def check_lms_step():
+    # error (300, -5) clamps to (127, -5) and regressor (-1, 33) shortens to (-1, 2)
+    cases = ((0, -137, -249), (1, -68, -124), (6, -2, -4))
+    for mu, update_i, update_q in cases:
+        result = lms_step(np.int64(300), np.int64(-5), np.int64(-1), np.int64(33), np.int64(mu))
+        assert (int(result[0]), int(result[1])) == (update_i, update_q), (mu, result)
+    result = lms_step(np.int64(-2000), np.int64(2000), np.int64(-2048), np.int64(2047), np.int64(6))
+    assert (int(result[0]), int(result[1])) == (506, -2), result
+
+
 def check_pilot_phase():
     for antenna in range(ANTENNAS):
         for turn in range(0, TURN, 97):
@@ -102,12 +114,12 @@ def stream(channel, blocks, spacing, pilots=4, lead_pilots=0, lead_data=0):
     return lines
 
 
-def run_stream(lines, mu=None):
+def run_stream(lines, mu=None, taps=2):
     events = [(0, 0x000000), (0, 0x000101)]
     if mu is not None:
         events += [(0, ((antenna + 1) << 16) | (PART_MU_SHIFT << 8) | mu)
                    for antenna in range(ANTENNAS)]
-    model = MeqModel()
+    model = MeqModel(taps)
     model.run(lines, events)
     return model
 
@@ -136,20 +148,39 @@ def check_schedule():
 
 # PILOT TRAINING
 
+def delayed_taps_moved(model, tap):
+    return model.weight_i[:, :, tap].any() or model.weight_q[:, :, tap].any()
+
+
 def check_pilot_training():
+    # Before acquisition only pilot errors are sent, so a delayed tap moves only through a
+    # pilot whose delayed regressor is a data slot.
     channel = Channel(2, matrix=los_matrix(0.5), isi=0.05, snr_db=40.0)
-    model = run_stream(stream(channel, 8, 32, lead_data=2), mu=8)
+    model = run_stream(stream(channel, 8, 32, lead_data=2), mu=4)
     assert not model.acquisitions
-    assert not model.weight_i[:, :, 1:].any() and not model.weight_q[:, :, 1:].any(), \
-        'a pilot slot moved a delay-one tap'
+    assert delayed_taps_moved(model, 1), 'the pilot at position 0 left the delay-one taps alone'
     assert model.weight_q[:, :, 0].any(), 'pilot slots left the delay-zero taps alone'
+
+    # blocks with no data between them: every delayed regressor is a pilot
+    channel = Channel(2, matrix=los_matrix(0.5), isi=0.05, snr_db=40.0)
+    model = run_stream(stream(channel, 12, 0, lead_data=2), mu=4)
+    assert len(model.slots) > 24 and all(record.pilot for record in model.slots)
+    assert not delayed_taps_moved(model, 1), 'a pilot regressor trained a delay-one tap'
+
+    # One pilot and one data symbol per block, so with three taps the delay-two regressor of
+    # every pilot is a pilot. The noise keeps the link from acquiring on these short blocks.
+    channel = Channel(2, matrix=los_matrix(0.5), isi=0.05, snr_db=10.0)
+    model = run_stream(stream(channel, 20, 1, pilots=1, lead_data=2), mu=4, taps=3)
+    assert not model.acquisitions
+    assert delayed_taps_moved(model, 1), 'a data regressor left the delay-one taps alone'
+    assert not delayed_taps_moved(model, 2), 'a pilot regressor trained a delay-two tap'
 
 
 # ACQUISITION
 
 def check_acquisition():
     channel = Channel(3, matrix=los_matrix(0.5), isi=0.02, snr_db=40.0, phase_step=0.0003)
-    model = run_stream(stream(channel, 24, 32, lead_data=2), mu=8)
+    model = run_stream(stream(channel, 40, 32, lead_data=2), mu=4)
     assert model.acquisitions, 'no acquisition'
 
     # recount the blocks from the slot records
@@ -189,6 +220,7 @@ def main():
     print('sine table: worst %.2f' % check_sine_table())
     print('derotator: worst %.2f' % check_derotator(generator))
     check_slicer()
+    check_lms_step()
     check_pilot_phase()
     check_wiener()
     print('read schedule: %d reads checked' % check_schedule())
