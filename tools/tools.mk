@@ -47,3 +47,8 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# SIMULATION OF THE OWN CHECKS
+# $(1) file list, $(2) top module; four states, cells without timing for netlists
+rtl_simulation = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --build-threads $(THREADS)
+netlist_simulation = $(call rtl_simulation,$(1),$(2)) -nospecify
