@@ -86,7 +86,7 @@ EQUIV_LIBS_meq_antenna = $(call level_libs,meq_antenna)
 antenna-equivalence: $(BUILD)/meq_antenna/6_stitch.stamp
 	$(call flow_env,meq_antenna) FLOW_EQUIVALENCE_NETLIST=$(CURDIR)/$(BUILD)/meq_antenna/6_stitch_noscan.v \
 	  $(PNR_RUN) flow/equivalence_netlist.tcl > $(BUILD)/meq_antenna/equivalence_netlist.log 2>&1
-	$(call equivalence_check,meq_antenna,$(realpath $(BUILD))/meq_antenna/eqcheck,\
+	$(call equivalence_check,meq_antenna,$(realpath $(BUILD))/meq_antenna/equivalence,\
 	  $(BUILD)/meq_antenna/6_stitch_noscan.v,core_clk ring_clk shift_clk,scan_out,$(RTL))
 
 # FLOORPLAN CHECK
@@ -121,6 +121,117 @@ check-floorplan-bad:
 	    grep -qF "$$line" $(BUILD)/checks/floorplan_bad.log || { echo "missing: $$line"; exit 1; }; \
 	  done < $(BAD_CASE)/expected.txt; \
 	  echo "floorplan check fails on the bad case as expected"
+
+# DESIGN TARGET CHECKS
+# Scan shift through every chain, known control outputs after reset, the cell mix, and
+# chain balance over the whole strip. Each has a bad case on which it must fail.
+OWN := $(BUILD)/checks-own
+SCAN_STAGE ?= 6_stitch
+LAYOUT_STAGE ?= 7_dplace
+
+.PHONY: check-scan-shift check-scan-shift-top check-scan-shift-bad check-reset-unknown \
+  check-reset-unknown-bad check-cell-mix check-cell-mix-bad check-chain-balance \
+  check-chain-balance-bad check-channel-bad project-checks project-checks-bad
+
+# A run passes only on exit 0 with its closing line, so a crash or a cut-off run fails.
+# $(1) log
+verdict = grep "^PASS\|^FAIL\|^NOTE\|passed, " $(1); \
+	  if [ $$status -ne 0 ] || ! grep -q "^[0-9]* passed, 0 failed$$" $(1); then \
+	    echo "FAILED, see $(1)"; exit 1; fi
+
+# A bad case passes only when its check fails with every line of its expected.txt.
+# $(1) log, $(2) case folder
+expect_failure = grep "^FAIL\|passed, " $(1); \
+	  if [ $$status -eq 0 ]; then echo "the check passed on $(2), see $(1)"; exit 1; fi; \
+	  while read -r line; do \
+	    grep -qF -- "$$line" $(1) || { echo "missing on $(2): $$line"; exit 1; }; \
+	  done < $(2)/expected.txt; \
+	  echo "the check fails on $(2) as expected"
+
+# $(1) level, $(2) netlist, $(3) work folder, $(4) partition netlist and chains
+scan_shift = mkdir -p $(3) && FLOW_ROOT=$(CURDIR) SCAN_NETLIST=$(2) SCAN_CHAINS=$(BUILD)/$(1)/6_stitch.chains \
+	SCAN_PARTITIONS="$(4)" SCAN_OUT=$(3) tclsh checks/scan_shift_setup.tcl > $(3)/sim.log 2>&1 \
+	&& $(call netlist_simulation,$(3)/files.f,scan_shift_tb) >> $(3)/sim.log 2>&1
+
+check-scan-shift: antenna-gplace
+	@$(call scan_shift,meq_antenna,$(BUILD)/meq_antenna/$(SCAN_STAGE).v,$(OWN)/scan_meq_antenna,); \
+	  status=$$?; $(call verdict,$(OWN)/scan_meq_antenna/sim.log)
+
+# The top runs on the partitions' netlists, so all 28 chains shift on their own phases.
+SCAN_PARTITION := $(BUILD)/meq_antenna/$(SCAN_STAGE).v $(BUILD)/meq_antenna/6_stitch.chains
+check-scan-shift-top: top-place
+	@$(call scan_shift,meq_top,$(BUILD)/meq_top/$(SCAN_STAGE).v,$(OWN)/scan_meq_top,$(SCAN_PARTITION)); \
+	  status=$$?; $(call verdict,$(OWN)/scan_meq_top/sim.log)
+
+SCAN_CASE := tests/cases/chain_broken
+check-scan-shift-bad: antenna-gplace
+	@mkdir -p $(OWN)/chain_broken
+	@tclsh $(SCAN_CASE)/cut_link.tcl $(BUILD)/meq_antenna/$(SCAN_STAGE).v $(BUILD)/meq_antenna/6_stitch.chains \
+	  2 200 $(OWN)/chain_broken/netlist.v
+	@$(call scan_shift,meq_antenna,$(OWN)/chain_broken/netlist.v,$(OWN)/chain_broken,); \
+	  status=$$?; $(call expect_failure,$(OWN)/chain_broken/sim.log,$(SCAN_CASE))
+
+check-reset-unknown:
+	@mkdir -p $(OWN)/reset_unknown
+	@$(call rtl_simulation,checks/reset_unknown.f,reset_unknown_tb) > $(OWN)/reset_unknown/sim.log 2>&1; \
+	  status=$$?; $(call verdict,$(OWN)/reset_unknown/sim.log)
+
+# The case deletes the reset of one control register in a copy of its unit.
+RESET_CASE := tests/cases/reset_removed
+RESET_UNIT := rtl/meq_read_scheduler.sv
+check-reset-unknown-bad:
+	@mkdir -p $(OWN)/reset_removed
+	@sed -f $(RESET_CASE)/remove_reset.sed $(RESET_UNIT) > $(OWN)/reset_removed/$(notdir $(RESET_UNIT))
+	@if cmp -s $(RESET_UNIT) $(OWN)/reset_removed/$(notdir $(RESET_UNIT)); then \
+	  echo "$(RESET_CASE) no longer changes $(RESET_UNIT)"; exit 1; fi
+	@{ echo $(OWN)/reset_removed/$(notdir $(RESET_UNIT)); cat checks/reset_unknown.f; } > $(OWN)/reset_removed/files.f
+	@$(call rtl_simulation,$(OWN)/reset_removed/files.f,reset_unknown_tb) > $(OWN)/reset_removed/sim.log 2>&1; \
+	  status=$$?; $(call expect_failure,$(OWN)/reset_removed/sim.log,$(RESET_CASE))
+
+# $(1) top DEF, $(2) partition DEF
+cell_mix = FLOW_ROOT=$(CURDIR) CHECK_TOP_DEF=$(1) CHECK_PARTITION_DEF=$(2) tclsh checks/cell_mix_check.tcl
+
+check-cell-mix: top-place
+	@mkdir -p $(OWN)
+	@$(call cell_mix,$(BUILD)/meq_top/$(LAYOUT_STAGE).def,$(BUILD)/meq_antenna/$(LAYOUT_STAGE).def) \
+	  > $(OWN)/cell_mix.log 2>&1; status=$$?; $(call verdict,$(OWN)/cell_mix.log)
+
+CELL_MIX_CASE := tests/cases/cell_mix_bad
+check-cell-mix-bad:
+	@mkdir -p $(OWN)
+	@$(call cell_mix,$(CELL_MIX_CASE)/top.def,$(CELL_MIX_CASE)/partition.def) > $(OWN)/cell_mix_bad.log 2>&1; \
+	  status=$$?; $(call expect_failure,$(OWN)/cell_mix_bad.log,$(CELL_MIX_CASE))
+
+# $(1) top chains, $(2) partition chains, $(3) top DEF, $(4) partition DEF
+chain_balance = CHECK_TOP_CHAINS=$(1) CHECK_PARTITION_CHAINS=$(2) CHECK_TOP_DEF=$(3) CHECK_PARTITION_DEF=$(4) \
+	tclsh checks/chain_balance_check.tcl
+
+CHAINS_TOP := $(BUILD)/meq_top/6_stitch.chains
+CHAINS_PARTITION := $(BUILD)/meq_antenna/6_stitch.chains
+check-chain-balance: top-place
+	@mkdir -p $(OWN)
+	@$(call chain_balance,$(CHAINS_TOP),$(CHAINS_PARTITION),$(BUILD)/meq_top/$(LAYOUT_STAGE).def,$(BUILD)/meq_antenna/$(LAYOUT_STAGE).def) \
+	  > $(OWN)/chain_balance.log 2>&1; status=$$?; $(call verdict,$(OWN)/chain_balance.log)
+
+CHAIN_CASE := tests/cases/chain_unbalanced
+check-chain-balance-bad:
+	@mkdir -p $(OWN)
+	@$(call chain_balance,$(CHAIN_CASE)/top.chains,$(CHAIN_CASE)/partition.chains,$(CHAIN_CASE)/top.def,$(CHAIN_CASE)/partition.def) \
+	  > $(OWN)/chain_unbalanced.log 2>&1; status=$$?; $(call expect_failure,$(OWN)/chain_unbalanced.log,$(CHAIN_CASE))
+
+# Channel widths are judged by the floorplan check at the top. Its case places four
+# stand-in partitions with channels of 14 and 12 um.
+CHANNEL_CASE := tests/cases/channel_wide
+check-channel-bad:
+	@mkdir -p $(OWN)
+	@FLOW_ROOT=$(CURDIR) CHECK_SETTINGS=$(CHANNEL_CASE)/settings.tcl CHECK_DEF=$(CHANNEL_CASE)/design.def \
+	  CHECK_LEFS=$(CHANNEL_CASE)/partition.lef \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit checks/floorplan_check.tcl \
+	  > $(OWN)/channel_wide.log 2>&1; status=$$?; $(call expect_failure,$(OWN)/channel_wide.log,$(CHANNEL_CASE))
+
+project-checks: check-scan-shift check-scan-shift-top check-reset-unknown check-cell-mix check-chain-balance
+project-checks-bad: check-scan-shift-bad check-reset-unknown-bad check-cell-mix-bad check-chain-balance-bad \
+  check-channel-bad check-floorplan-bad
 
 # PICTURES
 # $(1) level

@@ -1,0 +1,1 @@
+/^ *ready_intervals <= 5'd0;$/d
