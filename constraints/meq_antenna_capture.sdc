@@ -1,0 +1,66 @@
+# CLOCKS
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Capture runs every flop, the ring domain's too, on core_clk through the test mux.
+# The ring clock and the shift phase are stopped.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports ring_clk]
+set_case_analysis 0 [get_ports shift_clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The symbol buffer SRAMs have a typical view only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# SYMBOL LANE
+# 400 ps from the front end plus the top's port buffer and the short drop to the north edge.
+set_input_delay {*}$core_outside -max 450 [get_ports {sym_data[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {sym_data[*]}]
+
+# CENTRE-FACING PORTS
+# Registered on both sides. 700 ps covers the longest flight, about 140 um from u_ant0's east
+# edge to the middle of the centre column and more by the detour through the corridor, with the
+# top's own register and the skew between the levels. The edge register keeps 270 ps inside.
+set centre_inputs [get_ports {sym_valid sym_pilot antenna_index[*] phase_data[*] phase_valid error_data[*] error_valid}]
+set centre_outputs [get_ports {pilot_data[*] pilot_valid partial_data[*] partial_valid partial_pilot}]
+set_input_delay {*}$core_outside -max 700 $centre_inputs
+set_input_delay {*}$core_outside -min 0 $centre_inputs
+set_output_delay {*}$core_outside -max 700 $centre_outputs
+set_output_delay {*}$core_outside -min 0 $centre_outputs
+
+# RESETS
+# Both arrive synchronous from the top's synchronizers, the ring reset on core_clk like the
+# rest of the ring domain. 600 ps leaves the partition 370 ps for its reset trees.
+set_input_delay {*}$core_outside -max 600 [get_ports {core_rst_n ring_rst_n}]
+set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n ring_rst_n}]
+
+# REGISTER RING
+# On core_clk the ring bytes take the centre-facing budget, which covers the longest hop
+# (u_ant1 to u_ant2 across the centre column) and the run from u_ant3 to the top's ring register.
+set_input_delay {*}$core_outside -max 700 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$core_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$core_outside -max 700 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$core_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# SCAN DATA
+# Scan data is not used at speed. 450 ps covers the run to the top's west edge and the top's
+# own 100 ps, and leaves the chain ends 520 ps inside.
+set_input_delay {*}$core_outside -max 450 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 450 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]

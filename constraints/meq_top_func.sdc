@@ -1,0 +1,98 @@
+# CLOCKS
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode holds both test controls low and stops every shift phase.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports shift_clk_ph*]
+
+# CLOCK MUXES
+# test_mode closes the ring domain's test mux to core_clk, but a mux that synthesis builds with a
+# consensus term keeps that input live for the timer. Stop core_clk wherever ring_clk clocks.
+set ring_clock_pins {}
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+foreach pin [concat [all_registers -clock ring_clk -clock_pins] [get_pins -of_objects $clock_gates -filter "name == CLK"]] {
+    if {"ring_clk" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
+        lappend ring_clock_pins $pin
+    }
+}
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] $ring_clock_pins
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The register files have a typical view only, so they take 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# SYMBOL INPUT
+set symbol_ports [get_ports {fe_data[*] fe_valid fe_pilot}]
+set_input_delay {*}$core_outside -max 400 $symbol_ports
+set_input_delay {*}$core_outside -min 0 $symbol_ports
+
+# FEC LINK
+set_input_delay {*}$core_outside -max 450 [get_ports fec_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports fec_ready]
+set_output_delay {*}$core_outside -max 450 [get_ports {fec_data[*] fec_valid}]
+set_output_delay {*}$core_outside -min 0 [get_ports {fec_data[*] fec_valid}]
+
+# REGISTER RING
+set_input_delay {*}$ring_outside -max 4500 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# SCAN DATA
+# Scan data is not used at speed. Timed on core_clk, the budget only bounds the run between
+# the chain ends and the west edge.
+set_input_delay {*}$core_outside -max 100 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# RESETS
+# Both resets are asynchronous at the pins and reach only the first stage of their synchronizers.
+# A bound of one core cycle brings the release to the synchronizer within a cycle of the pin.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# RING AND CORE CROSSINGS
+# Synchronizer first stages by the domain that clocks them.
+set core_first_stages {}
+set ring_first_stages {}
+foreach cell [get_cells -hierarchical *first_stage*] {
+    set clocks [lmap clock [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks] {get_property $clock name}]
+    if {"core_clk" in $clocks} {
+        lappend core_first_stages $cell
+    }
+    if {"ring_clk" in $clocks} {
+        lappend ring_first_stages $cell
+    }
+}
+set transfer_registers [get_cells -hierarchical *held_data*]
+
+# Requests, acknowledges and status read-backs cross only into a synchronizer first stage.
+# One core cycle keeps each of them well inside the handshake that follows it.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_first_stages
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_first_stages
+set_false_path -hold -from [get_clocks ring_clk] -to $core_first_stages
+set_false_path -hold -from [get_clocks core_clk] -to $ring_first_stages
+
+# The transfer register holds still from its load until the acknowledge returns, and the core loads it
+# two synchronizing flops after the request, so one core cycle is a safe bound.
+set_max_delay 1000 -ignore_clock_latency -from $transfer_registers -to [get_clocks core_clk]
+set_false_path -hold -from $transfer_registers -to [get_clocks core_clk]

@@ -1,0 +1,129 @@
+include = "signoff/meq_antenna.limits.toml"
+design = "designs/meq_antenna.json"
+
+[files]
+synth = "build/meq_antenna/1_synth.v"
+def = "build/meq_antenna/final.def"
+gds = "build/meq_antenna/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/meq_antenna_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/meq_antenna_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/meq_antenna_capture.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+# The top's output buffer stands in the bench around the partition.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_ring_node.u_source.request*"]
+reason = "request of the four-phase transfer into the core"
+
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_ring_node.u_sink.acknowledge*"]
+reason = "acknowledge of the four-phase transfer back to the ring node"
+
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_ring_node.live_step_shift*", "u_ring_node.live_freeze*", "u_ring_node.config_valid*"]
+reason = "quasi-static live settings read back through the LIVE register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_source.held_data*"]
+reason = "transfer register, held through the handshake and loaded on the synchronized request"
+
+# PORT BUDGETS
+# The top drives and loads the partition's pins like its own ports.
+[timing]
+max_delay_ns = 1.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["sym_data"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["sym_valid", "sym_pilot", "antenna_index", "phase_*", "error_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["pilot_*", "partial_*"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "capture"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["capture"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["capture"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["capture"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
