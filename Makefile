@@ -78,6 +78,55 @@ $(BUILD)/meq_antenna/abstract.stamp: $(BUILD)/meq_antenna/7_dplace.stamp FORCE
 
 $(BUILD)/meq_top/1_synth.stamp: $(BUILD)/meq_antenna/abstract.stamp
 
+# CLOSING STAGES
+# From the clock tree on, every stage also reads flow/closing.tcl, and the top times the
+# partition by its routed views, one library per corner.
+CLOSING_COMMON := flow/closing.tcl
+ROUTED_VIEWS := $(CURDIR)/$(BUILD)/meq_antenna/views
+ROUTED_LEFS_meq_top := $(ROUTED_VIEWS)/meq_antenna.lef
+ROUTED_GDS_meq_top := $(ROUTED_VIEWS)/meq_antenna.gds
+ROUTED_LIBS_meq_top = $(foreach corner,SS TT FF,$(ROUTED_VIEWS)/meq_antenna_$(corner).lib)
+
+closing_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(1) \
+	FLOW_SDC=$(abspath $(SDC_$(1))) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
+	FLOW_VIEW_LEFS="$(ROUTED_LEFS_$(1))" FLOW_VIEW_GDS="$(ROUTED_GDS_$(1))" \
+	$(foreach corner,SS TT FF,FLOW_VIEW_LIBS_$(corner)="$(filter %_$(corner).lib,$(ROUTED_LIBS_$(1)))")
+
+define closing_stage
+$(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2).stamp FORCE
+	$$(call run_stage,$$*,$(1),$$< flow/$(1).tcl flow/$$*.tcl $$(FLOW_COMMON) $$(CLOSING_COMMON) \
+	  $$(ROUTED_LEFS_$$*) $$(ROUTED_LIBS_$$*),\
+	  $$(call closing_env,$$*) $$(PNR_RUN) flow/$(1).tcl,$$(BUILD)/$$*/$(1).odb)
+endef
+
+$(eval $(call closing_stage,8_cts,7_dplace))
+$(eval $(call closing_stage,9_groute,8_cts))
+$(eval $(call closing_stage,10_droute,9_groute))
+$(eval $(call closing_stage,11_finish,10_droute))
+
+# The top's tree waits for the partition's routed views.
+$(BUILD)/meq_top/8_cts.stamp: $(BUILD)/meq_antenna/views.stamp
+
+# HAND-OFF VIEWS
+# GDS, abstract, a Liberty view and SPEF per corner, netlist and SDC, in LEVEL/views/.
+# Each corner's Liberty view is written in a session of its own.
+views_command = ( $(call closing_env,$(1)) tclsh flow/gds.tcl && \
+	for corner in SS TT FF; do \
+	  $(call closing_env,$(1)) FLOW_VIEW_CORNER=$$$$corner $(PNR_RUN) flow/views.tcl || exit 1; \
+	done )
+
+$(BUILD)/%/views.stamp: $(BUILD)/%/11_finish.stamp FORCE
+	$(call run_stage,$*,views,$< flow/views.tcl flow/gds.tcl flow/gds_merge.py flow/$*.tcl \
+	  $(FLOW_COMMON) $(CLOSING_COMMON) $(ROUTED_LEFS_$*) $(ROUTED_LIBS_$*) $(ROUTED_GDS_$*),\
+	  $(call views_command,$*),$(BUILD)/$*/views/$*_FF.lib)
+
+.PHONY: antenna-route antenna-views top-route top-views layout
+antenna-route: $(BUILD)/meq_antenna/11_finish.stamp
+antenna-views: $(BUILD)/meq_antenna/views.stamp
+top-route: $(BUILD)/meq_top/11_finish.stamp
+top-views: $(BUILD)/meq_top/views.stamp
+layout: antenna-views top-views
+
 # EQUIVALENCE
 # The last netlist of the partition flow, scan held off, against the RTL.
 level_libs = $(shell printf 'source flow/kit.tcl\nsource flow/%s.tcl\nputs [concat [cell_libs SS] [lmap master $$macro_masters {macro_lib $$master}]]\n' $(1) | PLATFORM_DIR=$(PLATFORM_DIR) tclsh)
@@ -260,3 +309,39 @@ figures:
 
 clean:
 	rm -rf $(BUILD)/meq_antenna $(BUILD)/meq_top $(BUILD)/checks
+
+# CONTINUOUS INTEGRATION
+# Each step prints CI PASS or CI FAIL with its name; make ci fails if any step failed.
+# The sign-off checks of the RTL run beside the flow, since they need only the sources.
+CI_OUT := $(BUILD)/ci
+CI_JOBS ?= 6
+
+# $(1) step name, $(2) command
+ci_step = mkdir -p $(CI_OUT); start=$$(date +%s); \
+	if $(2) > $(CI_OUT)/$(1).log 2>&1; then echo "CI PASS $(1) ($$(( $$(date +%s) - start )) s)"; \
+	else echo "CI FAIL $(1)"; tail -40 $(CI_OUT)/$(1).log; touch $(CI_OUT)/$(1).failed; fi
+
+.PHONY: ci ci-rtl-meq_antenna ci-rtl-meq_top ci-layout
+
+ci-rtl-%:
+	@$(call ci_step,signoff-rtl-$*,signoff run signoff/$*.toml --only lock,design,bench,mutants \
+	  -j $(CI_JOBS) --out $(CI_OUT)/$*.rtl)
+
+ci-layout:
+	@$(call ci_step,antenna-gplace,$(MAKE) antenna-gplace)
+	@$(call ci_step,antenna-equivalence,$(MAKE) antenna-equivalence)
+	@$(call ci_step,signoff-early-meq_antenna,signoff run signoff/meq_antenna.toml \
+	  --early $(BUILD)/meq_antenna/6_stitch.def --out $(CI_OUT)/meq_antenna.early)
+	@$(call ci_step,check-floorplan,$(MAKE) check-floorplan)
+	@$(call ci_step,check-floorplan-bad,$(MAKE) check-floorplan-bad)
+	@$(call ci_step,own-checks,$(MAKE) check-scan-shift check-reset-unknown)
+	@$(call ci_step,own-checks-bad,$(MAKE) check-scan-shift-bad check-reset-unknown-bad)
+	@$(call ci_step,top-synthesis,$(MAKE) $(BUILD)/meq_top/1_synth.stamp)
+	@$(call ci_step,signoff-early-meq_top,signoff run signoff/meq_top.toml \
+	  --early $(BUILD)/meq_top/1_synth.v --out $(CI_OUT)/meq_top.early)
+
+ci:
+	@rm -rf $(CI_OUT)
+	@$(MAKE) --no-print-directory -j 3 ci-rtl-meq_antenna ci-rtl-meq_top ci-layout
+	@failed=$$(ls $(CI_OUT)/*.failed 2>/dev/null | wc -l); \
+	  if [ $$failed -ne 0 ]; then echo "make ci: $$failed steps failed"; exit 1; fi
