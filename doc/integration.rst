@@ -48,3 +48,43 @@ Pin orders
 
 The pin orders below are those that the floorplan script places; the
 hand-off's LEF is the reference.
+
+North edge (front end), west to east. Each antenna's lane stands over its
+partition, so the mirrored pair has its bits in falling order:
+
+=============================  ===================  =========================
+ports                          x (um)               order west to east
+=============================  ===================  =========================
+``fe_data[19:0]`` (antenna 0)  25.3 to 28.0         bit 0 (Q[0]) to bit 19 (I[9])
+``fe_data[39:20]`` (antenna 1) 135.8 to 138.5       bit 20 to bit 39
+``fe_valid``, ``fe_pilot``,    239.8 to 240.2       as listed
+``core_clk``, ``core_rst_n``
+``fe_data[59:40]`` (antenna 2) 341.5 to 344.2       bit 59 to bit 40
+``fe_data[79:60]`` (antenna 3) 452.0 to 454.7       bit 79 to bit 60
+=============================  ===================  =========================
+
+South edge (decoder), west to east, under the centre column:
+``fec_data[0]`` at x 213.0 up to ``fec_data[95]`` at x 265.9, so stream 0
+(bits 23 .. 0) is westmost, then ``fec_ready`` (266.5) and ``fec_valid``
+(267.0).
+
+West edge (test controller and register ring), south to north, all within
+the corridor's height:
+
+==============================  ===============
+ports                           y (um)
+==============================  ===============
+``ring_clk``                    0.6
+``ring_in_data[7:0]``           0.7 to 1.7
+``ring_in_valid``               1.9
+``ring_out_data[7:0]``          2.0 to 3.0
+``ring_out_valid``              3.2
+``ring_rst_n``                  3.3
+``scan_en``, ``test_mode``      3.5, 3.6
+``shift_clk_ph0`` .. ``ph4``    3.8 to 4.3
+``scan_in[27:0]``               4.5 to 8.4
+``scan_out[27:0]``              8.5 to 12.4
+==============================  ===============
+
+Bus bits rise from south to north. North and south pins are on M5, west
+pins on M4.
