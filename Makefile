@@ -112,7 +112,7 @@ $(BUILD)/meq_top/8_cts.stamp: $(BUILD)/meq_antenna/views.stamp
 # Each corner's Liberty view is written in a session of its own.
 views_command = ( $(call closing_env,$(1)) tclsh flow/gds.tcl && \
 	for corner in SS TT FF; do \
-	  $(call closing_env,$(1)) FLOW_VIEW_CORNER=$$$$corner $(PNR_RUN) flow/views.tcl || exit 1; \
+	  $(call closing_env,$(1)) FLOW_VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; \
 	done )
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/11_finish.stamp FORCE
@@ -323,9 +323,15 @@ ci_step = mkdir -p $(CI_OUT); start=$$(date +%s); \
 
 .PHONY: ci ci-rtl-meq_antenna ci-rtl-meq_top ci-layout
 
-ci-rtl-%:
-	@$(call ci_step,signoff-rtl-$*,signoff run signoff/$*.toml --only lock,design,bench,mutants \
-	  -j $(CI_JOBS) --out $(CI_OUT)/$*.rtl)
+# $(1) level
+ci_rtl = $(call ci_step,signoff-rtl-$(1),signoff run signoff/$(1).toml --only lock$(comma)design$(comma)bench$(comma)mutants \
+	  -j $(CI_JOBS) --out $(CI_OUT)/$(1).rtl)
+
+ci-rtl-meq_antenna:
+	@$(call ci_rtl,meq_antenna)
+
+ci-rtl-meq_top:
+	@$(call ci_rtl,meq_top)
 
 ci-layout:
 	@$(call ci_step,antenna-gplace,$(MAKE) antenna-gplace)
