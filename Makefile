@@ -294,6 +294,11 @@ pictures: top-place
 	@$(call picture,meq_antenna)
 	@$(call picture,meq_top)
 
+# The README's picture, small enough to commit.
+doc/images/meq_antenna_placed.png: antenna-place flow/picture.tcl
+	@mkdir -p $(dir $@)
+	@FLOW_PICTURE_PIXELS=500 FLOW_PICTURE_FILE=$(CURDIR)/$@ $(call picture,meq_antenna)
+
 # FIGURES
 # One line per stage from the figures that each stage writes.
 FIGURE_KEYS := cells registers cell_area_um2 utilization slvt_share wns_ps tns_ps runtime_s

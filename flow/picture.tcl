@@ -11,7 +11,16 @@ foreach lef [env_list FLOW_VIEW_LEFS] {
 }
 read_def $out/$::env(FLOW_PICTURE_STAGE).def
 
+# PICTURE
+set pixels 1600
+if {[info exists ::env(FLOW_PICTURE_PIXELS)]} {
+  set pixels $::env(FLOW_PICTURE_PIXELS)
+}
+set file $out/$design.png
+if {[info exists ::env(FLOW_PICTURE_FILE)]} {
+  set file $::env(FLOW_PICTURE_FILE)
+}
 set die [[block] getDieArea]
 set width [um [$die dx]]
-save_image -resolution [expr {$width / 1600.0}] \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/$design.png
+save_image -resolution [expr {$width / double($pixels)}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $file
