@@ -98,5 +98,9 @@ set_false_path -setup -from [get_ports scan_en] -to [get_pins u_ant*/scan_en]
 # RESETS
 # Both resets are asynchronous at the pins and reach only the first stage of their synchronizers.
 # A bound of one core cycle brings the release to the synchronizer within a cycle of the pin.
+# The flow's check of unconstrained endpoints wants a clocked start as well, so each
+# reset gets an input delay of zero on its own domain's clock under that bound.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
