@@ -3,3 +3,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 02-gradient-synthesis,2026-12-20,meq_antenna,synthesis,,,,,,3320,22688,3230,TAPS=2 with 8-bit gradient
 03-first-placement,2026-12-20,meq_antenna,detailed placement,0.0,0.0,,,,3435.8,25812,3230,utilization 52.3%; six chains of 538
 03-first-placement,2026-12-20,meq_top,detailed placement,-342.7,-560,,,,3640,23959,5427,scan_en and ring_out port paths; reset inputs without delay
+04-placement-after-fixes,2026-12-20,meq_top,detailed placement,0.0,0.0,,,,3853.5,25235,5436,ring_out register and reset input delays; worst +61.2 ps in the Wiener interpolator
