@@ -35,7 +35,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The constraints source the port budget helper of sign-off, outside the project.
+# The constraints source the port budget procedures of the sign-off command, outside the project.
 read_sdc -read_dir /opt/signoff $::env(FLOW_SDC)
 
 synthesize -effort $synth_effort -stages $out/1_synth.stages
