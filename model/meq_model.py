@@ -50,7 +50,7 @@ ERROR_CLAMP = 127
 REGRESSOR_SHIFT = 4
 
 
-# FIXED-POINT HELPERS
+# FIXED-POINT ARITHMETIC
 
 def sat(value, bits):
     top = (1 << (bits - 1)) - 1
