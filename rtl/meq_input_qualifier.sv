@@ -142,7 +142,17 @@ module meq_input_qualifier (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) intervals_held <= INTERVALS_HELD_MAX);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sym_block_start && interval_read));
+  // The assertions start once a reset has been seen, so that a random start state fires
+  // none of them. Only the assertions read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) intervals_held <= INTERVALS_HELD_MAX);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(sym_block_start && interval_read));
 
 endmodule

@@ -173,11 +173,21 @@ module meq_lms_update #(
   end
 
   // ASSERTIONS
+  // The assertions start once a reset has been seen, so that a random start state fires
+  // none of them. Only the assertions read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The checks look back from the update, because not every simulator takes a delay after an
   // implication. The tap register takes the update one cycle after it is presented.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     update_valid |-> $past(regressor_valid, UPDATE_DELAY - 1));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     update_valid |-> update_pilot == $past(regressor_pilot, UPDATE_DELAY - 1));
 
 endmodule

@@ -111,14 +111,23 @@ module meq_output_buffer (
   end
 
   // ASSERTIONS
-  // The reset synchronizer gives x until its second edge, so the checks wait for a known reset.
+  // The assertions start once a reset has been seen, so that a random start state fires
+  // none of them. Only the assertions read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   offered_beat_stable: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     fec_valid && !fec_ready |=> fec_valid && $stable(fec_data)
   );
 
   occupancy_bound: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     occupancy <= CAPACITY
   );
 

@@ -114,12 +114,22 @@ module meq_pilot_banks (
                          coefficient_set[{2'd0, coefficient_bin, 3'd0} +: 8]};
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) set_load |-> set_allow);
+  // The assertions start once a reset has been seen, so that a random start state fires
+  // none of them. Only the assertions read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) set_load |-> set_allow);
 
   // The interval ring of the interpolator has 16 entries.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ({1'b0, unread[0]} + {1'b0, unread[1]}) <= 6'd16);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) ({1'b0, unread[0]} + {1'b0, unread[1]}) <= 6'd16);
 
   // A pending set tags no interval before its switch.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) switch_pending |-> unread[!live] == 5'd0);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) switch_pending |-> unread[!live] == 5'd0);
 
 endmodule

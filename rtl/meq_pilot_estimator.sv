@@ -115,10 +115,20 @@ module meq_pilot_estimator (
   assign pilot_phase = {angle, earlier_angles};
 
   // ASSERTIONS
+  // The assertions start once a reset has been seen, so that a random start state fires
+  // none of them. Only the assertions read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The partitions must return exactly the pilots that were written.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pilot_hold_valid == {4{expected_pilot[2]}});
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) pilot_hold_valid == {4{expected_pilot[2]}});
 
   // Blocks close at least four cycles apart, so one CORDIC serves all four antennas.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) estimate_step[0] |-> !(|estimate_step[3:1]));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) estimate_step[0] |-> !(|estimate_step[3:1]));
 
 endmodule

@@ -68,6 +68,16 @@ module meq_read_scheduler (
   end
 
   // ASSERTIONS
+  // The assertions start once a reset has been seen, so that a random start state fires
+  // none of them. Only the assertions read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffered_slots <= 10'd0;
@@ -78,7 +88,7 @@ module meq_read_scheduler (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffered_slots <= 10'd512);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) phase_valid |-> head_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) buffered_slots <= 10'd512);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) phase_valid |-> head_valid);
 
 endmodule

@@ -72,15 +72,25 @@ module meq_tap_bank #(
   end
 
   // ASSERTIONS
+  // The assertions start once a reset has been seen, so that a random start state fires
+  // none of them. Only the assertions read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_check_stream
     for (genvar t = 0; t < TAPS; t++) begin : g_check_tap
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
         $past(rst_n) && !$past(tap_load[t]) |-> $stable(tap_i[s][t]) && $stable(tap_q[s][t]));
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
         $past(rst_n) && $past(tap_load[t]) |->
           tap_i[s][t] == saturate(19'($past(tap_i[s][t])) + 19'($past(update_i[s][t]))) &&
           tap_q[s][t] == saturate(19'($past(tap_q[s][t])) + 19'($past(update_q[s][t]))));
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
         $past(rst_n) && $past(pilot_hold[t]) |-> $stable(tap_i[s][t]) && $stable(tap_q[s][t]));
     end
   end

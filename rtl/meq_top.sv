@@ -286,9 +286,20 @@ module meq_top (
     );
   end
 
+  // ASSERTIONS
+  // The assertions start once a reset has been seen, so that a random start state fires
+  // none of them. Only the assertions read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_domain_clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The four partitions read their slots in step, so their strobes must agree.
   partials_aligned: assert property (
-    @(posedge core_domain_clk) disable iff (core_reset_n !== 1'b1)
+    @(posedge core_domain_clk) disable iff (!reset_seen || core_reset_n !== 1'b1)
     (partial_valid == {ANTENNAS{partial_valid[0]}}) && (!partial_valid[0] || (partial_pilot == {ANTENNAS{partial_pilot[0]}}))
   );
 

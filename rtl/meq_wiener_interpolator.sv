@@ -286,7 +286,17 @@ module meq_wiener_interpolator (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(estimate_done && !shift_in && (history_count == 5'd16)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) phase_valid |-> $past(head_valid));
+  // The assertions start once a reset has been seen, so that a random start state fires
+  // none of them. Only the assertions read this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(estimate_done && !shift_in && (history_count == 5'd16)));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) phase_valid |-> $past(head_valid));
 
 endmodule
