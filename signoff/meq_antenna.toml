@@ -37,6 +37,11 @@ stage = "layout"
 reason = "the chains are stitched by location after the first global placement"
 
 # CROSSINGS
+[[allow]]
+what = "unread_input"
+names = ["phase_data[0]", "phase_data[1]"]
+reason = "the sine table resolves 1024 steps a turn (plan, Derotator), so the two low bits of the 12-bit phase that the top sends are not used; the port keeps the architecture's width"
+
 [[crossing]]
 scheme = "synchronizer"
 from = ["u_ring_node.u_source.request*"]
