@@ -8,8 +8,10 @@ cases N1 to N4, which changed the specification before the RTL was written.
 A review of the specification itself, by a reviewer with only the
 requirements and the two specification notes, gave the S findings.
 
-The last column names the bench run or sign-off step that covers each case,
-and its state at the last recorded run (runs/).
+The last column names the bench run or sign-off step that covers each case.
+Every bench run named there passes on the RTL (sign-off bench check, 12 of
+12 runs). R6 waits for the routed top, R9 and the chain balance are missed
+(doc/plan.rst, Sizes), and S7 is in no run yet.
 
 .. list-table::
    :header-rows: 1
