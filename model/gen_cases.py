@@ -5,8 +5,8 @@ import sys
 
 from channel import Channel, los_matrix, pilot_levels
 from meq_model import (ANTENNAS, CMD_READ, DEFAULT_TAPS, EVENT_CORE_RESET, EVENT_RING_RESET,
-                       PART_FREEZE, PART_MU_SHIFT, RESET_MU_SHIFT, RESET_SYNC_EDGES, TOP_C0,
-                       TOP_C1, TOP_C2, TOP_COMMIT, TOP_SPACING, MeqModel, pack_lanes)
+                       PART_FREEZE, PART_MU_SHIFT, READY_DELAY, RESET_MU_SHIFT, RESET_SYNC_EDGES,
+                       TOP_C0, TOP_C1, TOP_C2, TOP_COMMIT, TOP_SPACING, MeqModel, pack_lanes)
 
 CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                          '..', 'tests', 'cases'))
@@ -15,6 +15,7 @@ RING_GAP = 150          # core cycles between ring packets, about 1.7 times a ro
 LIVE_WINDOW = 300
 QUIET_AFTER_RESET = 400
 CORE_RESET_CYCLES = 60
+PULSE_CLOSE_WINDOW = 8      # cycles from a block close to a one-cycle core reset
 RING_RESET_CYCLES = 6
 
 POST_CURSOR = 0.05
@@ -30,6 +31,8 @@ ISI_ERROR_LIMIT = 1e-2
 FULL_ACQUISITION_BLOCKS = 16
 SHORT_ACQUISITION_BLOCKS = 24
 SHORT_BLOCKS = 40
+LATE_INTERVALS = 12
+LATE_PAUSE = 8
 
 TOP_STATUS = 0x02
 TOP_LIVE_SPACING = 0x03
@@ -50,6 +53,7 @@ class Case:
         self.events = []
         self.sent = {}
         self.model = None
+        self.taps = None
 
     @property
     def now(self):
@@ -75,6 +79,14 @@ class Case:
 
     def interval(self, spacing, pilots=4):
         self.pilots(pilots)
+        self.data(spacing)
+
+    def late_interval(self, spacing, pause):
+        """An interval after a pause, with its first data symbol one cycle late, so the symbols
+        after the block close arrive in the cycles that had no symbol before."""
+        self.idle(pause)
+        self.pilots(4)
+        self.idle(1)
         self.data(spacing)
 
     def repeat_symbol(self):
@@ -150,6 +162,15 @@ class Case:
             self.data((QUIET_AFTER_RESET + 1) // 2 + 4)
         return end
 
+    def core_reset_pulse(self):
+        """One-cycle core reset from the line of a data symbol, with the next symbol three lines
+        later, so the synchronized reset falls in a cycle without a symbol, where a read is due."""
+        start = self.now
+        self.events.append((start, (EVENT_CORE_RESET << 16) | 1))
+        self.symbol(False, self.channel.random_symbols(), gap=2)
+        self.data((QUIET_AFTER_RESET + 1) // 2 + 4)
+        return start + RESET_SYNC_EDGES
+
     def short_blocks(self, count):
         """One pilot and one data symbol per block, so a block closes every fourth cycle."""
         for _ in range(count):
@@ -164,6 +185,7 @@ class Case:
     # MODEL RUN AND TIMING RULES
 
     def run(self, taps):
+        self.taps = taps
         lines = [tuple(line) for line in self.lines]
         self.events.sort(key=lambda event: event[0])
         self.model = MeqModel(taps)
@@ -440,6 +462,8 @@ def case_cadence():
     case.short_blocks(SHORT_BLOCKS)
     for _ in range(6):
         case.interval(32)
+    for _ in range(LATE_INTERVALS):
+        case.late_interval(32, LATE_PAUSE)
     return case
 
 
@@ -466,6 +490,14 @@ def report_cadence(case):
     print('cadence: acquired at block %d, a block of %d pilots' % (block, length))
     if length == 4:
         raise CaseError('cadence: acquisition was not judged at the data slot after a short block')
+
+    first_reads = {record.interval: record.cycle for record in model.slots if record.slot == 0}
+    ready = {iv.number: model.intervals[iv.number + 2].close_cycle + READY_DELAY
+             for iv in model.intervals[:-2]}
+    prompt = sum(1 for number, cycle in ready.items() if first_reads.get(number) == cycle)
+    print('cadence: %d intervals read from the cycle in which they became ready' % prompt)
+    if prompt < LATE_INTERVALS - 3:
+        raise CaseError('cadence: too few reads start in the cycle their interval became ready')
 
 
 def case_backpressure():
@@ -576,8 +608,7 @@ def case_half_set():
     for _ in range(12):
         case.interval(32)
     case.pilots(4)
-    case.data(8)
-    case.core_reset()
+    case.reset_cycle = case.core_reset_pulse()
     for _ in range(12):
         case.interval(32)
     return case
@@ -590,6 +621,19 @@ def report_half_set(case):
           % (live.spacing, live.c1[:4]))
     if live.spacing != 0:
         raise CaseError('half_set: the staged set became live')
+
+    # Without the reset, the reset cycle would issue a read a few cycles after a block close.
+    trial = MeqModel(case.taps)
+    trial.run([tuple(line) for line in case.lines],
+              [event for event in case.events if event[1] >> 16 != EVENT_CORE_RESET])
+    closes = [iv.close_cycle for iv in trial.intervals
+              if iv.closed and iv.close_cycle < case.reset_cycle]
+    since_close = case.reset_cycle - max(closes)
+    print('half_set: one-cycle core reset in cycle %d, %d cycles after a block close, %s'
+          % (case.reset_cycle, since_close,
+             'in place of a read' if case.reset_cycle in trial.read_cycles else 'with no read due'))
+    if case.reset_cycle not in trial.read_cycles or since_close > PULSE_CLOSE_WINDOW:
+        raise CaseError('half_set: the reset does not meet a read just after a block close')
 
 
 def case_freeze():

@@ -17,6 +17,7 @@ module meq_tb;
   localparam int DrainTail     = 300;
   localparam int BufferSlots   = 256;
   localparam int LongStall     = 256; // core cycles of fec_ready low
+  localparam int TransferReads = 12;  // LIVE reads behind three quick writes
 
   // RING ADDRESSES
   localparam logic [7:0] Spacing          = 8'h00;
@@ -253,8 +254,9 @@ module meq_tb;
       in_stall = 1'b0;
     end
 
-    // Core resets while the stimulus plays
-    if (playing && core_reset_history[1:0] === 2'b01) begin
+    // A core reset starts a new segment on the edge that resets the design, because a beat can
+    // still move there and a one-cycle reset has ended at the port by then.
+    if (playing && core_reset_history[3:2] === 2'b10) begin
       reset_segment++;
       segment_moved = 0;
     end
@@ -781,6 +783,49 @@ module meq_tb;
   logic [7:0] live_expected [4];
   int         ring_checks = 0;
 
+  // Drives one entry a ring cycle, the valid in bit 8.
+  task automatic ring_drive_stream(input logic [8:0] stream [$]);
+    foreach (stream[i]) begin
+      ring_step();
+      ring_in_valid = stream[i][8];
+      ring_in_data  = stream[i][7:0];
+    end
+    ring_step();
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+  endtask
+
+  // Three writes of MU_SHIFT in one burst. The first starts a transfer, and the third reaches the
+  // node six ring cycles after it, before the acknowledge can have risen and fallen through two
+  // synchronizing flops each way. The transfer that follows therefore carries the third value, and
+  // LIVE never shows the second. Only the second value sets bit 1, so a read that mixes old and new
+  // bits cannot show it either.
+  task automatic writes_during_transfer();
+    logic [23:0] packets [$];
+    logic [8:0]  stream [$];
+    logic [23:0] response;
+    int          middle_reads;
+    packets.push_back({5'b00000, 3'd1, MuShift, 8'd1});
+    packets.push_back({5'b00000, 3'd1, MuShift, 8'd2});
+    packets.push_back({5'b00000, 3'd1, MuShift, 8'd1});
+    for (int i = 0; i < TransferReads; i++) packets.push_back({5'b01000, 3'd1, Live, 8'h00});
+    foreach (packets[i])
+      for (int b = 0; b < 3; b++) stream.push_back({1'b1, packets[i][23 - 8 * b -: 8]});
+    ring_drive_stream(stream);
+
+    middle_reads = 0;
+    foreach (packets[i]) begin
+      ring_receive(packets[i], response);
+      if (i >= 3 && response[3:0] === 4'd2) middle_reads++;
+    end
+    if (middle_reads > 0)
+      fail($sformatf("writes during a transfer: %0d of %0d LIVE reads show the overwritten step size",
+                     middle_reads, TransferReads));
+    live_expected[0] = live_value(1, 1'b0);
+    expect_settled(1, Live, live_expected[0], "writes during a transfer, LIVE");
+    expect_read(1, MuShift, 8'd1, "writes during a transfer, MU_SHIFT");
+  endtask
+
   function automatic logic [7:0] live_value(input int mu, input bit freeze);
     return LiveConfigValid | (freeze ? LiveFreeze : 8'h00) | 8'(mu);
   endfunction
@@ -856,6 +901,29 @@ module meq_tb;
     expect_read(0, CommittedSpacing, 8'd0, "staged set after a core reset, COMMITTED_SPACING");
     expect_read(0, CoeffC0 + 8'h03, 8'h55, "staged set after a core reset, C0[3]");
     expect_read(0, CoeffC1 + 8'h0F, 8'h80, "staged set after a core reset, C1[15]");
+
+    // Live values during a core reset
+    for (int k = 0; k < 4; k++) begin
+      ring_write(k + 1, Freeze, 8'd1);
+      live_expected[k] = live_expected[k] | LiveFreeze;
+    end
+    for (int k = 0; k < 4; k++)
+      poll_read(k + 1, Live, 8'hFF, live_expected[k], 10, "freeze on every partition, LIVE");
+    fork
+      core_reset(1000);
+      begin
+        repeat (10) @(posedge ring_clk);
+        for (int k = 0; k < 4; k++) expect_read(k + 1, Live, 8'h00, "during a core reset, LIVE");
+      end
+    join
+    await_config("core reset with freeze set");
+    check_core_view(8'h00, "core reset with freeze set");
+    for (int k = 0; k < 4; k++) begin
+      if (k == 1) continue;
+      ring_write(k + 1, Freeze, 8'd0);
+      live_expected[k] = live_expected[k] & ~LiveFreeze;
+    end
+    check_core_view(8'h00, "freeze cleared again");
 
     // Writes during a core reset
     fork
@@ -967,6 +1035,10 @@ module meq_tb;
     if (response[7:0] !== live_expected[0]) fail($sformatf("6-byte burst: LIVE reads %h", response[7:0]));
     ring_receive({5'b01000, 3'd0, Status, 8'h00}, response);
     if (response[7:0] !== StatusConfigValid) fail($sformatf("6-byte burst: STATUS reads %h", response[7:0]));
+
+    // Writes while a transfer runs
+    writes_during_transfer();
+
     check_core_view(8'h02, "end of the ring run");
     $display("RING checks %0d, ring packets %0d, errors %0d", ring_checks, ring_packets, case_errors);
   endtask
