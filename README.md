@@ -9,7 +9,7 @@ symbols to the LDPC decoder. One hardened partition, `meq_antenna`, is
 placed four times under the top level `meq_top`, in a 480 x 96 um strip
 between the front end and the decoder.
 
-![Placed partition](doc/images/meq_antenna_placed.png)
+![Routed partition](doc/images/meq_antenna_routed.png)
 
 The design is not signed off. See "Status" below.
 
