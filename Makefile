@@ -79,9 +79,11 @@ $(BUILD)/meq_antenna/abstract.stamp: $(BUILD)/meq_antenna/7_dplace.stamp FORCE
 $(BUILD)/meq_top/1_synth.stamp: $(BUILD)/meq_antenna/abstract.stamp
 
 # CLOSING STAGES
-# From the clock tree on, every stage also reads flow/closing.tcl, and the top times the
-# partition by its routed views, one library per corner.
+# From the clock tree on, every stage also reads flow/closing.tcl and the constraints of
+# each sign-off mode, and the top times the partition by its routed views, one library per
+# corner.
 CLOSING_COMMON := flow/closing.tcl
+mode_sdcs = $(wildcard constraints/$(1)_*.sdc)
 ROUTED_VIEWS := $(CURDIR)/$(BUILD)/meq_antenna/views
 ROUTED_LEFS_meq_top := $(ROUTED_VIEWS)/meq_antenna.lef
 ROUTED_GDS_meq_top := $(ROUTED_VIEWS)/meq_antenna.gds
@@ -95,7 +97,7 @@ closing_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(
 define closing_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2).stamp FORCE
 	$$(call run_stage,$$*,$(1),$$< flow/$(1).tcl flow/$$*.tcl $$(FLOW_COMMON) $$(CLOSING_COMMON) \
-	  $$(ROUTED_LEFS_$$*) $$(ROUTED_LIBS_$$*),\
+	  $$(call mode_sdcs,$$*) $$(ROUTED_LEFS_$$*) $$(ROUTED_LIBS_$$*),\
 	  $$(call closing_env,$$*) $$(PNR_RUN) flow/$(1).tcl,$$(BUILD)/$$*/$(1).odb)
 endef
 
@@ -117,7 +119,8 @@ views_command = ( $(call closing_env,$(1)) tclsh flow/gds.tcl && \
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/11_finish.stamp FORCE
 	$(call run_stage,$*,views,$< flow/views.tcl flow/gds.tcl flow/gds_merge.py flow/$*.tcl \
-	  $(FLOW_COMMON) $(CLOSING_COMMON) $(ROUTED_LEFS_$*) $(ROUTED_LIBS_$*) $(ROUTED_GDS_$*),\
+	  $(FLOW_COMMON) $(CLOSING_COMMON) $(call mode_sdcs,$*) $(ROUTED_LEFS_$*) $(ROUTED_LIBS_$*) \
+	  $(ROUTED_GDS_$*),\
 	  $(call views_command,$*),$(BUILD)/$*/views/$*_FF.lib)
 
 .PHONY: antenna-route antenna-views top-route top-views layout

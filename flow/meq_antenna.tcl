@@ -51,3 +51,41 @@ set synchronizer_first_stage *first_stage*
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+# The trunks are routed on M5, whose 19 ohm/um the estimates take in place of the
+# platform's 51.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_target 50            ;# of the 100 ps allowed, the rest for routing and the top
+set memory_clock_pins clk
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set shift_phases {}                 ;# one phase, so none to align
+
+# TIMING REPAIR
+set port_buffer BUFx2_ASAP7_75t_R
+# From the tree on, repair times every sign-off mode at the slow and the fast corner.
+set closing_modes {func shift capture}
+set setup_margin 10
+set hold_margin 10                  ;# flat timing reads hold inside a partition up to 6 ps worse
+
+# ROUTING
+set route_adjustments {M2-M6 0.25}
+set route_setup_allowance 25        ;# worst setup slack, in ps, that detailed routing may start from
+set hold_buffer_cap 0.08            ;# share of cell area
+set slvt_cap 0.32                   ;# share of cells
+set antenna_diode {}                ;# the kit has no antenna rules and no diode cell
+set antenna_margin 10
+
+# FILL
+# Each threshold flavour needs fill of its own implant.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_$flavour
+  }
+}
+
+# GDS
+set gds_allow_empty {fake.*}        ;# the memories have no drawn layout
