@@ -297,10 +297,11 @@ pictures: top-place
 	@$(call picture,meq_antenna)
 	@$(call picture,meq_top)
 
-# The README's picture, small enough to commit.
-doc/images/meq_antenna_placed.png: antenna-place flow/picture.tcl
+# The README's picture of the routed partition, small enough to commit.
+doc/images/meq_antenna_routed.png: antenna-route flow/picture.tcl
 	@mkdir -p $(dir $@)
-	@FLOW_PICTURE_PIXELS=500 FLOW_PICTURE_FILE=$(CURDIR)/$@ $(call picture,meq_antenna)
+	@FLOW_PICTURE_PIXELS=500 FLOW_PICTURE_FILE=$(CURDIR)/$@ \
+	  $(subst FLOW_PICTURE_STAGE=7_dplace,FLOW_PICTURE_STAGE=final,$(call picture,meq_antenna))
 
 # FIGURES
 # One line per stage from the figures that each stage writes.
