@@ -359,6 +359,11 @@ transfer in the ring node, two banks in the core, about 1,930), the 16
 intervals of phases and the four streams' pipeline registers of the LMS
 loop (about 750). The chain target is therefore missed and stays open.
 
+The top's area is the second open point. Its cells take about 3,850 um2 when
+placed and 4,170 um2 after the clock tree, against about 4,500 um2 of free
+area in the centre column beside the register files, so they spill into the
+corridor and the channels and congest them (runs/, record 06).
+
 Floorplan
 ---------
 
