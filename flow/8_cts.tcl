@@ -132,7 +132,8 @@ foreach inst $gates {
 
 # MEMORY CLOCKS ON
 # Each memory joins the leaf net whose buffer stands nearest its clock pin, so it is
-# clocked with the registers around it.
+# clocked with the registers around it. The memory's clock pin loads that leaf heavily,
+# so its buffer takes the strongest size of the tree to keep the registers' edges sharp.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -160,6 +161,7 @@ foreach inst [[block] getInsts] {
 foreach iterm $memory_clocks {
   lassign [centre [$iterm getBBox]] x y
   set best {}
+  set best_driver {}
   set best_distance {}
   foreach pair $leaf_drivers {
     lassign $pair inst net
@@ -167,6 +169,7 @@ foreach iterm $memory_clocks {
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
+      set best_driver $inst
       set best_distance $distance
     }
   }
@@ -174,6 +177,7 @@ foreach iterm $memory_clocks {
     error "no leaf net of the register tree for [[$iterm getInst] getName]"
   }
   $iterm connect $best
+  $best_driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
   puts "CLOCK [[$iterm getInst] getName] on [$best getName], [format %.1f [um $best_distance]] um from its buffer"
 }
 
