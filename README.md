@@ -24,11 +24,11 @@ are ideal until the trees are built, so placed slack is an estimate.
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition signed-off timing: setup +21 ps (SS), hold +1 ps (FF); top not routed | 05 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition sign-off run: setup +17 ps (SS), hold -1.6 ps in shift at FF (missed); top not routed | 07 |
 | port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; sign-off early checks pass at both levels | CI |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition) | partition 0.60% on the workload (18.5 mW); top not measured | 05 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | partition core skew 31 ps; top and phase offsets not measured | 05 |
-| hold buffers | under 8% of cell area | partition 1.8%; top 14% at global route (missed, not converged) | 05, 06 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition) | partition 0.58% on the workload (18.8 mW); top not measured | 07 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | partition core skew 22 ps; top and phase offsets not measured | 07 |
+| hold buffers | under 8% of cell area | partition 1.5%; top 14% at global route (missed, not converged) | 06, 07 |
 | SLVT cells | at most 32% | 12.2% partition, 6.8% top, 11% overall (placed) | 03, 04 |
 | scan chains | 28, lengths within 10% | 28 chains: 24 of 538-539, 4 of 1,359 (60% apart): missed | 03, 04 |
 | partition utilization | 52% | 52.3% placed | 03 |
@@ -82,8 +82,8 @@ figure. The main ones:
   top holds 1.68 times a partition's registers, where equal chains need
   0.60 to 0.74, and no legal `TAPS` closes the gap (doc/plan.rst, Sizes).
 * The partition is routed and its whole sign-off run passes every check
-  but two: one clock pin at 61 ps of slew against 60, and 11 input ports
-  without a buffer (buffered in the flow since, not yet signed off again).
+  but one: hold misses by 1.6 ps in shift mode at FF on a ring input
+  (runs/, record 07).
 * The top's clock tree and routing do not converge yet: global routing
   leaves 788 overflows, -223 ps of setup and 14% hold buffers. Its 25,000
   cells need more room than the 58 um centre column gives (doc/plan.rst,
