@@ -105,6 +105,7 @@ $(eval $(call closing_stage,8_cts,7_dplace))
 $(eval $(call closing_stage,9_groute,8_cts))
 $(eval $(call closing_stage,10_droute,9_groute))
 $(eval $(call closing_stage,11_finish,10_droute))
+$(eval $(call closing_stage,12_eco,11_finish))
 
 # The top's tree waits for the partition's routed views.
 $(BUILD)/meq_top/8_cts.stamp: $(BUILD)/meq_antenna/views.stamp
@@ -117,16 +118,16 @@ views_command = ( $(call closing_env,$(1)) tclsh flow/gds.tcl && \
 	  $(call closing_env,$(1)) FLOW_VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; \
 	done )
 
-$(BUILD)/%/views.stamp: $(BUILD)/%/11_finish.stamp FORCE
+$(BUILD)/%/views.stamp: $(BUILD)/%/12_eco.stamp FORCE
 	$(call run_stage,$*,views,$< flow/views.tcl flow/gds.tcl flow/gds_merge.py flow/$*.tcl \
 	  $(FLOW_COMMON) $(CLOSING_COMMON) $(call mode_sdcs,$*) $(ROUTED_LEFS_$*) $(ROUTED_LIBS_$*) \
 	  $(ROUTED_GDS_$*),\
 	  $(call views_command,$*),$(BUILD)/$*/views/$*_FF.lib)
 
 .PHONY: antenna-route antenna-views top-route top-views layout
-antenna-route: $(BUILD)/meq_antenna/11_finish.stamp
+antenna-route: $(BUILD)/meq_antenna/12_eco.stamp
 antenna-views: $(BUILD)/meq_antenna/views.stamp
-top-route: $(BUILD)/meq_top/11_finish.stamp
+top-route: $(BUILD)/meq_top/12_eco.stamp
 top-views: $(BUILD)/meq_top/views.stamp
 layout: antenna-views top-views
 
@@ -360,3 +361,6 @@ ci:
 	@$(MAKE) --no-print-directory -j 3 ci-rtl-meq_antenna ci-rtl-meq_top ci-layout
 	@failed=$$(ls $(CI_OUT)/*.failed 2>/dev/null | wc -l); \
 	  if [ $$failed -ne 0 ]; then echo "make ci: $$failed steps failed"; exit 1; fi
+
+# OWN CHECKS AND HAND-OFF FILES OF THEIR OWN
+-include $(sort $(wildcard mk/*.mk))

@@ -43,12 +43,12 @@ close $source
 close $view_sdc
 read_sdc $out/views/$design.sdc
 set_propagated_clock [all_clocks]
-read_spef $out/11_finish.spef
+read_spef $out/12_eco.spef
 unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
-file copy -force $out/11_finish.spef $out/views/${design}_$corner.spef
+file copy -force $out/12_eco.spef $out/views/${design}_$corner.spef
 
 # The abstract and the netlist are the same at every corner.
 if {$corner eq "SS"} {
