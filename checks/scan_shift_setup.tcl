@@ -1,10 +1,20 @@
 set root $::env(FLOW_ROOT)
 source $root/flow/kit.tcl
 set netlist $::env(SCAN_NETLIST)
-set chains_file $::env(SCAN_CHAINS)
 set out $::env(SCAN_OUT)
-set partitions [expr {[info exists ::env(SCAN_PARTITIONS)] ? $::env(SCAN_PARTITIONS) : {}}]
 file mkdir $out
+
+proc env_value {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : {}}]
+}
+
+# A level runs either from the flow's stitched chains, with each partition given as its
+# netlist and chains, or from a hand-off chain definition, which already holds the
+# partitions' chains, with the partitions given by their netlists alone.
+set chains_file [env_value SCAN_CHAINS]
+set definition_file [env_value SCAN_DEFINITION]
+set partitions [env_value SCAN_PARTITIONS]
+set partition_netlists [env_value SCAN_PARTITION_NETLISTS]
 
 proc fail {message} {
   puts "FAIL  $message"
@@ -85,37 +95,95 @@ proc read_chains {chains_file netlist text} {
   return [lsort -integer -index 0 $chains]
 }
 
+# Chains of a hand-off definition, each as a dict of its fields.
+proc read_definition {name} {
+  set chains {}
+  foreach line [split [read_file $name] \n] {
+    if {[regexp {^chain (\d+) (.*)$} $line -> index fields]} {
+      lappend chains [dict create index $index {*}$fields]
+    }
+  }
+  if {[llength $chains] == 0} {
+    fail "no chain in $name"
+  }
+  return $chains
+}
+
+# Phase of a shift clock port, as the testbench drives it.
+proc port_phase {port} {
+  if {[regexp {^shift_clk(?:_ph(\d))?$} $port -> phase]} {
+    return [expr {$phase eq "" ? 0 : $phase}]
+  }
+  return -1
+}
+
+proc port_bit {name} {
+  if {![regexp {^(\w+)\[(\d+)\]$} $name -> port bit]} {
+    fail "$name is not a bit of a scan port"
+  }
+  return [list $port $bit]
+}
+
 # LEVEL CHAINS
-# Each entry is {label length in_bit out_bit} on the level's scan ports.
+# Each entry is {label length in_bit out_bit phase inverted} on the level's scan ports.
 set netlist_text [read_file $netlist]
 set level [module_name $netlist_text]
 set chains {}
-foreach chain [read_chains $chains_file $netlist $netlist_text] {
-  lassign $chain index length scan_in_port in_bit scan_out_port out_bit
-  lappend chains [list "$level chain $index" $length $in_bit $out_bit]
-}
-set next_bit [expr {[tcl::mathfunc::max {*}[lmap chain $chains {lindex $chain 2}]] + 1}]
-
-# Partition chains follow the level's own on the scan ports, instance by instance in
-# name order, and are run on the partitions' netlists.
 set files {}
-foreach {partition_netlist partition_chains} $partitions {
-  set text [read_file $partition_netlist]
-  set master [module_name $text]
-  set own [read_chains $partition_chains $partition_netlist $text]
-  set instances [lsort -dictionary [lmap {-> name} \
-    [regexp -all -inline -line "^\\s*$master\\s+\\\\?(\\S+)\\s+\\(" $netlist_text] {set name}]]
-  if {[llength $instances] == 0} {
-    fail "no instance of $master in $netlist"
-  }
-  foreach instance $instances {
-    foreach chain $own {
-      lassign $chain index length
-      lappend chains [list "$level chain $next_bit ($instance chain $index)" $length $next_bit $next_bit]
-      incr next_bit
+if {$definition_file ne ""} {
+  foreach chain [read_definition $definition_file] {
+    set label "$level chain [dict get $chain index]"
+    if {[dict exists $chain partition]} {
+      append label " ([dict get $chain partition] chain [dict get $chain partition_chain])"
     }
+    lassign [port_bit [dict get $chain in]] scan_in_port in_bit
+    lassign [port_bit [dict get $chain out]] scan_out_port out_bit
+    set phase [port_phase [dict get $chain clock]]
+    if {$phase < 0} {
+      fail "$label shifts on [dict get $chain clock], which the testbench does not drive"
+    }
+    lappend chains [list $label [dict get $chain length] $in_bit $out_bit $phase \
+      [expr {[dict get $chain polarity] eq "inverted"}]]
   }
-  lappend files $partition_netlist
+  set files $partition_netlists
+} else {
+  foreach chain [read_chains $chains_file $netlist $netlist_text] {
+    lassign $chain index length scan_in_port in_bit scan_out_port out_bit
+    lappend chains [list "$level chain $index" $length $in_bit $out_bit 0 [expr {$length % 2}]]
+  }
+  set next_bit [expr {[tcl::mathfunc::max {*}[lmap chain $chains {lindex $chain 2}]] + 1}]
+
+  # Partition chains follow the level's own on the scan ports, instance by instance in
+  # name order, and are run on the partitions' netlists. Their phase is known where the
+  # instance takes its shift clock straight from a port.
+  foreach {partition_netlist partition_chains} $partitions {
+    set text [read_file $partition_netlist]
+    set master [module_name $text]
+    set own [read_chains $partition_chains $partition_netlist $text]
+    set instances [lsort -dictionary [lmap {-> name} \
+      [regexp -all -inline -line "^\\s*$master\\s+\\\\?(\\S+)\\s+\\(" $netlist_text] {set name}]]
+    if {[llength $instances] == 0} {
+      fail "no instance of $master in $netlist"
+    }
+    foreach instance $instances {
+      set start [string first " $instance (" $netlist_text]
+      set connections [string range $netlist_text $start [string first ";" $netlist_text $start]]
+      set phase -1
+      if {[regexp {\.shift_clk\(\s*(\w+)\s*\)} $connections -> port]} {
+        set phase [port_phase $port]
+      }
+      if {$phase < 0} {
+        puts "NOTE  the phase of $instance is not checked, its shift clock does not come straight from a port"
+      }
+      foreach chain $own {
+        lassign $chain index length
+        lappend chains [list "$level chain $next_bit ($instance chain $index)" $length $next_bit $next_bit \
+          $phase [expr {$length % 2}]]
+        incr next_bit
+      }
+    }
+    lappend files $partition_netlist
+  }
 }
 lappend files $netlist
 
@@ -136,6 +204,45 @@ foreach flavour {L SL} {
   }
 }
 
+# Every cell of the netlists needs a model. Tap and fill cells, which a netlist written
+# with them holds, take the kit's empty ones.
+set defined {}
+foreach file $cell_files {
+  foreach {-> name} [regexp -all -inline -line {^\s*module\s+(\w+)} [read_file $file]] {
+    dict set defined $name 1
+  }
+}
+foreach macro [glob -nocomplain $root/tb/macros/*.sv] {
+  dict set defined [file rootname [file tail $macro]] 1
+}
+set used {}
+foreach file $files {
+  set text [read_file $file]
+  dict set defined [module_name $text] 1
+  foreach {-> master} [regexp -all -inline -line {^\s*([A-Za-z]\w*)\s+\\?\S+\s+\(} $text] {
+    if {$master ne "module"} {
+      dict incr used $master
+    }
+  }
+}
+set physical [dict filter $used key TAPCELL* FILLER* DECAP*]
+if {[dict size $physical]} {
+  set empty [read_file $model_dir/empty.v]
+  foreach flavour {R L SL} {
+    set copy $out/empty_${flavour}VT.v
+    write_file $copy [string map [list _ASAP7_75t_R _ASAP7_75t_$flavour] $empty]
+    lappend cell_files $copy
+    foreach {-> name} [regexp -all -inline -line {^\s*module\s+(\w+)} [read_file $copy]] {
+      dict set defined $name 1
+    }
+  }
+  puts "NOTE  [tcl::mathop::+ {*}[dict values $physical]] tap and fill cells in the netlists"
+}
+set missing [lmap master [dict keys $used] {expr {[dict exists $defined $master] ? [continue] : $master}}]
+if {[llength $missing]} {
+  fail "no simulation model for [llength $missing] cells: [lrange [lsort $missing] 0 9]"
+}
+
 # LEVEL HOOKUP
 set ports [module_ports $netlist_text]
 set lengths [lmap chain $chains {lindex $chain 1}]
@@ -143,6 +250,8 @@ set text "localparam int CHAINS = [llength $chains];\n"
 append text "localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};\n"
 append text "localparam int LONGEST = [tcl::mathfunc::max {*}$lengths];\n"
 append text "localparam string NAME \[CHAINS\] = '{[join [lmap chain $chains {format {"%s"} [lindex $chain 0]}] {, }]};\n"
+append text "localparam int PHASE \[CHAINS\] = '{[join [lmap chain $chains {lindex $chain 4}] {, }]};\n"
+append text "localparam bit INVERTED \[CHAINS\] = '{[join [lmap chain $chains {lindex $chain 5}] {, }]};\n"
 append text "logic \[CHAINS-1:0\] chain_in;\n"
 append text "wire \[CHAINS-1:0\] chain_out;\n"
 

@@ -5,11 +5,14 @@ module scan_shift_tb;
   // SHIFT PHASES
   // Five phases of a 5 ns shift clock, rising 1 ns apart. Phase 0 clocks the level's own chains.
   logic [4:0] phase_clock = '0;
+  realtime    last_rise [5];
 
   for (genvar phase = 0; phase < 5; phase++) begin : g_phase
     initial begin
+      last_rise[phase] = -1.0;
       #(10.0 + phase);
       forever begin
+        last_rise[phase] = $realtime;
         phase_clock[phase] = 1'b1;
         #2.5;
         phase_clock[phase] = 1'b0;
@@ -27,7 +30,23 @@ module scan_shift_tb;
   logic response [CHAINS][CYCLES];
   int   seed = 1;
 
-  // A chain of QN stages inverts once per flop.
+  // PHASE AT SCAN-OUT
+  // The cells run without delays, so a scan output changes only in the time step in
+  // which its chain's phase rises. A chain whose phase is not known has PHASE -1.
+  int off_phase [CHAINS];
+  realtime first_off [CHAINS];
+
+  for (genvar chain = 0; chain < CHAINS; chain++) begin : g_watch
+    always @(chain_out[chain]) begin
+      if (PHASE[chain] >= 0 && $realtime >= 10.0 && $realtime != last_rise[PHASE[chain]]) begin
+        if (off_phase[chain] == 0) begin
+          first_off[chain] = $realtime;
+        end
+        off_phase[chain]++;
+      end
+    end
+  end
+
   function automatic bit follows(int chain, int delay, bit inverted);
     for (int cycle = delay - 1; cycle < CYCLES; cycle++) begin
       if (response[chain][cycle] !== (pattern[chain][cycle - delay + 1] ^ inverted)) begin
@@ -69,10 +88,15 @@ module scan_shift_tb;
       int found;
       failures = 0;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        inverted = LENGTH[chain] % 2 == 1;
-        if (follows(chain, LENGTH[chain], inverted)) begin
-          $display("PASS  %s shifts through %0d flops%s, %0d bits compared", NAME[chain], LENGTH[chain],
-                   inverted ? ", inverted" : "", CYCLES - LENGTH[chain] + 1);
+        inverted = INVERTED[chain];
+        if (follows(chain, LENGTH[chain], inverted) && off_phase[chain] > 0) begin
+          failures++;
+          $display("FAIL  %s shifts through %0d flops, but its scan-out changed %0d times off phase %0d, first at %.3f ns",
+                   NAME[chain], LENGTH[chain], off_phase[chain], PHASE[chain], first_off[chain]);
+        end else if (follows(chain, LENGTH[chain], inverted)) begin
+          $display("PASS  %s shifts through %0d flops%s%s, %0d bits compared", NAME[chain], LENGTH[chain],
+                   PHASE[chain] >= 0 ? $sformatf(" on phase %0d", PHASE[chain]) : "", inverted ? ", inverted" : "",
+                   CYCLES - LENGTH[chain] + 1);
         end else begin
           found = 0;
           failures++;
