@@ -1,0 +1,74 @@
+# FLAT TIMING AND CLOCK FIGURES
+# The top is timed with its four partitions as routed netlists, each copy annotated with
+# the partition's SPEF, in one session per mode and corner as sign-off times a level.
+FLAT := $(BUILD)/flat
+FLAT_MODES ?= func shift capture
+FLAT_CORNERS ?= SS FF
+FLAT_JOBS ?= 2
+FLAT_PARTITION_NETLIST ?= $(BUILD)/meq_antenna/views/meq_antenna.v
+FLAT_PARTITION_SPEF ?= $(BUILD)/meq_antenna/views/meq_antenna_SS.spef
+
+# A top database without views (FLAT_TOP_ODB) gives its netlist here, with parasitics
+# estimated from its routes. FLAT_TOP_SPEF=none leaves the top's wires ideal.
+FLAT_TOP_ODB ?=
+ifeq ($(FLAT_TOP_ODB),)
+FLAT_TOP_NETLIST ?= $(BUILD)/meq_top/views/meq_top.v
+FLAT_TOP_SPEF ?= $(BUILD)/meq_top/12_eco.spef
+FLAT_TOP_FROM_ODB :=
+else
+FLAT_TOP_NETLIST ?= $(FLAT)/from_odb/meq_top.v
+FLAT_TOP_SPEF ?= $(FLAT)/from_odb/meq_top_estimated.spef
+FLAT_TOP_FROM_ODB := flat-top-from-odb
+endif
+FLAT_TOP_SPEF_ESTIMATED := $(if $(filter $(FLAT)/from_odb/meq_top_estimated.spef,$(FLAT_TOP_SPEF)),1,0)
+
+.PHONY: flat-top-from-odb check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad
+
+flat-top-from-odb:
+	@test -n "$(FLAT_TOP_ODB)" || { echo "FLAT_TOP_ODB is not set"; exit 1; }
+	@rm -rf $(FLAT)/from_odb && mkdir -p $(FLAT)/from_odb
+	@FLOW_ROOT=$(CURDIR) FLAT_OUT=$(FLAT)/from_odb FLAT_TOP_ODB=$(FLAT_TOP_ODB) \
+	  $(PNR_RUN) checks/flat_from_odb.tcl > $(FLAT)/from_odb/write.log 2>&1 \
+	  || { tail $(FLAT)/from_odb/write.log; echo "no netlist from $(FLAT_TOP_ODB)"; exit 1; }
+	@echo "wrote $(FLAT)/from_odb/meq_top.v and meq_top_estimated.spef from $(FLAT_TOP_ODB)"
+
+# $(1) output folder, $(2) further variables
+flat_env = FLOW_ROOT=$(CURDIR) FLAT_OUT=$(1) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_SPEF_ESTIMATED=$(FLAT_TOP_SPEF_ESTIMATED) \
+	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) $(2)
+
+# Sessions run side by side, each with its own log. The summary fails a session that
+# left no result, so a crash or a missing input fails the check.
+# $(1) script, $(2) output folder, $(3) sessions as MODE_CORNER, $(4) further variables
+flat_sessions = rm -rf $(2) && mkdir -p $(2) && \
+	printf '%s\n' $(3) | xargs -P $(FLAT_JOBS) -I @ bash -c 'session=@; \
+	  FLAT_MODE=$${session%_*} FLAT_CORNER=$${session\#\#*_} $(call flat_env,$(2),$(4)) \
+	  $(PNR_RUN) $(1) > $(2)/$$session.log 2>&1'; \
+	FLAT_SESSIONS="$(3)" $(call flat_env,$(2),$(4)) tclsh checks/flat_summary.tcl > $(2)/summary.log 2>&1
+
+flat_session_list = $(foreach mode,$(1),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+check-flat-timing: $(FLAT_TOP_FROM_ODB)
+	@$(call flat_sessions,checks/flat_timing.tcl,$(FLAT)/timing,$(call flat_session_list,$(FLAT_MODES)),); \
+	  status=$$?; $(call verdict,$(FLAT)/timing/summary.log)
+
+check-clocks: $(FLAT_TOP_FROM_ODB)
+	@$(call flat_sessions,checks/clock_figures.tcl,$(FLAT)/clocks,$(call flat_session_list,$(FLAT_MODES)),); \
+	  status=$$?; $(call verdict,$(FLAT)/clocks/summary.log)
+
+# The timing case shortens the core clock in a copy of the functional constraints, and
+# the clock case delays the phase of u_ant1 at its port.
+FLAT_PERIOD_CASE := tests/cases/flat_period_short
+FLAT_PERIOD_SDC := $(FLAT)/period_short/meq_top_func.sdc
+check-flat-timing-bad: $(FLAT_TOP_FROM_ODB)
+	@mkdir -p $(dir $(FLAT_PERIOD_SDC))
+	@sed -f $(FLAT_PERIOD_CASE)/period.sed constraints/meq_top_func.sdc > $(FLAT_PERIOD_SDC)
+	@if cmp -s constraints/meq_top_func.sdc $(FLAT_PERIOD_SDC); then \
+	  echo "$(FLAT_PERIOD_CASE) no longer changes constraints/meq_top_func.sdc"; exit 1; fi
+	@$(call flat_sessions,checks/flat_timing.tcl,$(FLAT)/period_short/run,func_SS,FLAT_SDC=$(FLAT_PERIOD_SDC)); \
+	  status=$$?; $(call expect_failure,$(FLAT)/period_short/run/summary.log,$(FLAT_PERIOD_CASE))
+
+FLAT_CLOCK_CASE := tests/cases/clock_phase_late
+check-clocks-bad: $(FLAT_TOP_FROM_ODB)
+	@$(call flat_sessions,checks/clock_figures.tcl,$(FLAT)/phase_late,shift_SS,FLAT_EXTRA=$(FLAT_CLOCK_CASE)/delay.tcl); \
+	  status=$$?; $(call expect_failure,$(FLAT)/phase_late/summary.log,$(FLAT_CLOCK_CASE))
