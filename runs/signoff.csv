@@ -1,0 +1,17 @@
+name,figure,value
+meq_antenna,bench_sustained_from_ns,6677.5
+meq_antenna,bench_sustained_to_ns,28349.5
+meq_antenna,bench_symbol_cycles,2
+meq_antenna,cell_area_um2,3688.19
+meq_antenna,core_area_um2,7978.18
+meq_antenna,die_area_um2,7978.18
+meq_antenna,excepted_endpoints,44
+meq_antenna,exceptions,18
+meq_antenna,hold_slack_ns,0.008355
+meq_antenna,max_delays_ns,1
+meq_antenna,period_ns,1
+meq_antenna,power_mw,18.8235
+meq_antenna,setup_slack_ns,0.016535
+meq_antenna,synth_cells,24446
+meq_antenna,timed_endpoints,20070
+meq_antenna,wire_length_um,141445
