@@ -334,7 +334,7 @@ ci_step = mkdir -p $(CI_OUT); start=$$(date +%s); \
 .PHONY: ci ci-rtl-meq_antenna ci-rtl-meq_top ci-layout
 
 # $(1) level
-ci_rtl = $(call ci_step,signoff-rtl-$(1),signoff run signoff/$(1).toml --only lock$(comma)design$(comma)bench$(comma)mutants \
+ci_rtl = $(call ci_step,signoff-rtl-$(1),signoff run signoff/$(1).toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage \
 	  -j $(CI_JOBS) --out $(CI_OUT)/$(1).rtl)
 
 ci-rtl-meq_antenna:

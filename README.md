@@ -39,7 +39,7 @@ are ideal until the trees are built, so placed slack is an estimate.
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design
-and bench checks with mutants at both levels, the flow through global
+and bench checks with mutants and coverage at both levels, the flow through global
 placement of the partition, the equivalence of that netlist with the RTL,
 the sign-off command's early checks at both levels and the floorplan
 check. `.ci/run` installs what it needs and calls it.
