@@ -45,12 +45,12 @@ set_output_delay {*}$core_outside -max 450 [get_ports {ring_out_data[*] ring_out
 set_output_delay {*}$core_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # SCAN DATA
-# Scan data is not used at speed. Timed on core_clk, the budget only bounds the run between
-# the chain ends and the west edge.
-set_input_delay {*}$core_outside -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# scan_en is held low, so no flop takes its scan input and the chain ends carry nothing that
+# is captured. The ports are bounded like asynchronous ones, which only keeps their wires short.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # RESETS
 # Both resets are asynchronous at the pins and reach only the first stage of their synchronizers.

@@ -52,8 +52,8 @@ set_output_delay {*}$core_outside -max 450 [get_ports {ring_out_data[*] ring_out
 set_output_delay {*}$core_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # SCAN DATA
-# Timed on core_clk as in capture, where only the run to the west edge counts, and on the
-# phase of their own chains as in shift.
+# Timed on the phase of their own chains as in shift. In the functional modes no flop takes
+# its scan input, and those modes only bound the wires.
 # Chains 0 to 3 are the top's, chains 4+6k to 9+6k are u_antk's.
 proc bus_bits {bus first count} {
     set names {}
@@ -63,10 +63,6 @@ proc bus_bits {bus first count} {
     return [get_ports $names]
 }
 
-set_input_delay {*}$core_outside -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 for {set phase 0} {$phase < 5} {incr phase} {
     set phase_outside [at_mean_arrival shift_clk_ph$phase]
     if {$phase == 0} {
@@ -76,10 +72,10 @@ for {set phase 0} {$phase < 5} {incr phase} {
         set first [expr {4 + 6 * ($phase - 1)}]
         set count 6
     }
-    set_input_delay {*}$phase_outside -max 2000 -add_delay [bus_bits scan_in $first $count]
-    set_input_delay {*}$phase_outside -min 0 -add_delay [bus_bits scan_in $first $count]
-    set_output_delay {*}$phase_outside -max 2000 -add_delay [bus_bits scan_out $first $count]
-    set_output_delay {*}$phase_outside -min 0 -add_delay [bus_bits scan_out $first $count]
+    set_input_delay {*}$phase_outside -max 2000 [bus_bits scan_in $first $count]
+    set_input_delay {*}$phase_outside -min 0 [bus_bits scan_in $first $count]
+    set_output_delay {*}$phase_outside -max 2000 [bus_bits scan_out $first $count]
+    set_output_delay {*}$phase_outside -min 0 [bus_bits scan_out $first $count]
 }
 
 # TEST CONTROLS

@@ -110,16 +110,6 @@ reason = "transfer register, held through the handshake and loaded on the synchr
 max_delay_ns = 1.0
 
 [[timing.port]]
-name = ["scan_in"]
-modes = ["func", "capture"]
-input_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = ["scan_out"]
-modes = ["func", "capture"]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
 name = ["fe_*", "fec_ready", "ring_in_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
