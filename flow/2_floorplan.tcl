@@ -153,12 +153,45 @@ proc partition_floorplan {} {
   place_pin_row [group_ports south] south [expr {$width / 2.0}] [edge_layer south]
 }
 
+# Rows inside a box, in um, are cut out. What stays of a row on either side remains a row.
+proc remove_rows {west east south north} {
+  set dbu_per_um [dbu]
+  set west [expr {round($west * $dbu_per_um)}]
+  set east [expr {round($east * $dbu_per_um)}]
+  set south [expr {round($south * $dbu_per_um)}]
+  set north [expr {round($north * $dbu_per_um)}]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $south || [$box yMax] > $north || [$box xMax] <= $west || [$box xMin] >= $east} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x [$box xMin]
+    set y [$box yMin]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set before [expr {($west - $x) / $step}]
+    if {$before > 0} {
+      odb::dbRow_create [block] ${name}_west $site $x $y $orient HORIZONTAL $before $step
+    }
+    set start [expr {$x + int(ceil(double($east - $x) / $step)) * $step}]
+    set after [expr {$sites - ($start - $x) / $step}]
+    if {$after > 0} {
+      odb::dbRow_create [block] ${name}_east $site $start $y $orient HORIZONTAL $after $step
+    }
+  }
+}
+
 # TOP
 # Lay out the partitions west to east, with the centre column between the pairs.
 proc top_floorplan {} {
   global die_width die_height corridor_height channel_width edge_margin
-  global site partition_master partition_instances macro_masters memory_halo memory_bottom
-  global tap_master tap_distance platform_dir out
+  global site partition_master partition_instances macro_masters memory_halo memory_edge memory_edge_gap
+  global memory_east_margin
+  global tap_master tap_distance platform_dir out mouth_keepout west_port_strip
 
   initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $site
@@ -196,24 +229,62 @@ proc top_floorplan {} {
   close $file
 
   # OUTPUT MEMORIES
-  # Two back-to-back pairs, pins facing out of each pair, on the south edge of the centre column.
+  # A row along one edge of the centre column, all unmirrored, so that each pin column faces
+  # a gap of its own and every pin lies on the M4 and M5 tracks. Mirrored copies put their
+  # pins off the M5 grid, and two pin columns facing one gap left the router short of tracks.
   set memories [insts_of_masters $macro_masters]
   set centre [expr {($centre_west + $centre_east) / 2.0}]
-  set gap [expr {($centre_east - $centre_west - 4 * $memory_width) / 3.0}]
-  set pair_west [snap_down [expr {$centre - $gap / 2.0 - 2 * $memory_width}] 0.432]
-  set pair_east [snap_down [expr {$centre + $gap / 2.0}] 0.432]
-  set bottom [snap_down $memory_bottom 0.048]
-  set locations [list \
-    $pair_west R0 [expr {$pair_west + $memory_width}] MY \
-    $pair_east R0 [expr {$pair_east + $memory_width}] MY]
-  foreach inst $memories {x orientation} $locations {
-    place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orientation -exact
+  set gap [expr {($centre_east - $centre_west - [llength $memories] * $memory_width - $memory_east_margin) / \
+    double([llength $memories])}]
+  if {$memory_edge eq "north"} {
+    set bottom [snap_down [expr {$die_height - $memory_edge_gap - $memory_height}] 0.048]
+  } else {
+    set bottom [snap_down $memory_edge_gap 0.048]
+  }
+  set index 0
+  foreach inst $memories {
+    set x [snap_down [expr {$centre_west + $gap + $index * ($memory_width + $gap)}] 0.432]
+    place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation R0 -exact
+    incr index
   }
 
-  # Rows above the partitions are too short for taps, so the halo takes them out.
-  set strip [expr {$die_height - $corridor_height - $partition_height + 0.1}]
+  # CHANNELS
+  # The channels carry the end partitions' ports to the corridor, so their rows are cut out
+  # before the taps go in, and no cell can stand in them or where they turn into the corridor.
+  foreach west [list [expr {$edge_margin + $partition_width}] [expr {$centre_east + $partition_width}]] {
+    remove_rows $west [expr {$west + $channel_width}] $corridor_height $die_height
+    remove_rows [expr {$west - $mouth_keepout}] [expr {$west + $channel_width + $mouth_keepout}] 0 $corridor_height
+  }
+
+  # The corridor under the end partitions takes no cells either. Logic placed there talks to
+  # the centre column over the corridor under the inner partitions, whose horizontal tracks
+  # the end partitions' ports already fill. A strip at the west edge is left for the buffers
+  # of the ring and scan ports.
+  set channel_west [expr {$edge_margin + $partition_width}]
+  set channel_east [expr {$centre_east + $partition_width + $channel_width}]
+  remove_rows $west_port_strip [expr {$channel_west - $mouth_keepout}] 0 $corridor_height
+  remove_rows [expr {$channel_east + $mouth_keepout}] $die_width 0 $corridor_height
+
+  # BUFFER-ONLY ROWS
+  # The corridor under the inner partitions carries the end partitions' ports, and the rows
+  # above the partitions the symbol inputs, so both take only the buffers that repair puts
+  # on those wires. Soft blockages keep the placer's logic out of them.
+  set dbu_per_um [dbu]
+  set partition_top [expr {$corridor_height + $partition_height}]
+  set buffer_areas [list \
+    [expr {$channel_west + $channel_width + $mouth_keepout}] 0 $centre_west $corridor_height \
+    $centre_east 0 [expr {$channel_east - $channel_width - $mouth_keepout}] $corridor_height \
+    0 $partition_top $die_width $die_height]
+  foreach {west south east north} $buffer_areas {
+    set blockage [odb::dbBlockage_create [block] [expr {round($west * $dbu_per_um)}] \
+      [expr {round($south * $dbu_per_um)}] [expr {round($east * $dbu_per_um)}] [expr {round($north * $dbu_per_um)}]]
+    $blockage setSoft
+  }
+
+  # The three rows above the partitions hold the buffers of the symbol inputs, whose pins
+  # lie right over the partitions' own.
   tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $memory_halo -halo_width_y [expr {max($memory_halo, $strip)}]
+    -halo_width_x $memory_halo -halo_width_y $memory_halo
 
   # PINS
   # Each symbol lane lands straight over the partition pin that it feeds.

@@ -13,13 +13,17 @@ set synth_effort medium
 set die_width 480.0
 set die_height 96.0
 set corridor_height 12.96          ;# 48 rows under the partitions
-set channel_width 12.0
+set channel_width 6.912             ;# 444 vertical tracks for the 265 ports
 set edge_margin 1.728
+set mouth_keepout 6.0               ;# no cells where a channel turns into the corridor
+set west_port_strip 12.0            ;# corridor kept for the west ports' buffers
 
 # MEMORIES
 # The halo matches the row cut beside the partitions, whose channels need their rows.
 set memory_halo 1.0
-set memory_bottom 3.0               ;# room for the FEC pins below
+set memory_edge north               ;# edge of the centre column that the register files stand on
+set memory_edge_gap 3.0             ;# room for the pins of that edge
+set memory_east_margin 2.0          ;# past the last register file, whose pins face west
 
 # LAYERS
 set min_routing_layer M2
@@ -47,9 +51,11 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set chain_length_window 0.10
 set synchronizer_first_stage *first_stage*
+set scan_order_by_leaf 1           ;# after the tree, for hold in shift
 
 # PLACEMENT
 set place_density 0.60
+set place_routability 1             ;# the corridor's mouth at the centre column congests
 
 # CLOCK TREE
 # The trunks are routed on M5, whose 19 ohm/um the estimates take in place of the
