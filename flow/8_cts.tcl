@@ -16,7 +16,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 
 # PORT BUFFERS
 # Every port that meets logic directly gets a buffer of its own: an input drives only
-# the buffer, an output is driven only by one. Clock ports get their trees instead.
+# the buffer, an output is driven only by one. Clock ports get their trees instead. A port
+# that meets only partition pins is buffered inside the partition, and a buffer at the top
+# would stand far away, since no rows lie over the partitions.
 proc is_port_buffer {iterm} {
   return [string match BUF* [[[$iterm getInst] getMaster] getName]]
 }
@@ -30,7 +32,7 @@ foreach bterm [[block] getBTerms] {
   set bare 0
   foreach iterm [$net getITerms] {
     set direction [expr {[$iterm isOutputSignal] ? "OUTPUT" : "INPUT"}]
-    if {$direction eq [$bterm getIoType] && ![is_port_buffer $iterm]} {
+    if {$direction eq [$bterm getIoType] && ![is_port_buffer $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
       set bare 1
     }
   }
@@ -179,6 +181,121 @@ foreach iterm $memory_clocks {
   $iterm connect $best
   $best_driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
   puts "CLOCK [[$iterm getInst] getName] on [$best getName], [format %.1f [um $best_distance]] um from its buffer"
+}
+
+# SCAN ORDER BY LEAF
+# Links between flops on different leaves of the tree see the skew between the leaves and
+# the derates of their own branches, which in shift at FF asks for hold padding on most of
+# them. Where the level asks for it, each chain keeps its flops and its two ends, and its
+# inner flops are regrouped so that those of one leaf follow each other, the leaves in the
+# order of their flops' mean place along the stitched chain.
+proc read_chains {file} {
+  set chains {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^chain (\d+) length (\d+) in (\S+) out (\S+)} $line -> index length input output]} {
+      lappend chains [list $index $input $output {}]
+    } elseif {[string trim $line] ne ""} {
+      set chain [lindex $chains end]
+      lset chain 3 [concat [lindex $chain 3] [list [string trim $line]]]
+      lset chains end $chain
+    }
+  }
+  close $handle
+  return $chains
+}
+
+# A cell that drove only a removed link goes too, back to the first cell with other loads.
+proc sweep_unloaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [$net getFirstOutput]
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst] || [[$inst getMaster] isBlock]} {
+    return
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$input ne "NULL"} {
+    sweep_unloaded $input
+  }
+}
+
+set chains [read_chains $out/6_stitch.chains]
+set file [open $out/8_cts.chains w]
+foreach chain $chains {
+  lassign $chain index input output names
+  if {[info exists scan_order_by_leaf] && $scan_order_by_leaf && [llength $names] > 2} {
+    set inner [lrange $names 1 end-1]
+    set leaves [dict create]
+    set position 0
+    foreach name $inner {
+      set leaf [[[[block] findInst $name] findITerm CLK] getNet]
+      dict lappend leaves [$leaf getName] [list $position $name]
+      incr position
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+      set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+      lappend groups [list $mean [lmap member $members {lindex $member 1}]]
+    }
+    set order [list [lindex $names 0]]
+    foreach group [lsort -real -index 0 $groups] {
+      lappend order {*}[lindex $group 1]
+    }
+    lappend order [lindex $names end]
+
+    # Every flop but the first takes its scan input from its new predecessor's output. The
+    # old links come off first, so that no output net goes before it is used again.
+    set old_nets {}
+    for {set position 1} {$position < [llength $order]} {incr position} {
+      set scan_input [[[block] findInst [lindex $order $position]] findITerm SI]
+      lappend old_nets [[$scan_input getNet] getName]
+      $scan_input disconnect
+    }
+    for {set position 1} {$position < [llength $order]} {incr position} {
+      set previous [[block] findInst [lindex $order [expr {$position - 1}]]]
+      set output [$previous findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create [block] "[$previous getName]_scan_q"]
+      }
+      [[[block] findInst [lindex $order $position]] findITerm SI] connect [$output getNet]
+    }
+    foreach name [lsort -unique $old_nets] {
+      set net [[block] findNet $name]
+      if {$net ne "NULL"} {
+        sweep_unloaded $net
+      }
+    }
+    puts "SCAN chain $index regrouped over [dict size $leaves] leaves"
+    set names $order
+  }
+  puts $file "chain $index length [llength $names] in $input out $output"
+  foreach name $names {
+    puts $file "  $name"
+  }
+}
+close $file
+
+# RING TREE
+# In shift and capture one clock reaches both domains of the top through their own muxes,
+# and the ring domain's tree comes out far shorter. It is delayed at its root to the core
+# domain's mean, so that scan links between the domains need no hold padding.
+if {$role eq "top"} {
+  set ring_pins [register_clock_pins ring_clk]
+  set core_pins [lmap pin [register_clock_pins core_clk] {expr {$pin in $ring_pins ? [continue] : $pin}}]
+  estimate_parasitics -placement
+  balance_tree [lindex $shift_phases 0] slow $ring_pins $core_pins $clock_delay_buffer placement
 }
 
 # SHIFT PHASES

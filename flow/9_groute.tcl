@@ -9,6 +9,9 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # GLOBAL ROUTE
+# The router writes its congestion report only when it leaves overflow, so an old one goes
+# first, or the gate below would read it.
+file delete -force $out/9_groute.congestion.rpt
 global_route -congestion_report_file $out/9_groute.congestion.rpt -congestion_iterations 100
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -18,6 +21,23 @@ report_worst_slack -min -digits 1
 # Wires are now known, so slew, load and timing are repaired once more. The routes of
 # every net that a repair touches are updated at the end.
 global_route -start_incremental
+
+# TREE BALANCE
+# The routed trees run later than their estimate at the tree. The ring domain's tree is
+# brought back to the core domain's in shift, and the partitions' flops to the mean of the
+# top's own core registers, for the skew over the flat design, before the repairs see the
+# new clock arrivals.
+if {$role eq "top"} {
+  set_mode func
+  set ring_pins [register_clock_pins ring_clk]
+  set core_pins [register_clock_pins core_clk]
+  set_mode shift
+  balance_tree [lindex $shift_phases 0] shift_slow $ring_pins $core_pins $clock_delay_buffer global_routing
+  set_mode func
+  balance_partition_clocks core_clk core_clk $clock_delay_buffer func_slow
+  read_mode_constraints
+  estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -212,6 +212,109 @@ proc align_phases {phases buffer} {
   }
 }
 
+# Mean insertion of a partition's own tree at a clock pin, midway between the shortest and
+# the longest clock tree path that its timing view states for the smallest input slew.
+proc partition_insertion {lib pin} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set at [string first "pin(\"$pin\")" $text]
+  if {$at < 0} {
+    error "$lib has no pin $pin"
+  }
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set found [string first "timing_type : $kind" $text $at]
+    if {$found < 0 || ![regexp -start $found {values\("([-0-9.]+)} $text -> value]} {
+      error "$lib states no $kind at $pin"
+    }
+    lappend paths $value
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+
+# Delays a clock at each partition's pin until the partition's flops, by its own insertion,
+# come within half a buffer of the mean arrival at the level's own registers, at the slow
+# corner and without derates.
+proc balance_partition_clocks {clock pin_name buffer scene} {
+  global partition_master
+  unset_timing_derate
+  set lib [lindex [env_list FLOW_VIEW_LIBS_SS] 0]
+  set inside [partition_insertion $lib $pin_name]
+  set target [mean_latency $clock $scene [register_clock_pins $clock]]
+  foreach inst [insts_of_masters $partition_master] {
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    set arrival [expr {[mean_latency $clock $scene [list $pin]] + $inside}]
+    set before $arrival
+    set added 0
+    set step 0.0
+    while {$arrival + $step / 2 < $target} {
+      set name [$inst getName]_${pin_name}_delay
+      insert_buffer -load_pins $pin -buffer_cell $buffer -buffer_name $name -net_name $name
+      incr added
+      if {$added > 20} {
+        error "[$inst getName]/$pin_name needs over 20 buffers to reach [format %.1f $target] ps"
+      }
+      estimate_parasitics -global_routing
+      set previous $arrival
+      set arrival [expr {[mean_latency $clock $scene [list $pin]] + $inside}]
+      set step [expr {$arrival - $previous}]
+    }
+    puts [format "CLOCK %s/%s delayed by %d buffers, its flops from %.1f to %.1f ps, target %.1f ps" \
+      [$inst getName] $pin_name $added $before $arrival $target]
+  }
+}
+
+# The net at the root of the tree that clocks a register: the output of the first cell
+# ahead of it that is not a clock buffer.
+proc tree_root {pin} {
+  global clock_buffers clock_delay_buffer
+  set iterm [[block] findITerm [get_full_name $pin]]
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$master ni $clock_buffers && $master ne $clock_delay_buffer} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Delays the tree of one group of registers at its root until their mean arrival comes
+# within half a buffer of another group's, at the slow corner and without derates. The
+# root is the one that most of the group shares.
+proc balance_tree {clock scene pins target_pins buffer parasitics} {
+  unset_timing_derate
+  set roots [dict create]
+  foreach pin $pins {
+    dict incr roots [[tree_root $pin] getName]
+  }
+  set root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
+  set target [mean_latency $clock $scene $target_pins]
+  set arrival [mean_latency $clock $scene $pins]
+  set before $arrival
+  set added 0
+  set step 0.0
+  while {$arrival + $step / 2 < $target} {
+    set name ${root}_delay
+    insert_buffer -net $root -buffer_cell $buffer -buffer_name $name -net_name $name
+    incr added
+    if {$added > 30} {
+      error "$root needs over 30 buffers to reach [format %.1f $target] ps"
+    }
+    estimate_parasitics -$parasitics
+    set previous $arrival
+    set arrival [mean_latency $clock $scene $pins]
+    set step [expr {$arrival - $previous}]
+  }
+  puts [format "CLOCK tree at %s delayed by %d buffers, %d registers from %.1f to %.1f ps, target %.1f ps" \
+    $root $added [llength $pins] $before $arrival $target]
+}
+
 # Smallest, mean and largest latency at the registers of each clock in each mode, without
 # derates. Derates are cleared for this, so it comes last in a report.
 proc clock_tree_figures {} {
@@ -279,6 +382,16 @@ proc detailed_route_violations {report} {
   set count [regexp -all -line {^\s*violation type} [read $file]]
   close $file
   return $count
+}
+
+# A first pass may be taken on to GDS and sign-off with the router's violations left in,
+# when FLOW_ACCEPT_ROUTE_VIOLATIONS is 1 on make's command line. The stage says so.
+proc accept_route_violations {violations} {
+  if {[info exists ::env(FLOW_ACCEPT_ROUTE_VIOLATIONS)] && $::env(FLOW_ACCEPT_ROUTE_VIOLATIONS) eq "1"} {
+    puts "ROUTE $violations violations left in for a first pass"
+    return 1
+  }
+  return 0
 }
 
 # The kit has one set of extraction rules, so every corner reads the same parasitics.
