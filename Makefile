@@ -83,6 +83,8 @@ $(BUILD)/meq_top/1_synth.stamp: $(BUILD)/meq_antenna/abstract.stamp
 # each sign-off mode, and the top times the partition by its routed views, one library per
 # corner.
 CLOSING_COMMON := flow/closing.tcl
+# 1 takes a level on to GDS and sign-off with the router's violations left in (a first pass).
+ACCEPT_ROUTE_VIOLATIONS ?= 0
 mode_sdcs = $(wildcard constraints/$(1)_*.sdc)
 ROUTED_VIEWS := $(CURDIR)/$(BUILD)/meq_antenna/views
 ROUTED_LEFS_meq_top := $(ROUTED_VIEWS)/meq_antenna.lef
@@ -90,6 +92,7 @@ ROUTED_GDS_meq_top := $(ROUTED_VIEWS)/meq_antenna.gds
 ROUTED_LIBS_meq_top = $(foreach corner,SS TT FF,$(ROUTED_VIEWS)/meq_antenna_$(corner).lib)
 
 closing_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(1) \
+	FLOW_ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS) \
 	FLOW_SDC=$(abspath $(SDC_$(1))) FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(FLOW_HOOKS) \
 	FLOW_VIEW_LEFS="$(ROUTED_LEFS_$(1))" FLOW_VIEW_GDS="$(ROUTED_GDS_$(1))" \
 	$(foreach corner,SS TT FF,FLOW_VIEW_LIBS_$(corner)="$(filter %_$(corner).lib,$(ROUTED_LIBS_$(1)))")
@@ -319,6 +322,37 @@ figures:
 
 clean:
 	rm -rf $(BUILD)/meq_antenna $(BUILD)/meq_top $(BUILD)/checks
+
+# SIGN-OFF
+# Every level is built from its sources to GDS and views, the sign-off command runs whole at
+# each level, one after the other, and the project's own checks run on the routed design.
+# Every step runs even when one before it failed, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff-runs
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OWN_CHECKS := chain-definitions check-scan-shift-routed check-scan-shift-routed-top \
+  check-reset-unknown check-flat-timing check-clocks check-shift-ir check-floorplan check-floorplan-top \
+  check-cell-mix check-chain-balance
+SIGNOFF_BAD_CASES := project-checks-bad check-scan-shift-routed-bad check-flat-timing-bad check-clocks-bad \
+  check-shift-ir-bad
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.failed
+	@$(MAKE) --no-print-directory layout > $(SIGNOFF_OUT)/layout.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_OUT)/layout.log; touch $(SIGNOFF_OUT)/layout.failed; }
+	@for level in meq_antenna meq_top; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || touch $(SIGNOFF_OUT)/$$level.failed; \
+	done
+	@for check in $(SIGNOFF_OWN_CHECKS) $(SIGNOFF_BAD_CASES); do \
+	  if $(MAKE) --no-print-directory $$check LAYOUT_STAGE=final \
+	    > $(SIGNOFF_OUT)/$$check.log 2>&1; then echo "PASS  $$check"; \
+	  else echo "FAIL  $$check, see $(SIGNOFF_OUT)/$$check.log"; touch $(SIGNOFF_OUT)/$$check.failed; fi; \
+	done
+	@failed=$$(ls $(SIGNOFF_OUT)/*.failed 2>/dev/null | wc -l); \
+	  if [ $$failed -ne 0 ]; then echo "make signoff: $$failed steps failed"; exit 1; fi; \
+	  echo "make signoff: every level signed off and every own check passed"
 
 # CONTINUOUS INTEGRATION
 # Each step prints CI PASS or CI FAIL with its name; make ci fails if any step failed.

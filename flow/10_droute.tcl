@@ -12,7 +12,7 @@ puts "ROUTE $violations violations after detailed route"
 
 flow_hook droute_end
 save_stage 10_droute
-if {$violations > 0} {
+if {$violations > 0 && ![accept_route_violations $violations]} {
   error "detailed route left $violations violations, see $out/10_droute.drc.rpt"
 }
 

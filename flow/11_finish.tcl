@@ -14,14 +14,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 detailed_route -check_only -output_drc $out/11_finish.drc.rpt
 set violations [detailed_route_violations $out/11_finish.drc.rpt]
 puts "ROUTE $violations violations with fill"
-if {$violations > 0} {
+if {$violations > 0 && ![accept_route_violations $violations]} {
   error "fill left $violations routing violations, see $out/11_finish.drc.rpt"
 }
 
 flow_hook finish_end
 save_stage 11_finish
-write_db $out/final.odb
-write_def $out/final.def
 
 extract_stage 11_finish
 report_closing 11_finish $out/11_finish.spef

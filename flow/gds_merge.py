@@ -65,5 +65,9 @@ for index in layout.layer_indexes():
         target = layout.layer(info.layer, DRAWN)
         top.shapes(target).insert(top.shapes(index))
 
-layout.write(out)
+# Without time stamps the same layout always gives the same file, which sign-off's
+# comparison of a partition's GDS between levels needs.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"gds_merge: wrote {out} with {len(placed)} cells placed, {len(missing)} of them empty")
