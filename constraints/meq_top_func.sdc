@@ -22,6 +22,19 @@ foreach pin [concat [all_registers -clock ring_clk -clock_pins] [get_pins -of_ob
 }
 set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] $ring_clock_pins
 
+# A partition read as its timing view, as in the layout flow, keeps the capture arcs from
+# core_clk to its ring ports, which test_mode closes inside it. They are cut here. Read flat,
+# as sign-off reads it, the partition has no such view and the mux above cuts them.
+if {[llength [get_lib_cells -quiet */meq_antenna]]} {
+    set ring_ports {ring_in_valid ring_out_valid}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend ring_ports "ring_in_data\[$bit\]" "ring_out_data\[$bit\]"
+    }
+    foreach port $ring_ports {
+        set_disable_timing -from core_clk -to $port [get_cells -filter "ref_name == meq_antenna" *]
+    }
+}
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

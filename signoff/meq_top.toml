@@ -25,9 +25,9 @@ sdc = ["constraints/meq_top_capture.sdc"]
 # MACROS
 [[macro]]
 name = "meq_antenna"
-lef = "build/meq_antenna/meq_antenna.lef"
-gds = "build/meq_antenna/final.gds"
-lib = { slow = "build/meq_antenna/meq_antenna_SS.lib", typical = "build/meq_antenna/meq_antenna_TT.lib", fast = "build/meq_antenna/meq_antenna_FF.lib" }
+lef = "build/meq_antenna/views/meq_antenna.lef"
+gds = "build/meq_antenna/views/meq_antenna.gds"
+lib = { slow = "build/meq_antenna/views/meq_antenna_SS.lib", typical = "build/meq_antenna/views/meq_antenna_TT.lib", fast = "build/meq_antenna/views/meq_antenna_FF.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
