@@ -206,3 +206,97 @@ Every bench run named there passes on the RTL (sign-off bench check, 12 of
      - low
      - They are ignored and passed on.
      - bench run ``ring``
+
+Top floorplan and clock balancing
+---------------------------------
+
+The top level's floorplan and tree balancing changed once the top was taken
+through its tree and global route (runs/, record 09). A reviewer with only
+the requirements and the plan worked cases through the changed plan. The
+findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The partitions' ``core_clk`` pins can only be delayed. Were the tree
+       builder to balance each pin as a plain sink, the partitions' flops
+       would arrive later than the top's by their own insertion (about
+       200 ps at SS), and padding would make it worse.
+     - high
+     - The step prints each partition's arrival against the target and pads
+       only an early one. In the routed runs all four partitions arrived 36
+       to 76 ps early at global route, because the tree to the top's own
+       flops passes a mux and about nine levels. A late partition would be
+       seen in the stage's log and in the flat clock figures.
+     - flow log of 9_groute; own clock figures on the flat routed design
+   * - T2
+     - The corridor under the inner partitions (472 tracks on M4 and M6)
+       cannot carry the end partitions' 265 ports, the west-edge signals
+       bound east and the nets of the top's cells placed there, while the
+       centre column alone would run at 93%.
+     - high
+     - The channels are narrowed from 12 um to 6.912 um (444 vertical
+       tracks, 60% used by the ports) and the inner partitions move out,
+       which widens the centre column from 58.56 to 68.736 um. The room
+       table in Sizes gives the area left to the top's cells.
+     - global route overflow in runs/, record 09
+   * - T3
+     - The register files' outline was not stated, and a larger macro would
+       not fit two back-to-back pairs across the column.
+     - medium
+     - The plan states the outline (8.36 x 33.6 um each, pins on the long
+       side) and derives the column's free area from it. The four stand in
+       one unmirrored row along the north edge, each pin column facing a gap
+       of its own, after back-to-back pairs left the detailed router over a
+       thousand violations at their pins.
+     - floorplan check (macros inside the core, clear of each other)
+   * - T4
+     - Aligning means does not bound skew or offsets at the flops.
+     - medium
+     - None in the flow. The targets are measured at every flop by the own
+       clock figures script at SS and FF, which fails on any miss.
+     - own clock figures (``make check-clocks``)
+   * - T5
+     - The plan named no supply for the top's cells outside the centre
+       column.
+     - medium
+     - The top's grid runs its rails on every row of the core and its
+       straps over the whole strip. The own shift IR check and the sign-off
+       IR check solve the drop at every cell.
+     - sign-off ir; own shift IR check
+   * - T6
+     - The partition outline keeps 0.6% of spare area, not 2%.
+     - low
+     - Figure corrected. The partition routed at 55.5% with its tree and hold
+       buffers, and passed sign-off.
+     - runs/, record 08
+   * - T7
+     - The longest LMS flight is about 230 to 270 um of route, not 140 um.
+     - low
+     - Figure corrected; the flight still takes about 560 ps of its cycle.
+     - sign-off slack of the top
+   * - T8
+     - The inner partitions' place misses some layers' track grid.
+     - low
+     - None. The partitions' east ports are on M4 and north ports on M5, and
+       the router reaches them.
+     - sign-off routing
+   * - T9
+     - Three scan ratios were rounded the wrong way.
+     - low
+     - Corrected (1.67, 1.17 and 0.60 to 0.73).
+     - none
+   * - T10
+     - "Keeps its two ends" was ambiguous; a regrouped chain could end on a
+       synchronizer's first stage.
+     - low
+     - The first and last flops keep their places, so the chain's last flop
+       is the stitched one, which the stitch already keeps off a first stage.
+     - chain definition check (no chain ends on a first stage)

@@ -40,8 +40,11 @@ Scan protocol
 * Capture: ``scan_en`` = 0, ``test_mode`` = 1. ``core_clk`` clocks every
   flop, the ring domain included.
 * The scan flops have an inverting output, so each chain inverts at every
-  stage. The chain definition file of the hand-off lists each chain's
-  ports, phase, length and cells in order.
+  stage. The chain definition file of the hand-off
+  (``views/LEVEL.chains.txt``, written by ``make chain-definitions``)
+  lists each chain's ports, phase, clock, length, polarity at ``scan_out``
+  and cells in order. At the top the chains are regrouped by clock leaf
+  after the tree, so the file, not the stitch order, gives the order.
 
 Pin orders
 ----------
@@ -56,17 +59,17 @@ partition, so the mirrored pair has its bits in falling order:
 ports                          x (um)               order west to east
 =============================  ===================  =========================
 ``fe_data[19:0]`` (antenna 0)  25.3 to 28.0         bit 0 (Q[0]) to bit 19 (I[9])
-``fe_data[39:20]`` (antenna 1) 135.8 to 138.5       bit 20 to bit 39
+``fe_data[39:20]`` (antenna 1) 130.7 to 133.5       bit 20 to bit 39
 ``fe_valid``, ``fe_pilot``,    239.8 to 240.2       as listed
 ``core_clk``, ``core_rst_n``
-``fe_data[59:40]`` (antenna 2) 341.5 to 344.2       bit 59 to bit 40
+``fe_data[59:40]`` (antenna 2) 346.6 to 349.3       bit 59 to bit 40
 ``fe_data[79:60]`` (antenna 3) 452.0 to 454.7       bit 79 to bit 60
 =============================  ===================  =========================
 
 South edge (decoder), west to east, under the centre column:
-``fec_data[0]`` at x 213.0 up to ``fec_data[95]`` at x 265.9, so stream 0
-(bits 23 .. 0) is westmost, then ``fec_ready`` (266.5) and ``fec_valid``
-(267.0).
+``fec_data[0]`` at x 207.9 up to ``fec_data[95]`` at x 270.7, so stream 0
+(bits 23 .. 0) is westmost, then ``fec_ready`` (271.4) and ``fec_valid``
+(272.0).
 
 West edge (test controller and register ring), south to north, all within
 the corridor's height:

@@ -320,6 +320,18 @@ phase, and the phase offsets at the flops to 1 ns plus or minus 100 ps. All
 five phases share one insertion target at their flops, at SS and FF; the
 shorter trunks are padded with the same buffers and wire.
 
+The top's trees are balanced in three steps, since the tree builder balances
+neither the two muxes' trees of one clock nor the partitions' own insertion:
+
+- Each phase is delayed at its port to the latest phase's mean arrival at
+  the flops, the partitions' insertion included (after the tree).
+- In shift and capture the ring domain's tree is delayed at its root to the
+  core domain's mean arrival (after the tree and again after global routing,
+  whose wires make the trees slower than their estimate).
+- Each partition's ``core_clk`` pin is delayed until the partition's flops,
+  by the mean insertion that its timing view states, meet the mean of the
+  top's own core registers (after global routing).
+
 Scan
 ----
 
@@ -327,9 +339,16 @@ Every flop is a scan flop (``SDFHx*``, output QN, so a chain inverts at each
 stage). The top has four chains on phase 0 and each partition six on its
 phase, 28 in all, with lengths within 10% of each other. For equal lengths
 the top needs 4/6 of a partition's registers, so the ratio must lie in 0.60
-to 0.74. A chain never leaves its level or phase, so no lockup latch is
+to 0.73. A chain never leaves its level or phase, so no lockup latch is
 needed, and no chain ends on the first stage of a synchronizer. The tester
 changes ``scan_en`` and ``test_mode`` only while the clocks are stopped.
+
+Chains are stitched by place after the first global placement. At the top
+they are regrouped once the tree stands: each chain keeps its flops and its
+two ends, and the flops of one leaf buffer follow each other. A link between
+two leaves sees their skew and the derates of both branches, which in shift
+at FF asked for hold padding on most links. The hand-off chain file gives
+the final order.
 
 Sizes
 -----
@@ -350,19 +369,31 @@ Two taps come nearest the estimate of 27,000 cells. With the 12-bit
 gradient the partition would need 10,350 um2 at 52%, against the 8,400 um2
 that the strip leaves it, so the gradient is formed at 8 bits.
 
-The top synthesizes to about 18,000 cells and 5,400 registers, 1.68 times a
-partition's registers. Equal chains need 0.60 to 0.74 (see Scan), and no
-legal ``TAPS`` reaches it: at three taps the ratio is still 1.18 and the
+The top synthesizes to about 18,000 cells and 5,400 registers, 1.67 times a
+partition's registers. Equal chains need 0.60 to 0.73 (see Scan), and no
+legal ``TAPS`` reaches it: at three taps the ratio is still 1.17 and the
 partition no longer fits. The top's registers are set by the specification,
 chiefly the five copies of the 386-bit pilot set (staged, committed and
 transfer in the ring node, two banks in the core, about 1,930), the 16
 intervals of phases and the four streams' pipeline registers of the LMS
 loop (about 750). The chain target is therefore missed and stays open.
 
-The top's area is the second open point. Its cells take about 3,850 um2 when
-placed and 4,170 um2 after the clock tree, against about 4,500 um2 of free
-area in the centre column beside the register files, so they spill into the
-corridor and the channels and congest them (runs/, record 06).
+The top's cells take about 3,700 um2 when placed and 3,900 um2 after global
+routing. The room left to them (see Floorplan, Top):
+
+==========================================  =======  =====================
+area                                        um2      cells
+==========================================  =======  =====================
+centre column, 68.736 x 96 um               6,599    logic
+register files, four of 8.36 x 33.6 um      -1,124
+strip at the west edge, 12 x 12.96 um       155      port buffers
+corridor under the inner partitions         2,398    repair buffers only
+three rows above the partitions             319      repair buffers only
+==========================================  =======  =====================
+
+The logic has about 5,600 um2, so the centre column runs at about two
+thirds, with the placer held to 60% and the rest spilling into the buffer
+rows only where repair needs them.
 
 Floorplan
 ---------
@@ -383,8 +414,9 @@ The outline follows from the placed scan netlist at 52% utilization::
     width     = 7,928 / 81.0 = 97.9 um, rounded up to 98.496 um (57 steps of 1.728 um)
 
 The growth allowance of 1% is the repair growth measured through placement.
-The clock tree and hold buffers come on top and are taken from the 2% the
-outline rounding leaves and from the channels. The two SRAMs stand back to
+The clock tree and hold buffers come on top, in the 0.6% that the outline
+rounding leaves (50 um2) and the margin of the target; the routed partition
+stands at 55.5%, taps and fill aside (runs/, record 08). The two SRAMs stand back to
 back against the north edge, R0 and MY, so both pin columns face the logic.
 ``sym_data`` enters on the north edge next to them, the 265 centre-facing
 ports are spread over the east edge, and the clocks, resets, ring and scan
@@ -398,23 +430,48 @@ Top
 item                      place (um)
 ========================  =====================
 ``u_ant0``                x 1.728, y 12.96
-``u_ant1``                x 112.224, y 12.96
-centre column             x 210.72 to 269.28
-``u_ant2`` (MY)           x 269.304, y 12.96
+``u_ant1``                x 107.136, y 12.96
+centre column             x 205.632 to 274.368
+``u_ant2`` (MY)           x 274.392, y 12.96
 ``u_ant3`` (MY)           x 379.8, y 12.96
 corridor                  y 0 to 12.96 (48 rows)
 ========================  =====================
 
 The channel between ``u_ant0`` and ``u_ant1``, and between ``u_ant2`` and
-``u_ant3``, is 12 um. A 12 um channel has about 770 vertical tracks on M3,
-M5 and M7, so the 265 centre-facing ports of ``u_ant0`` use about a third of
-it. The corridor under the partitions carries the end partitions' traffic
+``u_ant3``, is 6.912 um (four steps of 1.728 um). It has about 444 vertical
+tracks on M3, M5 and M7, so the 265 centre-facing ports of ``u_ant0`` use 60%
+of it. Narrower channels give the centre column its 68.736 um.
+
+The corridor under the partitions carries the end partitions' traffic
 east and west on M2, M4 and M6, because M7 is vertical and M8 and M9 carry
-only power. The four register files stand in two back-to-back pairs on the
-centre column's south edge, above the FEC pins. The longest flight of the LMS
-loop, from ``u_ant0``'s east edge to the middle of the centre column, is about
-140 um, and the partition registers its centre-facing ports, so each flight
-has a cycle of its own as the budget plans.
+only power. The four register files stand in a row along the centre
+column's north edge, 3 um below the die edge, all unmirrored, so that each
+pin column faces a gap of its own of about 8.3 um. Each is 8.36 x 33.6 um
+with its pins on the west side, 1,124 um2 for the four. A mirrored copy puts
+its pins off the M5 track grid, since the width is not a multiple of the
+track pitch. The longest flight of
+the LMS loop runs from ``u_ant0``'s east edge down the channel, along the
+corridor and into the centre column, about 230 to 270 um of route. The
+partition registers its centre-facing ports, so each flight has a cycle of
+its own as the budget plans, and takes about 560 ps of it.
+
+The top's cells are placed in the centre column and in the corridor under
+the inner partitions. Rows are cut out of the rest, so that no cell can
+stand there:
+
+- the channels, which carry the end partitions' ports to the corridor;
+- 6 um of corridor on either side of each channel's mouth, where that
+  traffic turns;
+- the corridor under the end partitions, apart from a 12 um strip at the
+  west edge for the buffers of the ring and scan ports. Logic placed there
+  talks to the centre column over the corridor under the inner partitions,
+  whose horizontal tracks the end partitions' ports already take.
+
+The corridor under the inner partitions and the rows above the partitions
+take only the buffers that repair puts on the wires that pass there. Soft
+blockages keep the placer's logic out of them. The corridor under the end
+partitions was open to cells at first, and global routing then left 1,956
+overflows (runs/, record 09).
 
 Power
 -----
