@@ -15,37 +15,47 @@ The design is not signed off. See "Status" below.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in runs/). Clocks
-are ideal until the trees are built, so placed slack is an estimate.
+Figures are from the runs named in the last column (records in runs/).
+Figures of the top come from its global route, with wires estimated from the
+global routes, since its detailed route is not clean yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | placed WNS 0 ps at both levels (worst +22 ps partition, +61 ps top), ideal clocks | 03, 04 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS, signed off; top: +36.3 ps at SS at global route | 08, 09 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition sign-off run: setup +17 ps (SS), hold -1.6 ps in shift at FF (missed); top not routed | 07 |
-| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; sign-off early checks pass at both levels | CI |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition) | partition 0.58% on the workload (18.8 mW); top not measured | 07 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | partition core skew 22 ps; top and phase offsets not measured | 07 |
-| hold buffers | under 8% of cell area | partition 1.5%; top 14% at global route (missed, not converged) | 06, 07 |
-| SLVT cells | at most 32% | 12.2% partition, 6.8% top, 11% overall (placed) | 03, 04 |
-| scan chains | 28, lengths within 10% | 28 chains: 24 of 538-539, 4 of 1,359 (60% apart): missed | 03, 04 |
-| partition utilization | 52% | 52.3% placed | 03 |
-| channels between instances | at most 12 um | 12.0 um | 03 |
-| size | about 124,000 cells, 12 SRAMs | 128,500 placed cells (4 x 25,812 + 25,235), 12 SRAMs | 03, 04 |
-
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps at FF, signed off; top at global route: hold +10 ps in every mode; flat on the global route: hold -25.4 ps in func at FF (missed) | 08, 09 |
+| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; the partition's sign-off passes them | 08 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition) | partition: functional 0.58% (18.8 mW), shift 0.21% of 1.0% at 1.25 x (11.8 mW); maps in doc/images; top not measured | 08, own shift IR check |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the top's global route: core 67.1 ps, phase 0 55.7 ps, phases 1-4 16.6 ps, offsets 983-1,035 ps (estimates) | 09 |
+| hold buffers | under 8% of cell area | partition 2.2%; top 6.1% at global route | 08, 09 |
+| SLVT cells | at most 32% | partition 27.8%; top 13.9% at global route | 08, 09 |
+| scan chains | 28, lengths within 10% | 24 of 538-539 and 4 of 1,359 flops (60% apart): missed | 03, 09 |
+| partition utilization | 52% | 52.3% placed, 55.5% routed with the tree and hold buffers | 03, 08 |
+| channels between instances | at most 12 um | 6.912 um | 09 |
+| size | about 124,000 cells, 12 SRAMs | 137,988: partition 27,709 routed cells x 4, top 27,152 at global route; 12 SRAMs | 08, 09 |
 
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design
-and bench checks with mutants and coverage at both levels, the flow through global
-placement of the partition, the equivalence of that netlist with the RTL,
-the sign-off command's early checks at both levels and the floorplan
-check. `.ci/run` installs what it needs and calls it.
+and bench checks with mutants and coverage at both levels, the flow through
+global placement of the partition, the equivalence of that netlist with the
+RTL, the sign-off command's early checks at both levels, the floorplan check
+and the own scan and reset checks with their bad cases. `.ci/run` installs
+what it needs and calls it.
 
-Other targets: `make antenna-place` and `make top-place` (the flow to
-detailed placement), `make pictures`, `make check-floorplan`.
+`make signoff` builds both levels from the sources to GDS and views, runs the
+sign-off command whole at each level and then the project's own checks on
+the routed design: the chain definitions and the scan shift simulation on
+the routed netlists, flat timing across the hierarchy, the clock figures at
+the flops, the shift IR drop, the floorplan, cell mix and chain balance
+checks, and the four-state reset simulation, each with its bad case. It runs
+outside CI.
+
+Other targets: `make antenna-views` and `make top-views` (layout and hand-off
+views of one level), `make chain-definitions`, `make check-flat-timing`,
+`make check-clocks`, `make check-shift-ir`, `make ir-pictures`, `make pictures`.
 
 Tools that the project needs:
 
@@ -53,7 +63,8 @@ Tools that the project needs:
   level (only SIGNOFF PASS is signed off);
 * the synthesis, layout, simulation and equivalence tools named in
   tools/README.rst, which also says which tool runs each step;
-* OpenROAD (pictures), Verilator, Python 3 with NumPy, GNU make.
+* OpenROAD (pictures), KLayout with its Python module (GDS merge, IR maps),
+  Verilator, Python 3 with NumPy, GNU make.
 
 ## Layout of the repository
 
@@ -73,21 +84,26 @@ Tools that the project needs:
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow to detailed
-placement are complete at full size, and CI passes (`make ci`, about 11
-minutes). Nothing is signed off. Every open item stands in signoff/pending with its
-figure. The main ones:
+The RTL is frozen at commit 220b97b. Later RTL changes need a reason from a
+report, a review or a failing test. The partition's outline follows from its
+placed scan netlist with a growth allowance of 1% (doc/plan.rst, Floorplan).
 
+The partition is signed off: its whole sign-off run gives SIGNOFF PASS
+(runs/, record 08, figures in runs/signoff.csv). The design as a whole is not
+signed off. Every open item stands in signoff/pending with its figure. The
+main ones:
+
+* The top routes globally without overflow, with timing met at SS and FF in
+  every mode and hold buffers at 6.1%, but its detailed route leaves 1,138
+  violations, mostly at the register files' densely spaced M4 pins and where
+  wires meet the partitions' pin edges (runs/, record 09). So the top has no
+  GDS, hand-off views or whole sign-off run yet, and flat timing, IR and the
+  clock figures of the top are estimates from its global route.
 * The four top chains are 2.5 times as long as the partitions' chains. The
-  top holds 1.68 times a partition's registers, where equal chains need
-  0.60 to 0.74, and no legal `TAPS` closes the gap (doc/plan.rst, Sizes).
-* The partition is routed and its whole sign-off run passes every check
-  but one: hold misses by 1.6 ps in shift mode at FF on a ring input
-  (runs/, record 07).
-* The top's clock tree and routing do not converge yet: global routing
-  leaves 788 overflows, -223 ps of setup and 14% hold buffers. Its 25,000
-  cells need more room than the 58 um centre column gives (doc/plan.rst,
-  Sizes), so they spill into the corridor and the channels.
+  top holds 1.67 times a partition's registers, where equal chains need
+  0.60 to 0.73, and no legal `TAPS` closes the gap (doc/plan.rst, Sizes).
+* Flat timing on the top's global route misses hold in func at FF by 25 ps
+  on scan links between the ring and core domains inside a partition, which
+  func times although `scan_en` is held low.
 
 The design review and its coverage are in doc/design_review.rst.
-
