@@ -30,25 +30,6 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 for {set phase 0} {$phase < 5} {incr phase} {
     set phase_outside($phase) [at_mean_arrival shift_clk_ph$phase]
-    set phase_inside($phase) 0
-}
-
-# PARTITION PHASES IN THE LAYOUT FLOW
-# Phases 1 to 4 clock only the partitions. Where these are hard macros, the mean arrival sees
-# none of their flops and would count from the ideal edge, which asks for about 150 ps of hold
-# padding that the flat design does not need. There the budgets count from the partition's
-# clock pin plus the partition's own mean insertion at FF, which is exact for hold at FF.
-set partition_shift_insertion 118
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    for {set phase 1} {$phase < 5} {incr phase} {
-        if {"-reference_pin" ni $phase_outside($phase)} {
-            set clock_pin [get_pins -quiet u_ant[expr {$phase - 1}]/shift_clk]
-            if {[llength $clock_pin]} {
-                set phase_outside($phase) [list -clock shift_clk_ph$phase -reference_pin $clock_pin]
-                set phase_inside($phase) $partition_shift_insertion
-            }
-        }
-    }
 }
 
 proc bus_bits {bus first count} {
@@ -69,20 +50,19 @@ for {set phase 0} {$phase < 5} {incr phase} {
         set first [expr {4 + 6 * ($phase - 1)}]
         set count 6
     }
-    set_input_delay {*}$phase_outside($phase) -max [expr {2000 + $phase_inside($phase)}] [bus_bits scan_in $first $count]
-    set_input_delay {*}$phase_outside($phase) -min $phase_inside($phase) [bus_bits scan_in $first $count]
+    set_input_delay {*}$phase_outside($phase) -max 2000 [bus_bits scan_in $first $count]
+    set_input_delay {*}$phase_outside($phase) -min 0 [bus_bits scan_in $first $count]
     set_output_delay {*}$phase_outside($phase) -max 2000 [bus_bits scan_out $first $count]
     set_output_delay {*}$phase_outside($phase) -min 0 [bus_bits scan_out $first $count]
 }
 
 # FUNCTIONAL PORTS
-# The tester holds the inputs and ignores the outputs while shifting. Each port keeps the scan budget
-# on the phase of the level that it reaches.
-for {set lane 0} {$lane < 4} {incr lane} {
-    set phase [expr {$lane + 1}]
-    set_input_delay {*}$phase_outside($phase) -max [expr {2000 + $phase_inside($phase)}] [bus_bits fe_data [expr {20 * $lane}] 20]
-    set_input_delay {*}$phase_outside($phase) -min $phase_inside($phase) [bus_bits fe_data [expr {20 * $lane}] 20]
-}
+# The tester holds the inputs and ignores the outputs while shifting. The symbol inputs reach
+# only the partitions and are bounded like asynchronous ones, since a budget against a phase
+# that clocks no flop of the top would count from the ideal edge. The others keep the scan
+# budget on phase 0.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {fe_data[*]}]
+set_false_path -hold -from [get_ports {fe_data[*]}]
 set top_inputs [get_ports {fe_valid fe_pilot fec_ready ring_in_data[*] ring_in_valid}]
 set_input_delay {*}$phase_outside(0) -max 2000 $top_inputs
 set_input_delay {*}$phase_outside(0) -min 0 $top_inputs

@@ -110,7 +110,7 @@ reason = "transfer register, held through the handshake and loaded on the synchr
 max_delay_ns = 1.0
 
 [[timing.port]]
-name = ["fe_*", "fec_ready", "ring_in_*"]
+name = ["fe_valid", "fe_pilot", "fec_ready", "ring_in_*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
