@@ -46,9 +46,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports {ring_out_data[*] ring_out_v
 
 # SCAN DATA
 # scan_en is held low, so no flop takes its scan input and the chain ends carry nothing that
-# is captured. The ports are bounded like asynchronous ones, which only keeps their wires short.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# is captured. The ports are bounded like asynchronous ones, by the 2 ns of their shift budget,
+# which only keeps their wires short.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 2000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

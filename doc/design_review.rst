@@ -231,9 +231,10 @@ findings and what was done:
        200 ps at SS), and padding would make it worse.
      - high
      - The step prints each partition's arrival against the target and pads
-       only an early one. In the routed runs all four partitions arrived 36
-       to 76 ps early at global route, because the tree to the top's own
-       flops passes a mux and about nine levels. A late partition would be
+       only an early one. In the runs of record 09 all four partitions
+       arrived 4 to 76 ps early at global route, because the tree to the
+       top's own flops passes a mux and about nine levels. A first buffer
+       can overshoot: one partition landed 46 ps late in the last run. A late partition would be
        seen in the stage's log and in the flat clock figures.
      - flow log of 9_groute; own clock figures on the flat routed design
    * - T2

@@ -378,7 +378,7 @@ transfer in the ring node, two banks in the core, about 1,930), the 16
 intervals of phases and the four streams' pipeline registers of the LMS
 loop (about 750). The chain target is therefore missed and stays open.
 
-The top's cells take about 3,700 um2 when placed and 3,900 um2 after global
+The top's cells take about 3,700 um2 when placed and 3,800 um2 after global
 routing. The room left to them (see Floorplan, Top):
 
 ==========================================  =======  =====================

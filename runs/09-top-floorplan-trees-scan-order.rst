@@ -25,6 +25,8 @@ f      placement density 0.68                                   500       +7 ps 
 g      density 0.60, soft blockages keep logic out of the       0         +18 ps     4.7%
        corridor under the inner partitions and the rows above
 h      register files in one unmirrored row                     0         +36 ps     6.1%
+i      symbol inputs bounded in shift, scan inputs padded        0         +33 ps     4.8%
+j      scan ports bounded by 2 ns in func and capture            1         +25 ps     4.2%
 =====  =======================================================  ========  =========  ========
 
 Causes and fixes, in the order found:
@@ -35,6 +37,12 @@ Causes and fixes, in the order found:
   bounded like asynchronous ones. The symbol and scan inputs of phases 1 to
   4 were padded by 130 to 180 ps for hold, because in the flow the
   partitions are macros and the mean clock arrival saw none of their flops.
+  Counting those budgets from the partitions' clock pins removed the
+  padding, but sign-off, which times the top with the partitions' views
+  too, rejects a minimum input delay above zero there (early run of the
+  top). The symbol inputs, which the tester holds while shifting, are now
+  bounded like asynchronous ones in shift, and the scan inputs keep their
+  padding, at the west edge.
 - The congestion report placed the overflow in the corridor under
   ``u_ant1``, horizontal. At x = 150 um 634 nets crossed the corridor, 549
   of them between top cells, since the placer had put the ring node and a
@@ -48,25 +56,36 @@ Causes and fixes, in the order found:
   router writes none when it leaves no overflow. The stage now deletes it
   first. Runs a to f wrote their own reports.
 
-Flat clock figures on the global route of run h (own script, wires
-estimated from the global routes, so these are estimates): core skew 67.1 ps
-at SS and 61.9 ps at FF, phase 0 skew 55.7 ps, partition phases 16.6 ps,
-phase offsets 983 to 1,035 ps at the flops. Flat timing on the same data
-misses hold by 25.4 ps in func at FF on scan links between the ring and
-core domains inside ``u_ant3`` (func times the scan inputs though
-``scan_en`` is held low) and setup by 20.9 ps from ``scan_in[25]`` into
-``u_ant3``.
+Run j, the committed flow, leaves one overflow at global route (usage 19
+against 18, at x 112.9 um where the corridor meets the corner of
+``u_ant1``), so its gate stops it before detailed routing. Its setup is
++25.3 ps at SS in every mode and hold +10.7 ps at FF.
 
-Detailed routing of run h leaves 1,138 violations::
+Flat clock figures on the global route of run j (own script, wires
+estimated from the global routes, so these are estimates): core skew 76.4 ps
+at SS and 71.7 ps at FF, phase 0 skew 59.5 ps, partition phases 24.6 ps,
+phase offsets 981 to 1,029 ps at the flops; all 30 items pass. The
+balancing of the partitions' clock pins overshot by 20 and 46 ps on
+``u_ant2`` and ``u_ant3``, whose first delay buffer came with a long wire;
+the loop starts from no estimate of a buffer's step. Flat timing
+on the same data meets setup in every mode and corner and misses hold in
+func by 19.9 ps at SS and 40.4 ps at FF on scan links from ring-domain to
+core-domain flops inside ``u_ant3`` and ``u_ant0``. Func times these links
+although ``scan_en`` is held low, and inside the partition alone they
+passed, since there both trees start at its own ports.
 
-    Violations left: 474 Metal Spacing on M4, 221 Short on M6, 217 Short on M4,
-    146 Lef58EolKeepOut on M4, 27 Short on M5, 24 Lef58EolKeepOut on M5, ...
+Detailed routing of run i, taken on with its violations for a first pass,
+leaves 1,166::
+
+    Violations left: 474 Metal Spacing on M4, 222 Short on M6, 216 Short on M4,
+    144 Lef58EolKeepOut on M4, 30 Lef58EolKeepOut on M5, 26 Short on M5, ...
       21 at ( 213.83 70.56 ) - ( 213.94 71.74 ): pins or wires hemmed in by
       obstructions or supply wires
 
-About 850 sit at the register files' M4 pins, which lie every 0.144 um with
+About 850 sit at the register files' M4 pins (run h left 1,138), which lie every 0.144 um with
 the memories' own M4 supply bars 0.024 um inside the pin edge. Back-to-back
-pairs left 1,144, and pairs with a halo of 2.5 um 1,148. About 220 are M6 shorts where wires reach the
+pairs left 1,144, pairs with a halo of 2.5 um 1,148, and the row with a
+2 um halo and no rows above the partitions 1,187. About 220 are M6 shorts where wires reach the
 partitions' M5 pins at their north edges. The extraction refuses a layout
 with shorts (RCX-0577), so the top has no GDS, views or sign-off run yet.
 Not run: the whole sign-off of the top, flat timing and IR on the routed

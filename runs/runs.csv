@@ -8,4 +8,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 06-top-tree-and-global-route,2026-12-20,meq_top,global route,-223.4,,-192.7,788,,4169.3,30133,5436,not converged; top logic spills out of the centre column
 07-partition-port-buffers-and-slew,2026-12-20,meq_antenna,sign-off (whole run),+16.7,0,-1.6,0,0,3661.9,27256,3230,hold 1.6 ps short in shift at FF on a ring input; all else passes
 08-partition-routed-hold-repair,2026-12-20,meq_antenna,sign-off (whole run),+16.5,0,+8.4,0,0,3688.2,27709,3230,SIGNOFF PASS after hold repair on the routed database
-09-top-floorplan-trees-scan-order,2026-12-21,meq_top,detailed route (1,138 violations),+36.3,0,+10.0,0,1138,3855.9,,5436,global route clean; detailed route violations at the register files' pins and partition pin edges
+09-top-floorplan-trees-scan-order,2026-12-21,meq_top,detailed route (1,166 violations; run i),+33.3,0,+12.5,0,1166,,25908,5436,run i: global route clean; detailed route violations at the register files' pins and partition pin edges
+09-top-floorplan-trees-scan-order,2026-12-21,meq_top,global route (run j),+25.3,0,+10.7,1,,,25460,5436,run j (committed flow): one overflow at the corner of u_ant1

@@ -107,7 +107,7 @@ reason = "transfer register, held through the handshake and loaded on the synchr
 
 # PORT BUDGETS
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 2.0
 
 [[timing.port]]
 name = ["fe_valid", "fe_pilot", "fec_ready", "ring_in_*"]

@@ -21,20 +21,20 @@ global routes, since its detailed route is not clean yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS, signed off; top: +36.3 ps at SS at global route | 08, 09 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS, signed off; top: +25.3 ps at SS at global route | 08, 09 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps at FF, signed off; top at global route: hold +10 ps in every mode; flat on the global route: hold -25.4 ps in func at FF (missed) | 08, 09 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps at FF, signed off; top at global route: hold +10.7 ps in every mode; flat on the global route: hold -40.4 ps in func at FF on scan links (missed) | 08, 09 |
 | port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; the partition's sign-off passes them | 08 |
 | static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition) | partition: functional 0.58% (18.8 mW), shift 0.21% of 1.0% at 1.25 x (11.8 mW); maps in doc/images; top not measured | 08, own shift IR check |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the top's global route: core 67.1 ps, phase 0 55.7 ps, phases 1-4 16.6 ps, offsets 983-1,035 ps (estimates) | 09 |
-| hold buffers | under 8% of cell area | partition 2.2%; top 6.1% at global route | 08, 09 |
-| SLVT cells | at most 32% | partition 27.8%; top 13.9% at global route | 08, 09 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the top's global route: core 76.4 ps, phase 0 59.5 ps, phases 1-4 24.6 ps, offsets 981-1,029 ps (estimates) | 09 |
+| hold buffers | under 8% of cell area | partition 2.2%; top 4.2% at global route | 08, 09 |
+| SLVT cells | at most 32% | partition 27.8%; top 8.1% at global route | 08, 09 |
 | scan chains | 28, lengths within 10% | 24 of 538-539 and 4 of 1,359 flops (60% apart): missed | 03, 09 |
 | partition utilization | 52% | 52.3% placed, 55.5% routed with the tree and hold buffers | 03, 08 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| size | about 124,000 cells, 12 SRAMs | 137,988: partition 27,709 routed cells x 4, top 27,152 at global route; 12 SRAMs | 08, 09 |
+| size | about 124,000 cells, 12 SRAMs | 136,296: partition 27,709 routed cells x 4, top 25,460 at global route; 12 SRAMs | 08, 09 |
 
 ## Building and testing
 
@@ -93,16 +93,16 @@ The partition is signed off: its whole sign-off run gives SIGNOFF PASS
 signed off. Every open item stands in signoff/pending with its figure. The
 main ones:
 
-* The top routes globally without overflow, with timing met at SS and FF in
-  every mode and hold buffers at 6.1%, but its detailed route leaves 1,138
-  violations, mostly at the register files' densely spaced M4 pins and where
-  wires meet the partitions' pin edges (runs/, record 09). So the top has no
-  GDS, hand-off views or whole sign-off run yet, and flat timing, IR and the
-  clock figures of the top are estimates from its global route.
+* The top's global route leaves one overflow, with timing met at SS and FF
+  in every mode and hold buffers at 4.2%. A first detailed route left 1,166
+  violations, mostly at the kit register files' densely spaced M4 pins and
+  where wires meet the partitions' pin edges (runs/, record 09). So the top
+  has no GDS, hand-off views or whole sign-off run yet, and flat timing and
+  the clock figures of the top are estimates from its global route.
 * The four top chains are 2.5 times as long as the partitions' chains. The
   top holds 1.67 times a partition's registers, where equal chains need
   0.60 to 0.73, and no legal `TAPS` closes the gap (doc/plan.rst, Sizes).
-* Flat timing on the top's global route misses hold in func at FF by 25 ps
+* Flat timing on the top's global route misses hold in func at FF by 40 ps
   on scan links between the ring and core domains inside a partition, which
   func times although `scan_en` is held low.
 
