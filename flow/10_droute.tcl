@@ -3,6 +3,36 @@ source $::env(FLOW_ROOT)/flow/closing.tcl
 load_closing_stage 9_groute
 flow_hook droute_start
 
+# PIN ACCESS
+# A level may keep layers out beside a macro's pins, in microns from the macro's west edge,
+# so that the router reaches them only one way (see the level's settings).
+proc keep_out_beside_pins {keepouts} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  foreach {master layer_name from to} $keepouts {
+    set layer [$tech findLayer $layer_name]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      if {[$inst getOrient] ne "R0"} {
+        error "[$inst getName]: pin keepouts are given for the unmirrored macro only"
+      }
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $layer \
+        [expr {[$box xMin] + round($from * $units)}] [$box yMin] \
+        [expr {[$box xMin] + round($to * $units)}] [$box yMax]
+      incr count
+    }
+  }
+  puts "PIN ACCESS $count keepouts beside macro pins"
+}
+if {[info exists macro_pin_keepouts]} {
+  keep_out_beside_pins $macro_pin_keepouts
+}
+
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \

@@ -265,11 +265,11 @@ foreach chain $chains {
     }
     for {set position 1} {$position < [llength $order]} {incr position} {
       set previous [[block] findInst [lindex $order [expr {$position - 1}]]]
-      set output [$previous findITerm QN]
-      if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create [block] "[$previous getName]_scan_q"]
+      set link [$previous findITerm QN]
+      if {[$link getNet] eq "NULL"} {
+        $link connect [odb::dbNet_create [block] "[$previous getName]_scan_q"]
       }
-      [[[block] findInst [lindex $order $position]] findITerm SI] connect [$output getNet]
+      [[[block] findInst [lindex $order $position]] findITerm SI] connect [$link getNet]
     }
     foreach name [lsort -unique $old_nets] {
       set net [[block] findNet $name]

@@ -24,6 +24,14 @@ set memory_halo 1.0
 set memory_edge north               ;# edge of the centre column that the register files stand on
 set memory_edge_gap 3.0             ;# room for the pins of that edge
 set memory_east_margin 2.0          ;# past the last register file, whose pins face west
+# The register file's M4 pins stand every 0.144 um on its west edge, 0.024 um from its own
+# M4 supply bars, under an M5 track. Ahead of detailed routing, M4 is kept out between the
+# pins and the bars, and M5 over the pin column, so that wires reach the pins on M4 from the
+# west. Without this the router left some 850 violations there (runs/, record 10).
+set macro_pin_keepouts {
+  fakeregfile_128x64 M4 0.024 0.100
+  fakeregfile_128x64 M5 -0.060 0.100
+}
 
 # LAYERS
 set min_routing_layer M2

@@ -50,9 +50,13 @@ set_clock_uncertainty 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
 file copy -force $out/12_eco.spef $out/views/${design}_$corner.spef
 
-# The abstract and the netlist are the same at every corner.
+# The abstract and the netlist are the same at every corner. Its shapes are not merged, so
+# that the level above finds its way into every pin; a hook may close the block's inside.
+# A block closed up to its edge left the level above no legal way into the pins on its
+# north and south edges, where the supply straps stand 0.023 um past the edge (runs/,
+# record 10).
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/$design.lef
+  write_abstract_lef -bloat_factor 0 {*}[tool_options write_abstract_lef] $out/views/$design.lef
   write_verilog -remove_cells [concat $tap_master $fill_cells] $out/views/$design.v
 }
 flow_hook views_end

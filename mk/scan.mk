@@ -7,7 +7,8 @@ SCAN_WORK := $(BUILD)/scan
 SCAN_ROUTED_meq_antenna ?= $(BUILD)/meq_antenna/views/meq_antenna.v
 SCAN_ROUTED_meq_top ?= $(BUILD)/meq_top/views/meq_top.v
 SCAN_STITCHED_meq_antenna ?= $(BUILD)/meq_antenna/6_stitch.chains
-SCAN_STITCHED_meq_top ?= $(BUILD)/meq_top/6_stitch.chains
+# The top regroups its chains by leaf buffer after the tree, so its order is the tree's.
+SCAN_STITCHED_meq_top ?= $(BUILD)/meq_top/8_cts.chains
 CHAIN_DEFINITION_meq_antenna ?= $(BUILD)/meq_antenna/views/meq_antenna.chains.txt
 CHAIN_DEFINITION_meq_top ?= $(BUILD)/meq_top/views/meq_top.chains.txt
 
