@@ -106,6 +106,18 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_f
 set_false_path -hold -from [get_clocks ring_clk] -to $core_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $ring_first_stages
 
+# Chains are stitched by location, so a flop of one domain can feed the scan input of a flop
+# of the other, in the top and inside each partition. Here the two clocks are asynchronous and
+# scan_en, held low above, selects the data input of every scan flop, so such a link carries
+# nothing that is captured: it is a crossing, and keeps the bound of the crossings above.
+# The flat hold check would otherwise compare two unrelated trees on it.
+set core_scan_inputs [get_pins -quiet -of_objects [all_registers -clock core_clk] -filter "name == SI"]
+set ring_scan_inputs [get_pins -quiet -of_objects [all_registers -clock ring_clk] -filter "name == SI"]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_scan_inputs
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_inputs
+set_false_path -hold -from [get_clocks ring_clk] -to $core_scan_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $ring_scan_inputs
+
 # The transfer register holds still from its load until the acknowledge returns, and the core loads it
 # two synchronizing flops after the request, so one core cycle is a safe bound.
 set_max_delay 1000 -ignore_clock_latency -from $transfer_registers -to [get_clocks core_clk]
