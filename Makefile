@@ -122,7 +122,7 @@ views_command = ( $(call closing_env,$(1)) tclsh flow/gds.tcl && \
 	done )
 
 $(BUILD)/%/views.stamp: $(BUILD)/%/12_eco.stamp FORCE
-	$(call run_stage,$*,views,$< flow/views.tcl flow/gds.tcl flow/gds_merge.py flow/$*.tcl \
+	$(call run_stage,$*,views,$< flow/views.tcl flow/abstract_pins.py flow/gds.tcl flow/gds_merge.py flow/$*.tcl \
 	  $(FLOW_COMMON) $(CLOSING_COMMON) $(call mode_sdcs,$*) $(ROUTED_LEFS_$*) $(ROUTED_LIBS_$*) \
 	  $(ROUTED_GDS_$*),\
 	  $(call views_command,$*),$(BUILD)/$*/views/$*_FF.lib)

@@ -110,7 +110,9 @@ set_false_path -hold -from [get_clocks core_clk] -to $ring_first_stages
 # of the other, in the top and inside each partition. Here the two clocks are asynchronous and
 # scan_en, held low above, selects the data input of every scan flop, so such a link carries
 # nothing that is captured: it is a crossing, and keeps the bound of the crossings above.
-# The flat hold check would otherwise compare two unrelated trees on it.
+# The flat hold check would otherwise compare two unrelated trees on it. Proof: the chain
+# definition check (make chain-definitions) traces every scan flop's SE pin to scan_en
+# through buffers and an even count of inverters, and fails otherwise.
 set core_scan_inputs [get_pins -quiet -of_objects [all_registers -clock core_clk] -filter "name == SI"]
 set ring_scan_inputs [get_pins -quiet -of_objects [all_registers -clock ring_clk] -filter "name == SI"]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_scan_inputs

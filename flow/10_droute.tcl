@@ -33,6 +33,31 @@ if {[info exists macro_pin_keepouts]} {
   keep_out_beside_pins $macro_pin_keepouts
 }
 
+# A level may keep cut layers out of a block's whole outline, so that wires reach its pins
+# in their own layer and no via of the level stands beside one of the block's own.
+proc keep_cuts_out {keepouts} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set count 0
+  foreach {master layer_names} $keepouts {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach layer_name $layer_names {
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        incr count
+      }
+    }
+  }
+  puts "PIN ACCESS $count cut keepouts over blocks"
+}
+if {[info exists macro_cut_keepouts]} {
+  keep_cuts_out $macro_cut_keepouts
+}
+
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \

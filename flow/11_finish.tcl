@@ -6,7 +6,7 @@ flow_hook finish_start
 # FILL AND DECAP
 # Gaps in the rows take the largest decap cell that fits, and fillers the rest.
 filler_placement -prefix FILL_ $fill_cells
-global_connect
+connect_supplies
 check_placement -verbose
 
 # The router's checker runs again with the fill in place.

@@ -79,7 +79,7 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 
 # FILL
 filler_placement -prefix FILL_ $fill_cells
-global_connect
+connect_supplies
 check_placement -verbose
 detailed_route -check_only -output_drc $out/12_eco.drc.rpt
 set violations [detailed_route_violations $out/12_eco.drc.rpt]

@@ -44,10 +44,12 @@ if {$role eq "partition"} {
   define_pdn_grid -name core -voltage_domains CORE
   cell_grid core
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.16
+  # They run to the die's edges: trimmed to their last crossing, a strap ended 0.8 um short
+  # of the bump row or column beside it, and the bump centre lay on no metal of its net.
   add_pdn_stripe -grid core -layer M8 -width $mesh_upper_width -spacing $mesh_upper_width \
-    -pitch $strap_pitch -offset [expr {$first_row - $pair_offset}]
+    -pitch $strap_pitch -offset [expr {$first_row - $pair_offset}] -extend_to_boundary
   add_pdn_stripe -grid core -layer M9 -width $mesh_upper_width -spacing $mesh_upper_width \
-    -pitch $strap_pitch -offset [expr {$first_column - $pair_offset}]
+    -pitch $strap_pitch -offset [expr {$first_column - $pair_offset}] -extend_to_boundary
   # Wider cut pitches keep the stacked vias apart by the V6 and V8 spacing rules.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}

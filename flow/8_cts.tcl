@@ -43,6 +43,38 @@ foreach bterm [[block] getBTerms] {
   }
 }
 
+# SCAN ENABLE TREE
+# Every mode holds scan_en constant, so no repair from here on times its tree, and at the
+# top one resized an inverter of it to the smallest size on a 90 um wire (0.89 ns of slew
+# at SS in the first sign-off run, against 0.32). The tree that placement built, under the
+# flow's constraints where scan_en is timed, stays as it is where the level asks for it.
+proc keep_scan_enable_tree {port} {
+  set nets [list [[[block] findBTerm $port] getNet]]
+  set cells 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || [$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} $master]} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      incr cells
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  puts "SCAN the $port tree of $cells buffers and inverters is kept as placed"
+}
+if {[info exists keep_scan_enable_tree] && $keep_scan_enable_tree} {
+  keep_scan_enable_tree $scan_enable_port
+}
+
 # MEMORY CLOCKS OFF
 # The tree builder would put the memories on a macro tree of their own, clocked well
 # ahead of the registers. Their clock pins come off the net while the tree is built and
@@ -177,6 +209,25 @@ foreach iterm $memory_clocks {
   }
   if {$best eq ""} {
     error "no leaf net of the register tree for [[$iterm getInst] getName]"
+  }
+  if {[info exists memory_clock_leaf] && $memory_clock_leaf eq "own"} {
+    # The memory takes a leaf buffer of its own beside its pins, fed where the nearest
+    # leaf buffer is fed, so that the registers' leaf keeps its load.
+    set memory [$iterm getInst]
+    set name clkbuf_memory_[regsub -all {[^A-Za-z0-9_]} [$memory getName] _]
+    set buffer [[block] findInst $name]
+    if {$buffer eq "NULL"} {
+      set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $clock_buffers end]] $name]
+      set net [odb::dbNet_create [block] "${name}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$best_driver findITerm A] getNet]
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] - round(2 * [dbu])}] $y
+      $buffer setPlacementStatus PLACED
+    }
+    $iterm connect [[$buffer findITerm Y] getNet]
+    puts "CLOCK [$memory getName]/[[$iterm getMTerm] getName] on its own leaf buffer $name, fed beside [$best_driver getName]"
+    continue
   }
   $iterm connect $best
   $best_driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]

@@ -45,6 +45,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/9_groute.congestion.rpt
 check_placement -verbose
 
+# Incremental routing moves only the nets that the repairs touched. Where that leaves
+# overflow, every net is routed again, so that the nets around the congestion give way: at
+# the top two moved tie cells left two gcells over by one track (runs/, record 10).
+# The router keeps its congestion markers in the database and writes the earlier route's
+# into the report of a route that leaves none, so they go first.
+if {[file exists $out/9_groute.congestion.rpt]} {
+  file delete -force $out/9_groute.congestion.rpt
+  set markers [[block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -congestion_report_file $out/9_groute.congestion.rpt -congestion_iterations 100
+}
+
 # ANTENNAS
 set antenna_violations [check_antennas -report_file $out/9_groute.antenna.rpt]
 puts "ANTENNA $antenna_violations violations after global route"

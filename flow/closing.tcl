@@ -233,9 +233,25 @@ proc partition_insertion {lib pin} {
   return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 }
 
+# Whether a row of the level lies within a micron below a point, given in database units.
+proc row_under {x y} {
+  set reach [expr {[dbu]}]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && [$box yMax] <= $y && [$box yMax] >= $y - $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Delays a clock at each partition's pin until the partition's flops, by its own insertion,
-# come within half a buffer of the mean arrival at the level's own registers, at the slow
-# corner and without derates.
+# come as near as whole buffers bring them to the mean arrival at the level's own registers,
+# at the slow corner and without derates. Each buffer starts beside the pin where rows lie
+# there, and else beside the cell that drives it: no rows lie under the end partitions, and
+# a buffer put beside such a pin was legalized 48 um off, where it added 52 ps (runs/,
+# record 10). A buffer that leaves the flops further from the mean than they were before it
+# comes out again.
 proc balance_partition_clocks {clock pin_name buffer scene} {
   global partition_master
   unset_timing_derate
@@ -244,13 +260,21 @@ proc balance_partition_clocks {clock pin_name buffer scene} {
   set target [mean_latency $clock $scene [register_clock_pins $clock]]
   foreach inst [insts_of_masters $partition_master] {
     set pin [get_pins "[$inst getName]/$pin_name"]
+    set iterm [$inst findITerm $pin_name]
     set arrival [expr {[mean_latency $clock $scene [list $pin]] + $inside}]
     set before $arrival
     set added 0
-    set step 0.0
-    while {$arrival + $step / 2 < $target} {
+    while {$arrival < $target} {
+      set driver [[$iterm getNet] getFirstOutput]
       set name [$inst getName]_${pin_name}_delay
       insert_buffer -load_pins $pin -buffer_cell $buffer -buffer_name $name -net_name $name
+      set new [[[$iterm getNet] getFirstOutput] getInst]
+      lassign [$iterm getAvgXY] found x y
+      if {$found && [row_under $x $y]} {
+        $new setLocation $x [expr {$y - [[$new getMaster] getHeight]}]
+      } elseif {$driver ne "NULL"} {
+        $new setLocation {*}[[$driver getInst] getLocation]
+      }
       incr added
       if {$added > 20} {
         error "[$inst getName]/$pin_name needs over 20 buffers to reach [format %.1f $target] ps"
@@ -258,7 +282,18 @@ proc balance_partition_clocks {clock pin_name buffer scene} {
       estimate_parasitics -global_routing
       set previous $arrival
       set arrival [expr {[mean_latency $clock $scene [list $pin]] + $inside}]
-      set step [expr {$arrival - $previous}]
+      if {$arrival - $target > $target - $previous} {
+        set input [[$new findITerm A] getNet]
+        set output [$iterm getNet]
+        odb::dbInst_destroy $new
+        $iterm disconnect
+        odb::dbNet_destroy $output
+        $iterm connect $input
+        incr added -1
+        estimate_parasitics -global_routing
+        set arrival [expr {[mean_latency $clock $scene [list $pin]] + $inside}]
+        break
+      }
     }
     puts [format "CLOCK %s/%s delayed by %d buffers, its flops from %.1f to %.1f ps, target %.1f ps" \
       [$inst getName] $pin_name $added $before $arrival $target]
@@ -347,6 +382,25 @@ proc clock_tree_figures {} {
 }
 
 # Fill and decap are physical cells like the taps, and are kept out of the cell counts.
+# Ties every supply pin to its net. The top reads its database anew from DEF, which keeps
+# no global connection rules, so they are set again here before cells are added late.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  set open 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are on no net after global_connect"
+  }
+}
+
 proc is_physical_only {inst} {
   return [expr {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}}]
 }

@@ -24,10 +24,24 @@ set memory_halo 1.0
 set memory_edge north               ;# edge of the centre column that the register files stand on
 set memory_edge_gap 3.0             ;# room for the pins of that edge
 set memory_east_margin 2.0          ;# past the last register file, whose pins face west
+# The scan_en tree keeps its placed sizes through the closing stages, which time none of it
+# (see 8_cts.tcl); the partition's tree met its slew limit at sign-off without this.
+set keep_scan_enable_tree 1
+
+# The four register files stand together, and their eight clock pins on the nearest leaf of
+# the register tree took its slew to 105 ps at TT, against 60. Each takes a leaf buffer of
+# its own, fed where that leaf is fed.
+set memory_clock_leaf own
 # The register file's M4 pins stand every 0.144 um on its west edge, 0.024 um from its own
 # M4 supply bars, under an M5 track. Ahead of detailed routing, M4 is kept out between the
 # pins and the bars, and M5 over the pin column, so that wires reach the pins on M4 from the
 # west. Without this the router left some 850 violations there (runs/, record 10).
+# The partitions' abstracts show no vias, and three vias that the router put on their M4
+# pins stood within the V4 spacing of the partitions' own (first top sign-off run, drc). No
+# via of the top goes inside a partition's outline: its pins are reached in their own layer.
+set macro_cut_keepouts {
+  meq_antenna {V1 V2 V3 V4 V5 V6}
+}
 set macro_pin_keepouts {
   fakeregfile_128x64 M4 0.024 0.100
   fakeregfile_128x64 M5 -0.060 0.100
@@ -85,7 +99,11 @@ set setup_margin 10
 set hold_margin 10
 
 # ROUTING
-set route_adjustments {M2-M7 0.10}
+# Repair buffers for the buses of u_ant0 stand in a column where the mouth keepout ends under
+# u_ant1, and global route met the column at capacity there in every run from record 09 on
+# (one or two gcells a run over by one track). Detailed routing reached no violations within
+# six passes in record 10, so the reserve is halved to 5%.
+set route_adjustments {M2-M7 0.05}
 set route_setup_allowance 25        ;# worst setup slack, in ps, that detailed routing may start from
 set hold_buffer_cap 0.08            ;# share of cell area
 set slvt_cap 0.32                   ;# share of cells

@@ -4,6 +4,8 @@ source $::env(FLOW_ROOT)/flow/closing.tcl
 # Each corner's view is written in a session of its own. With several corners loaded,
 # the fast view would take the slow clock-to-output.
 set corner $::env(FLOW_VIEW_CORNER)
+# The abstract shows the block's true shapes this far in from its edge (see below).
+set abstract_edge_detail 1.0
 read_lef $tech_lef
 foreach lef [cell_lefs] {
   read_lef $lef
@@ -50,13 +52,15 @@ set_clock_uncertainty 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner $out/views/${design}_$corner.lib
 file copy -force $out/12_eco.spef $out/views/${design}_$corner.spef
 
-# The abstract and the netlist are the same at every corner. Its shapes are not merged, so
-# that the level above finds its way into every pin; a hook may close the block's inside.
-# A block closed up to its edge left the level above no legal way into the pins on its
-# north and south edges, where the supply straps stand 0.023 um past the edge (runs/,
-# record 10).
+# The abstract and the netlist are the same at every corner. Its shapes are not merged, and
+# a hook closes the block beyond the edge detail, so that the level above finds its way into
+# every pin: a block closed up to its edge left no legal way into the pins on its north and
+# south edges, where the supply straps stand 0.023 um past it (runs/, record 10). The block's
+# own metal on a pin then joins the pin, or the checker takes each wire that ends on the pin
+# as facing foreign metal (1,106 end-of-line markers at the top).
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_factor 0 {*}[tool_options write_abstract_lef] $out/views/$design.lef
+  puts [exec python3 $flow_root/flow/abstract_pins.py $out/views/$design.lef $abstract_edge_detail]
   write_verilog -remove_cells [concat $tap_master $fill_cells] $out/views/$design.v
 }
 flow_hook views_end

@@ -105,6 +105,13 @@ scheme = "qualified"
 from = ["u_ring_node.u_source.held_data*"]
 reason = "transfer register, held through the handshake and loaded on the synchronized request"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_ant*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan inputs of the partitions' chains, which a flop takes only while scan_en is high; func and capture hold scan_en low, so the partitions' first scan flops take their data inputs"
+
 # PORT BUDGETS
 [timing]
 max_delay_ns = 2.0
