@@ -307,6 +307,12 @@ doc/images/meq_antenna_routed.png: antenna-route flow/picture.tcl
 	@FLOW_PICTURE_PIXELS=500 FLOW_PICTURE_FILE=$(CURDIR)/$@ \
 	  $(subst FLOW_PICTURE_STAGE=7_dplace,FLOW_PICTURE_STAGE=final,$(call picture,meq_antenna))
 
+# The README's picture of the routed top, its partitions drawn as their abstracts.
+doc/images/meq_top_routed.png: top-route flow/picture.tcl
+	@mkdir -p $(dir $@)
+	@FLOW_PICTURE_PIXELS=1000 FLOW_PICTURE_FILE=$(CURDIR)/$@ \
+	  $(subst FLOW_PICTURE_STAGE=7_dplace,FLOW_PICTURE_STAGE=final,$(call picture,meq_top))
+
 # FIGURES
 # One line per stage from the figures that each stage writes.
 FIGURE_KEYS := cells registers cell_area_um2 utilization slvt_share wns_ps tns_ps runtime_s

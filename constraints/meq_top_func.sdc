@@ -113,12 +113,17 @@ set_false_path -hold -from [get_clocks core_clk] -to $ring_first_stages
 # The flat hold check would otherwise compare two unrelated trees on it. Proof: the chain
 # definition check (make chain-definitions) traces every scan flop's SE pin to scan_en
 # through buffers and an even count of inverters, and fails otherwise.
+# The synthesized netlist has no scan flops yet, and then no such link.
 set core_scan_inputs [get_pins -quiet -of_objects [all_registers -clock core_clk] -filter "name == SI"]
 set ring_scan_inputs [get_pins -quiet -of_objects [all_registers -clock ring_clk] -filter "name == SI"]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_scan_inputs
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_inputs
-set_false_path -hold -from [get_clocks ring_clk] -to $core_scan_inputs
-set_false_path -hold -from [get_clocks core_clk] -to $ring_scan_inputs
+if {[llength $core_scan_inputs]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_scan_inputs
+    set_false_path -hold -from [get_clocks ring_clk] -to $core_scan_inputs
+}
+if {[llength $ring_scan_inputs]} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_inputs
+    set_false_path -hold -from [get_clocks core_clk] -to $ring_scan_inputs
+}
 
 # The transfer register holds still from its load until the acknowledge returns, and the core loads it
 # two synchronizing flops after the request, so one core cycle is a safe bound.

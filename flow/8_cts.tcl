@@ -15,10 +15,11 @@ flow_hook cts_start
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # PORT BUFFERS
-# Every port that meets logic directly gets a buffer of its own: an input drives only
-# the buffer, an output is driven only by one. Clock ports get their trees instead. A port
-# that meets only partition pins is buffered inside the partition, and a buffer at the top
-# would stand far away, since no rows lie over the partitions.
+# Every port that meets logic or a block's pin directly gets a buffer of its own: an input
+# drives only the buffer, an output is driven only by one. Clock ports get their trees
+# instead. At the top, the repairs took the reset's port buffer out again, and sign-off
+# found 60 ports, most of them meeting partition pins, with no buffer (first sign-off runs
+# of the top, runs/, record 10): the top keeps its port buffers from here on.
 proc is_port_buffer {iterm} {
   return [string match BUF* [[[$iterm getInst] getMaster] getName]]
 }
@@ -32,7 +33,7 @@ foreach bterm [[block] getBTerms] {
   set bare 0
   foreach iterm [$net getITerms] {
     set direction [expr {[$iterm isOutputSignal] ? "OUTPUT" : "INPUT"}]
-    if {$direction eq [$bterm getIoType] && ![is_port_buffer $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+    if {$direction eq [$bterm getIoType] && ![is_port_buffer $iterm]} {
       set bare 1
     }
   }
@@ -40,6 +41,13 @@ foreach bterm [[block] getBTerms] {
     set name port_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name -net_name $name
     puts "PORT [$bterm getName] buffered"
+  }
+  if {$role eq "top"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[is_port_buffer $iterm]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
   }
 }
 
