@@ -33,11 +33,14 @@ if {$role eq "partition"} {
   memory_grid $macro_masters
 } else {
   # UPPER MESH
-  # M9 pairs straddle each bump column and M8 pairs each bump row, with a second pair
-  # midway, so every bump lands on a strap of its own net. The offset places the centre
-  # of the first strap of a pair.
-  set pair_offset $mesh_upper_width
-  set strap_pitch [expr {$bump_pitch / 2.0}]
+  # M9 and M8 carry the supply alone, so each is covered with straps of the widest size
+  # that the rules allow, VDD and VSS alternating at half the pitch, and each bump lands
+  # on the nearest strap of its net. Pairs of 1.6 um straps at the bump columns and rows
+  # dropped 9 to 11% at the first sign-off runs of the top (runs/, record 10). The offset
+  # places the centre of the first strap.
+  set strap_pitch $mesh_upper_pitch
+  set strap_spacing [expr {$strap_pitch / 2.0 - $mesh_upper_width}]
+  set strap_offset [expr {$mesh_upper_width / 2.0 + $mesh_upper_edge}]
   set first_column [expr {($die_width - floor($die_width / $bump_pitch) * $bump_pitch) / 2.0}]
   set first_row [expr {($die_height - $bump_pitch) / 2.0}]
 
@@ -46,10 +49,10 @@ if {$role eq "partition"} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.16
   # They run to the die's edges: trimmed to their last crossing, a strap ended 0.8 um short
   # of the bump row or column beside it, and the bump centre lay on no metal of its net.
-  add_pdn_stripe -grid core -layer M8 -width $mesh_upper_width -spacing $mesh_upper_width \
-    -pitch $strap_pitch -offset [expr {$first_row - $pair_offset}] -extend_to_boundary
-  add_pdn_stripe -grid core -layer M9 -width $mesh_upper_width -spacing $mesh_upper_width \
-    -pitch $strap_pitch -offset [expr {$first_column - $pair_offset}] -extend_to_boundary
+  add_pdn_stripe -grid core -layer M8 -width $mesh_upper_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+  add_pdn_stripe -grid core -layer M9 -width $mesh_upper_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
   # Wider cut pitches keep the stacked vias apart by the V6 and V8 spacing rules.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}

@@ -35,7 +35,8 @@ set memory_clock_leaf own
 # The register file's M4 pins stand every 0.144 um on its west edge, 0.024 um from its own
 # M4 supply bars, under an M5 track. Ahead of detailed routing, M4 is kept out between the
 # pins and the bars, and M5 over the pin column, so that wires reach the pins on M4 from the
-# west. Without this the router left some 850 violations there (runs/, record 10).
+# west. Without this the router left some 850 violations there (runs/, record 10). The M4
+# keepout starts where the bars do: from the pins' edge, a wire that ended there touched it.
 # The partitions' abstracts show no vias, and three vias that the router put on their M4
 # pins stood within the V4 spacing of the partitions' own (first top sign-off run, drc). No
 # via of the top goes inside a partition's outline: its pins are reached in their own layer.
@@ -43,7 +44,7 @@ set macro_cut_keepouts {
   meq_antenna {V1 V2 V3 V4 V5 V6}
 }
 set macro_pin_keepouts {
-  fakeregfile_128x64 M4 0.024 0.100
+  fakeregfile_128x64 M4 0.048 0.100
   fakeregfile_128x64 M5 -0.060 0.100
 }
 
@@ -64,7 +65,9 @@ set pin_pitch_tracks 3
 
 # POWER MESH
 set bump_pitch 50.0
-set mesh_upper_width 1.6
+set mesh_upper_width 2.0            ;# the widest strap that M8 and M9 allow
+set mesh_upper_pitch 6.4            ;# from a strap to the next of its net
+set mesh_upper_edge 0.5             ;# from the die's edge to the first strap
 
 # SCAN
 set scan_chains 4

@@ -38,31 +38,32 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # POWER
-# One feed point per bump, on the M9 strap of its own net under the bump centre.
+# One feed point per bump, at the bump row on the M9 strap of its net nearest the bump
+# centre, at most 3.2 um from it (build/meq_top/bumps.tsv, written by flow/3_pdn.tcl).
 [power]
 sources.VDD = [
-  ["M9", 16.6, 23],
-  ["M9", 116.6, 23],
-  ["M9", 216.6, 23],
-  ["M9", 316.6, 23],
-  ["M9", 416.6, 23],
-  ["M9", 66.6, 73],
-  ["M9", 166.6, 73],
-  ["M9", 266.6, 73],
-  ["M9", 366.6, 73],
-  ["M9", 466.6, 73],
+  ["M9", 17.5, 23.0],
+  ["M9", 113.5, 23.0],
+  ["M9", 215.9, 23.0],
+  ["M9", 311.9, 23.0],
+  ["M9", 414.3, 23.0],
+  ["M9", 62.3, 73.0],
+  ["M9", 164.7, 73.0],
+  ["M9", 267.1, 73.0],
+  ["M9", 363.1, 73.0],
+  ["M9", 465.5, 73.0],
 ]
 sources.VSS = [
-  ["M9", 63.4, 23],
-  ["M9", 163.4, 23],
-  ["M9", 263.4, 23],
-  ["M9", 363.4, 23],
-  ["M9", 463.4, 23],
-  ["M9", 13.4, 73],
-  ["M9", 113.4, 73],
-  ["M9", 213.4, 73],
-  ["M9", 313.4, 73],
-  ["M9", 413.4, 73],
+  ["M9", 65.5, 23.0],
+  ["M9", 167.9, 23.0],
+  ["M9", 263.9, 23.0],
+  ["M9", 366.3, 23.0],
+  ["M9", 462.3, 23.0],
+  ["M9", 14.3, 73.0],
+  ["M9", 116.7, 73.0],
+  ["M9", 212.7, 73.0],
+  ["M9", 315.1, 73.0],
+  ["M9", 417.5, 73.0],
 ]
 
 # SCAN
