@@ -152,8 +152,9 @@ proc is_buffer {master} {
   return [regexp {^(BUF|HB)\w*_ASAP7_75t_} $master]
 }
 
+# The kit's CKINVDC cells are inverters too, and the repairs use them on data nets.
 proc is_inverter {master} {
-  return [string match INV*_ASAP7_75t_* $master]
+  return [regexp {^(INV|CKINVDC)\w*_ASAP7_75t_} $master]
 }
 
 proc is_scan_flop {master} {
