@@ -477,9 +477,17 @@ Power
 -----
 
 Bumps lie on a 50 um grid over the strip, ten columns from x 15 to 465 and
-two rows at y 23 and 73, VDD and VSS alternating. The mesh runs M9 and M8
-straps in pairs of 1.6 um every 25 um over the bump columns and rows, M7 down
-to the partitions' M6 supply pins and the centre column's grid. The static
+two rows at y 23 and 73, VDD and VSS alternating. M9 and M8 carry the supply
+alone, so each is covered with straps of 2 um, the widest that the rules
+allow, VDD and VSS alternating every 3.2 um; each bump feeds the strap of its
+net nearest its centre, at most 3.2 um off it. M7 straps of 0.544 um every
+10.8 um take the supply down to the partitions' M6 supply pins and the
+centre column's grid. The first mesh, pairs of 1.6 um straps every 25 um at
+the bump columns and rows, dropped 9.1% on VDD and 11.3% on VSS at sign-off;
+the dense one 3.8% and 3.5% (runs/, record 10), both against 1.6% at the
+measured power. The rest of the drop sits in the centre column, whose logic
+is about twice as dense as a partition's on the same M5 and M6 straps, and
+at the register files. The static
 IR limit of 3% per rail at 1.25 times each workload's peak is shared as 2.0%
 for the top and 1.0% for the partition, that is 1.6% and 0.8% at the
 measured power, since their drops add. SRAM power for IR is 1.5 mW per

@@ -10,3 +10,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 08-partition-routed-hold-repair,2026-12-20,meq_antenna,sign-off (whole run),+16.5,0,+8.4,0,0,3688.2,27709,3230,SIGNOFF PASS after hold repair on the routed database
 09-top-floorplan-trees-scan-order,2026-12-21,meq_top,detailed route (1,166 violations; run i),+33.3,0,+12.5,0,1166,,25908,5436,run i: global route clean; detailed route violations at the register files' pins and partition pin edges
 09-top-floorplan-trees-scan-order,2026-12-21,meq_top,global route (run j),+25.3,0,+10.7,1,,,25460,5436,run j (committed flow): one overflow at the corner of u_ant1
+10-top-routed-and-signed-off,2026-12-21,meq_top,sign-off (whole run; run k),+38.1,0,+13.6,0,0,3813.9,26078,5436,run k: first clean detailed route; open: routing; grid; ir; clocks; electrical; drc; crossings
+10-top-routed-and-signed-off,2026-12-21,meq_top,sign-off (whole run; run p),+46.9,0,+11.8,0,0,3779.2,25789,5436,run p: 28 checks pass; ir open at 9.10% VDD and 11.32% VSS against 1.6%

@@ -9,32 +9,32 @@ symbols to the LDPC decoder. One hardened partition, `meq_antenna`, is
 placed four times under the top level `meq_top`, in a 480 x 96 um strip
 between the front end and the decoder.
 
-![Routed partition](doc/images/meq_antenna_routed.png)
+![Routed top: the four partitions drawn as their abstracts, the centre column and the corridor](doc/images/meq_top_routed.png)
 
-The design is not signed off. See "Status" below.
+The design is not signed off: the top's IR drop is open. See "Status" below.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in runs/).
-Figures of the top come from its global route, with wires estimated from the
-global routes, since its detailed route is not clean yet.
+Figures are from the runs named in the last column (records in runs/). Sign-off
+figures of the top are from its whole run of record 10 (run p); its IR drop
+with the later upper mesh is from run q.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS, signed off; top: +25.3 ps at SS at global route | 08, 09 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS, signed off; top: +46.9 ps at SS, sign-off's slack check passes | 08, 10 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps at FF, signed off; top at global route: hold +10.7 ps in every mode; flat on the global route: hold -40.4 ps in func at FF on scan links (missed) | 08, 09 |
-| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; the partition's sign-off passes them | 08 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition) | partition: functional 0.58% (18.8 mW), shift 0.21% of 1.0% at 1.25 x (11.8 mW); maps in doc/images; top not measured | 08, own shift IR check |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the top's global route: core 76.4 ps, phase 0 59.5 ps, phases 1-4 24.6 ps, offsets 981-1,029 ps (estimates) | 09 |
-| hold buffers | under 8% of cell area | partition 2.2%; top 4.2% at global route | 08, 09 |
-| SLVT cells | at most 32% | partition 27.8%; top 8.1% at global route | 08, 09 |
-| scan chains | 28, lengths within 10% | 24 of 538-539 and 4 of 1,359 flops (60% apart): missed | 03, 09 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps, signed off; top: hold +11.8 ps in sign-off; flat across the hierarchy (own script): setup and hold met in every mode at SS and FF, hold +7.7 ps in func at FF | 08, 10 |
+| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 08, 10 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.58% (18.8 mW), shift 0.21% of 1.0% at 1.25 x; top: functional 9.1% VDD, 11.3% VSS (run o), 3.8% and 3.5% with the dense upper mesh (experiment on run p): missed | 08, 10 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script): core 41.7 ps at SS, phase 0 29.0 ps, phases 1-4 24.6 ps, offsets 982-1,012 ps at SS | 10 |
+| hold buffers | under 8% of cell area | partition 2.2%; top 4.3% | 08, 10 |
+| SLVT cells | at most 32% | partition 27.8%; top 11.3% | 08, 10 |
+| scan chains | 28, lengths within 10% | 24 of 538-539 and 4 of 1,359 flops (60% apart): missed | 03, 10 |
 | partition utilization | 52% | 52.3% placed, 55.5% routed with the tree and hold buffers | 03, 08 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| size | about 124,000 cells, 12 SRAMs | 136,296: partition 27,709 routed cells x 4, top 25,460 at global route; 12 SRAMs | 08, 09 |
+| size | about 124,000 cells, 12 SRAMs | 136,625: partition 27,709 routed cells x 4, top 25,789 routed; 12 SRAMs | 08, 10 |
 
 ## Building and testing
 
@@ -89,21 +89,18 @@ report, a review or a failing test. The partition's outline follows from its
 placed scan netlist with a growth allowance of 1% (doc/plan.rst, Floorplan).
 
 The partition is signed off: its whole sign-off run gives SIGNOFF PASS
-(runs/, record 08, figures in runs/signoff.csv). The design as a whole is not
-signed off. Every open item stands in signoff/pending with its figure. The
-main ones:
+(runs/, record 08, figures in runs/signoff.csv). The top is routed clean and
+its whole sign-off run passes 28 checks, with the IR drop open (runs/, record
+10): SIGNOFF OPEN, so the design as a whole is not signed off. Every open
+item stands in signoff/pending with its figure. The main ones:
 
-* The top's global route leaves one overflow, with timing met at SS and FF
-  in every mode and hold buffers at 4.2%. A first detailed route left 1,166
-  violations, mostly at the kit register files' densely spaced M4 pins and
-  where wires meet the partitions' pin edges (runs/, record 09). So the top
-  has no GDS, hand-off views or whole sign-off run yet, and flat timing and
-  the clock figures of the top are estimates from its global route.
+* The top's static IR drop misses its 1.6%: 9.1% on VDD and 11.3% on VSS
+  with the first upper mesh, and 3.8% and 3.5% with the dense mesh of 2 um
+  M8 and M9 straps that the flow now builds. The rest sits in the centre
+  column's lower grid and at the register files; a denser M5 and M6 there
+  was not tried. The own shift IR check misses for the same mesh.
 * The four top chains are 2.5 times as long as the partitions' chains. The
   top holds 1.67 times a partition's registers, where equal chains need
   0.60 to 0.73, and no legal `TAPS` closes the gap (doc/plan.rst, Sizes).
-* Flat timing on the top's global route misses hold in func at FF by 40 ps
-  on scan links between the ring and core domains inside a partition, which
-  func times although `scan_en` is held low.
 
 The design review and its coverage are in doc/design_review.rst.
