@@ -1,6 +1,6 @@
 # INSTALLED TOOLS
 # Synthesis, placement and routing, simulation and equivalence each have one name here.
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH := gatesyn
 PNR := laypnr
