@@ -91,3 +91,26 @@ ports                           y (um)
 
 Bus bits rise from south to north. North and south pins are on M5, west
 pins on M4.
+
+Supply
+------
+
+The top takes its supply from bumps on a 50 um grid, two rows at y 23 and
+73 um and ten columns from x 15 to 465 um, VDD and VSS alternating in both
+directions. M9 (vertical) and M8 (horizontal) are covered with 2 um straps,
+VDD and VSS alternating every 3.2 um, running to the die's edges; the bump
+table (``bumps.tsv`` beside the top's layout, written by flow/3_pdn.tcl)
+gives for each bump the M9 strap of its net nearest its centre. The top's
+static IR drop misses its budget (doc/plan.rst, Power; runs/, record 10).
+
+Hand-off views
+--------------
+
+``make layout`` writes each level's views into ``build/LEVEL/views/``: the
+GDS (the partition merged into the top), the abstract LEF, one Liberty
+timing view per corner (SS, TT and FF, each written in a session of its
+own, from the constraints without driving cells), the netlist, the SPEF and
+the SDC; ``make chain-definitions`` adds the chain file. The partition's
+abstract shows its true shapes within 1 um of its edge, with its own metal
+on each pin joined to the pin, and closes every layer further in; the top
+keeps every via of its own outside the partitions' outlines.
