@@ -484,7 +484,7 @@ net nearest its centre, at most 3.2 um off it. M7 straps of 0.544 um every
 10.8 um take the supply down to the partitions' M6 supply pins and the
 centre column's grid. The first mesh, pairs of 1.6 um straps every 25 um at
 the bump columns and rows, dropped 9.1% on VDD and 11.3% on VSS at sign-off;
-the dense one 3.8% and 3.5% (runs/, record 10), both against 1.6% at the
+the dense one 3.76% and 3.48% (runs/, record 10, run q), both against 1.6% at the
 measured power. The rest of the drop sits in the centre column, whose logic
 is about twice as dense as a partition's on the same M5 and M6 straps, and
 at the register files. The static

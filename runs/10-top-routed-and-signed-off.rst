@@ -191,5 +191,46 @@ at 114.85 mW, against 1.6%. The worst point moved to the register files
 less 4 x 18.8 for the partitions and 4 x 2.5 for the register files),
 most of it in the centre column of some 68 x 83 um, about twice the
 partition's density, through the same M5 and M6 straps at 4.32 um as the
-partition, whose own drop is 0.58%. The flow now builds the dense upper mesh (run q); the lower grid of
-the centre column is the next step and was not tried.
+partition, whose own drop is 0.58%. The flow now builds the dense upper mesh (run q).
+
+Run q: the committed flow
+-------------------------
+
+The dense upper mesh, and the register files' M4 keepout starting at their
+supply bars (a run of the experiment had left one wire touching the keepout
+at the pins' edge). Global route with no overflow, detailed route with no
+violation, after the routed repair setup +32.2 ps at SS and hold +15.2 ps at
+FF, hold buffers 5.4% of cell area, SLVT 11.2%, 26,432 cells.
+
+``signoff run signoff/meq_top.toml -j 6 --record``, with the partition's run
+of record 08 beside it, at commit 8fdd832 (the layout of commit 92f0b52 is
+the same)::
+
+    OPEN  ir           0 of 2 items passed, 1911 s
+            fail drop/VDD: 3.7597 % (at most 1.6), 26.3 mV at
+            u_output_buffer.gen_stream[1].u_sram.u_macro (234.436, 76.32)
+            fail drop/VSS: 3.482 % (at most 1.6), 24.4 mV at
+            u_output_buffer.gen_stream[1].u_sram.u_macro (234.436, 75.936)
+    PASS  drc          3 of 3 items passed, 2656 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... cell_area_um2=3819.6 wire_length_um=2.8441e+05
+    power_mw=114.85 period_ns=1 setup_slack_ns=0.040532
+    hold_slack_ns=0.01378 ...
+    SIGNOFF OPEN meq_top (not signed off): 28 passed; open: ir; not
+    applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are recorded in runs/signoff.csv. The project's own checks on
+this layout: chain definitions (28 chains) and the scan shift simulation on
+the routed netlists pass; flat timing across the hierarchy passes in every
+mode at SS and FF (least setup +32.1 ps, least hold +11.4 ps, in shift and
+capture at FF); the flat clock figures pass (core skew 42.5 ps at SS, phase
+skews 26.6 ps and less, offsets 985.0 to 1,005.2 ps); the shift IR check
+fails at the top (signoff/pending).
+
+A denser lower grid for the top (M5 and M6 straps every 2.16 um instead of
+4.32, M7 every 5.4 um instead of 10.8) was tried on a copy of run q's flow:
+global route left one overflow, which the gate stops at; taken on past the
+gate, detailed route left no violation, and ``--only power,ir`` read 2.31% on
+VDD and 2.27% on VSS at 115.0 mW, worst again at the register files (16.1 mV
+at ``gen_stream[1]``). It is not in the flow: it still misses 1.6%, and its
+overflow needs room found for it first.

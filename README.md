@@ -15,26 +15,26 @@ The design is not signed off: the top's IR drop is open. See "Status" below.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in runs/). Sign-off
-figures of the top are from its whole run of record 10 (run p); its IR drop
-with the later upper mesh is from run q.
+Figures are from the runs named in the last column (records in runs/). The
+top's figures are from its whole sign-off run on the committed flow (record
+10, run q) and the project's own checks on that layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS, signed off; top: +46.9 ps at SS, sign-off's slack check passes | 08, 10 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS, signed off; top: +40.5 ps at SS, sign-off's slack check passes | 08, 10 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps, signed off; top: hold +11.8 ps in sign-off; flat across the hierarchy (own script): setup and hold met in every mode at SS and FF, hold +7.7 ps in func at FF | 08, 10 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps, signed off; top: hold +13.8 ps in sign-off; flat across the hierarchy (own script): met in every mode at SS and FF, least setup +32.1 ps, least hold +11.4 ps | 08, 10 |
 | port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 08, 10 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.58% (18.8 mW), shift 0.21% of 1.0% at 1.25 x; top: functional 9.1% VDD, 11.3% VSS (run o), 3.8% and 3.5% with the dense upper mesh (experiment on run p): missed | 08, 10 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script): core 41.7 ps at SS, phase 0 29.0 ps, phases 1-4 24.6 ps, offsets 982-1,012 ps at SS | 10 |
-| hold buffers | under 8% of cell area | partition 2.2%; top 4.3% | 08, 10 |
-| SLVT cells | at most 32% | partition 27.8%; top 11.3% | 08, 10 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.58% (18.8 mW), shift 0.20% of 1.0% at 1.25 x; top: functional 3.76% on VDD and 3.48% on VSS at 114.9 mW (9.1% and 11.3% with the first upper mesh): missed | 08, 10 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script): core 42.5 ps at SS, phase 0 26.6 ps, phases 1-4 24.6 ps, offsets 985-1,005 ps | 10 |
+| hold buffers | under 8% of cell area | partition 2.2%; top 5.4% | 08, 10 |
+| SLVT cells | at most 32% | partition 27.8%; top 11.2% | 08, 10 |
 | scan chains | 28, lengths within 10% | 24 of 538-539 and 4 of 1,359 flops (60% apart): missed | 03, 10 |
 | partition utilization | 52% | 52.3% placed, 55.5% routed with the tree and hold buffers | 03, 08 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| size | about 124,000 cells, 12 SRAMs | 136,625: partition 27,709 routed cells x 4, top 25,789 routed; 12 SRAMs | 08, 10 |
+| size | about 124,000 cells, 12 SRAMs | 137,268: partition 27,709 routed cells x 4, top 26,432 routed; 12 SRAMs | 08, 10 |
 
 ## Building and testing
 
@@ -94,11 +94,13 @@ its whole sign-off run passes 28 checks, with the IR drop open (runs/, record
 10): SIGNOFF OPEN, so the design as a whole is not signed off. Every open
 item stands in signoff/pending with its figure. The main ones:
 
-* The top's static IR drop misses its 1.6%: 9.1% on VDD and 11.3% on VSS
-  with the first upper mesh, and 3.8% and 3.5% with the dense mesh of 2 um
-  M8 and M9 straps that the flow now builds. The rest sits in the centre
-  column's lower grid and at the register files; a denser M5 and M6 there
-  was not tried. The own shift IR check misses for the same mesh.
+* The top's static IR drop misses its 1.6%: 3.76% on VDD and 3.48% on VSS
+  with the dense mesh of 2 um M8 and M9 straps that the flow builds (9.1%
+  and 11.3% with the first mesh). The rest sits in the centre column's lower
+  grid and at the register files; a lower grid of twice the density read
+  2.31% and 2.27% on a copy, with one global route overflow, and is not in
+  the flow. The own shift IR check misses at
+  the top too (signoff/pending).
 * The four top chains are 2.5 times as long as the partitions' chains. The
   top holds 1.67 times a partition's registers, where equal chains need
   0.60 to 0.73, and no legal `TAPS` closes the gap (doc/plan.rst, Sizes).
