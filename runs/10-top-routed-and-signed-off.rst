@@ -203,8 +203,7 @@ violation, after the routed repair setup +32.2 ps at SS and hold +15.2 ps at
 FF, hold buffers 5.4% of cell area, SLVT 11.2%, 26,432 cells.
 
 ``signoff run signoff/meq_top.toml -j 6 --record``, with the partition's run
-of record 08 beside it, at commit 8fdd832 (the layout of commit 92f0b52 is
-the same)::
+of record 08 beside it, at commit 8fdd832::
 
     OPEN  ir           0 of 2 items passed, 1911 s
             fail drop/VDD: 3.7597 % (at most 1.6), 26.3 mV at
@@ -219,7 +218,9 @@ the same)::
     SIGNOFF OPEN meq_top (not signed off): 28 passed; open: ir; not
     applicable: frozen, antenna, rebuilt, faults, record
 
-Its figures are recorded in runs/signoff.csv. The project's own checks on
+Its figures are recorded in runs/signoff.csv. A rebuild of both levels from
+the sources at commit 92f0b52, with the default of eight threads, gave the
+same partition DEF, top DEF, top GDS and top netlist, byte for byte. The project's own checks on
 this layout: chain definitions (28 chains) and the scan shift simulation on
 the routed netlists pass; flat timing across the hierarchy passes in every
 mode at SS and FF (least setup +32.1 ps, least hold +11.4 ps, in shift and
