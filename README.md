@@ -27,7 +27,7 @@ top's figures are from its whole sign-off run on the committed flow (record
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
 | setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps, signed off; top: hold +13.8 ps in sign-off; flat across the hierarchy (own script): met in every mode at SS and FF, least setup +32.1 ps, least hold +11.4 ps | 08, 10 |
 | port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 08, 10 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.58% (18.8 mW), shift 0.20% of 1.0% at 1.25 x; top: functional 3.76% on VDD and 3.48% on VSS at 114.9 mW (9.1% and 11.3% with the first upper mesh): missed | 08, 10 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.58% (18.8 mW), shift 0.20% of 1.0% at 1.25 x; top: functional 3.76% on VDD and 3.48% on VSS at 114.9 mW (9.1% and 11.3% with the first upper mesh): missed; maps of both workloads at both levels in doc/images (`make ir-pictures`) | 08, 10 |
 | skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script): core 42.5 ps at SS, phase 0 26.6 ps, phases 1-4 24.6 ps, offsets 985-1,005 ps | 10 |
 | hold buffers | under 8% of cell area | partition 2.2%; top 5.4% | 08, 10 |
 | SLVT cells | at most 32% | partition 27.8%; top 11.2% | 08, 10 |
