@@ -337,9 +337,9 @@ SIGNOFF_OUT := $(BUILD)/signoff-runs
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OWN_CHECKS := chain-definitions check-scan-shift-routed check-scan-shift-routed-top \
   check-reset-unknown check-flat-timing check-clocks check-shift-ir check-floorplan check-floorplan-top \
-  check-cell-mix check-chain-balance
+  check-cell-mix check-chain-balance check-bump-sources
 SIGNOFF_BAD_CASES := project-checks-bad check-scan-shift-routed-bad check-flat-timing-bad check-clocks-bad \
-  check-shift-ir-bad
+  check-shift-ir-bad check-bump-sources-bad
 
 .PHONY: signoff
 signoff:
@@ -391,7 +391,7 @@ ci-layout:
 	@$(call ci_step,check-floorplan,$(MAKE) check-floorplan)
 	@$(call ci_step,check-floorplan-bad,$(MAKE) check-floorplan-bad)
 	@$(call ci_step,own-checks,$(MAKE) check-scan-shift check-reset-unknown)
-	@$(call ci_step,own-checks-bad,$(MAKE) check-scan-shift-bad check-reset-unknown-bad)
+	@$(call ci_step,own-checks-bad,$(MAKE) check-scan-shift-bad check-reset-unknown-bad check-bump-sources-bad)
 	@$(call ci_step,top-synthesis,$(MAKE) $(BUILD)/meq_top/1_synth.stamp)
 	@$(call ci_step,signoff-early-meq_top,signoff run signoff/meq_top.toml \
 	  --early $(BUILD)/meq_top/1_synth.v --out $(CI_OUT)/meq_top.early)

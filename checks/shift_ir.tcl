@@ -50,8 +50,12 @@ if {$parasitics ne ""} {
 
 # M8 and M9 take the resistance of the kit's extraction rules at their minimum width,
 # since the platform's RC script stops at M7 and the solver refuses a layer without one.
-set_layer_rc -layer M8 -resistance 0.00844656
-set_layer_rc -layer M9 -resistance 0.00889465
+set layer_rc [list "source $platform_dir/setRC.tcl" \
+  "set_layer_rc -layer M8 -resistance 0.00844656" \
+  "set_layer_rc -layer M9 -resistance 0.00889465"]
+foreach command [lrange $layer_rc 1 end] {
+  eval $command
+}
 
 set periods [lsort -unique -real [lmap clock [all_clocks] {get_property $clock period}]]
 if {[llength $periods] != 1} {
@@ -104,6 +108,7 @@ if {$role eq "top"} {
   set partition_leakage [expr {[dict get $partition_figures leakage_mw] * 1e-3}]
 }
 
+set peak_powers {}
 set cell_dynamic 0.0
 set cell_leakage 0.0
 set memories 0
@@ -127,6 +132,7 @@ foreach inst [get_cells *] {
   if {$power > 0} {
     set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$peak_factor * $power}] \
       -corner $scene_name
+    lappend peak_powers [get_full_name $inst] [expr {$peak_factor * $power}]
   }
 }
 set memory_total [expr {$memories * $memory_power}]
@@ -159,7 +165,8 @@ if {$role eq "top"} {
 
 # SUPPLY SOURCES
 # A partition is fed over its supply pins on their own layer, at points 1 um apart
-# along each pin shape. The top is fed at its bumps, each on the M9 strap of its net.
+# along each pin shape. The top is fed at the points of its bump table, on the M9 straps
+# under each bump's pad, as the sign-off feeds it.
 proc pin_sources {net layer_name voltage file_name} {
   set file [open $file_name w]
   set count 0
@@ -209,6 +216,48 @@ proc bump_sources {net size voltage bumps_file file_name} {
   return $count
 }
 
+# SOLVE OF THE TOP
+# The router's solver hands all of a partition's current to one node of its supply pins, and
+# read 92 to 108 mV at the partitions of the routed top in the functional workload, where
+# the sign-off's solver, fed the same powers and sources, read 8 to 10 mV (runs/, record 11).
+# So the top is solved by the sign-off's solver from its DEF, in a run of its own.
+proc solve_apart {net voltage sources_file voltage_file} {
+  global out peak_powers layer_rc tech_lef macro_masters database supply
+  set power_file $out/peak_power.tsv
+  if {![file exists $power_file]} {
+    set file [open $power_file w]
+    foreach {name power} $peak_powers {
+      puts $file "$name\t$power"
+    }
+    close $file
+    set file [open $out/layer_rc.tcl w]
+    puts $file [join $layer_rc \n]
+    close $file
+  }
+  set lefs [list $tech_lef {*}[cell_lefs]]
+  foreach master $macro_masters {
+    lappend lefs [macro_lef $master]
+  }
+  lappend lefs {*}[env_list FLOW_VIEW_LEFS]
+  set ::env(IR_LEFS) $lefs
+  set ::env(IR_DEF) [readable [file rootname $database].def]
+  set ::env(IR_LAYER_RC) $out/layer_rc.tcl
+  set ::env(IR_LIBERTY) [macro_lib [lindex $macro_masters 0]]
+  set ::env(IR_POWER) $power_file
+  set ::env(IR_NET) $net
+  set ::env(IR_SUPPLY) $supply
+  set ::env(IR_VSRC) $sources_file
+  set ::env(IR_VOLTAGE_FILE) $voltage_file
+  set log $out/$net.solve.log
+  if {[catch {exec $::env(IR_SOLVER) -no_splash -no_init -threads 1 -exit \
+      $::env(FLOW_ROOT)/checks/shift_ir_solve.tcl > $log 2>@1} message]} {
+    error "the solve of $net stopped, see $log: $message"
+  }
+  if {![file exists $voltage_file]} {
+    error "the solve of $net wrote no voltages, see $log"
+  }
+}
+
 # DROP PER RAIL
 # The worst drop is read from the voltage at every instance pin. At the top the
 # partitions' own pins are listed apart, since their drop adds to the partition's.
@@ -236,7 +285,7 @@ foreach net {VDD VSS} {
   set sources_file $out/$net.vsrc
   if {$role eq "top"} {
     set count [bump_sources $net $mesh_upper_width $voltage [readable $::env(IR_BUMPS)] $sources_file]
-    set fed "$count bumps"
+    set fed "$count points under its bumps"
   } else {
     set count [pin_sources $net $supply_pin_layer $voltage $sources_file]
     set fed "[expr {$count == 1 ? "1 point" : "$count points"}] of its $supply_pin_layer pins"
@@ -244,8 +293,12 @@ foreach net {VDD VSS} {
   if {!$count} {
     error "no supply source for $net"
   }
-  analyze_power_grid -net $net -corner $scene_name -vsrc $sources_file \
-    -voltage_file $out/$net.voltage.csv
+  if {$role eq "top"} {
+    solve_apart $net $voltage $sources_file $out/$net.voltage.csv
+  } else {
+    analyze_power_grid -net $net -corner $scene_name -vsrc $sources_file \
+      -voltage_file $out/$net.voltage.csv
+  }
 
   set drops [read_drops $out/$net.voltage.csv $net $supply]
   set worst {}

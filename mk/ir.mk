@@ -6,13 +6,15 @@ IR_PEAK_FACTOR := 1.25
 # Power of each SRAM in shift, in mW
 IR_MEMORY_MW := 0.2
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# The top's drop is solved by the sign-off's solver (checks/shift_ir.tcl, SOLVE OF THE TOP)
+IR_SOLVER ?= openroad
 IR_TOP_DATABASE ?= $(BUILD)/meq_top/final.odb
 IR_TOP_SPEF ?= $(BUILD)/meq_top/12_eco.spef
 IR_TOP_BUMPS ?= $(BUILD)/meq_top/bumps.tsv
 IR_TOP_READY := $(wildcard $(IR_TOP_DATABASE))
 
 .PHONY: check-shift-ir check-shift-ir-antenna check-shift-ir-top check-shift-ir-bad \
-  ir-pictures ir-pictures-antenna ir-pictures-top
+  check-bump-sources check-bump-sources-bad ir-pictures ir-pictures-antenna ir-pictures-top
 
 # A level's share of the limit at the measured power, as its locked limits state it.
 ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
@@ -20,7 +22,8 @@ ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
 # $(1) level, $(2) database, $(3) SPEF or nothing, $(4) work folder, $(5) more settings
 shift_ir = rm -rf $(strip $(4)) && mkdir -p $(strip $(4)) && $(call closing_env,$(1)) \
 	FLOW_OUT=$(CURDIR)/$(strip $(4)) IR_DATABASE=$(abspath $(2)) IR_SPEF=$(if $(strip $(3)),$(abspath $(3))) \
-	IR_LIMIT_PCT=$(call ir_limit,$(1)) IR_PEAK_FACTOR=$(IR_PEAK_FACTOR) IR_MEMORY_MW=$(IR_MEMORY_MW) $(5) \
+	IR_LIMIT_PCT=$(call ir_limit,$(1)) IR_PEAK_FACTOR=$(IR_PEAK_FACTOR) IR_MEMORY_MW=$(IR_MEMORY_MW) \
+	IR_SOLVER=$(IR_SOLVER) $(5) \
 	$(PNR_RUN) checks/shift_ir.tcl > $(strip $(4))/shift_ir.log 2>&1
 
 # $(1) work folder; the top's also takes $(2), the partition's work folder for its power
@@ -51,6 +54,18 @@ check-shift-ir-bad: antenna-route
 	  || { tail -5 $(IR_CASE_DATABASE)/one_pin.log; exit 1; }
 	@$(call shift_ir,meq_antenna,$(IR_CASE_DATABASE)/final.odb,$(BUILD)/meq_antenna/12_eco.spef,$(IR_OUT)/ir_one_pin); \
 	  status=$$?; $(call expect_failure,$(IR_OUT)/ir_one_pin/shift_ir.log,$(IR_CASE))
+
+# SUPPLY SOURCES
+# The sign-off feeds the top at the points of its bump table, which its configuration holds
+# as a copy (flow/bump_sources.py write).
+check-bump-sources: top-place
+	@mkdir -p $(IR_OUT); python3 flow/bump_sources.py check $(IR_TOP_BUMPS) signoff/meq_top.toml \
+	  > $(IR_OUT)/bump_sources.log 2>&1; status=$$?; $(call verdict,$(IR_OUT)/bump_sources.log)
+
+BUMP_CASE := tests/cases/bump_moved
+check-bump-sources-bad:
+	@mkdir -p $(IR_OUT); python3 flow/bump_sources.py check $(BUMP_CASE)/bumps.tsv $(BUMP_CASE)/sources.toml \
+	  > $(IR_OUT)/bump_moved.log 2>&1; status=$$?; $(call expect_failure,$(IR_OUT)/bump_moved.log,$(BUMP_CASE))
 
 # MAPS
 # The functional drop comes from the sign-off's own IR check, solved at the measured power
