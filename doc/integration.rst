@@ -98,10 +98,17 @@ Supply
 The top takes its supply from bumps on a 50 um grid, two rows at y 23 and
 73 um and ten columns from x 15 to 465 um, VDD and VSS alternating in both
 directions. M9 (vertical) and M8 (horizontal) are covered with 2 um straps,
-VDD and VSS alternating every 3.2 um, running to the die's edges; the bump
+VDD and VSS alternating every 3.2 um, running to the die's edges. Below them,
+M7 straps stand every 5.4 um and M5 and M6 straps every 2.16 um, and each
+register file has M5 straps of its own every 1.08 um.
+
+We assume a square pad of 16 um over each bump, joined by vias to every M9
+strap of its net that lies wholly under it (two or three straps). The bump
 table (``bumps.tsv`` beside the top's layout, written by flow/3_pdn.tcl)
-gives for each bump the M9 strap of its net nearest its centre. The top's
-static IR drop misses its budget (doc/plan.rst, Power; runs/, record 10).
+lists the feed points that the IR analysis takes: points 2 um apart along
+each of those straps, within the pad. A pad that joins fewer straps, or a
+bump that lands on one strap alone, must be analyzed again: with one point
+at each bump the top's drop was 8 mV higher (runs/, record 11).
 
 Hand-off views
 --------------

@@ -10,10 +10,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ROWS AND LOCAL MESH
 # Rails on M1 and M2 under every row, M5 and M6 straps over the logic.
 proc cell_grid {grid} {
+  global cell_strap_pitch
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
-  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $cell_strap_pitch -offset 1.08
+  add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $cell_strap_pitch -offset 1.08
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
@@ -21,9 +22,16 @@ proc cell_grid {grid} {
 
 # The memories bring their supply on M4 bars, which the M5 straps cross.
 proc memory_grid {masters} {
-  global memory_halo
+  global memory_halo memory_strap_pitch
   define_pdn_grid -name memories -voltage_domains CORE -macro -cells $masters \
     -halo [lrepeat 4 $memory_halo]
+  # Where a memory draws more than the cell grid's two straps of each net can carry, it
+  # gets straps of its own. They start 0.5 um inside its edge, clear of the pin column.
+  if {$memory_strap_pitch ne ""} {
+    add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 \
+      -pitch $memory_strap_pitch -offset 0.5
+    add_pdn_connect -grid memories -layers {M5 M6}
+  }
   add_pdn_connect -grid memories -layers {M4 M5}
 }
 
@@ -46,7 +54,7 @@ if {$role eq "partition"} {
 
   define_pdn_grid -name core -voltage_domains CORE
   cell_grid core
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.16
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch $mesh_m7_pitch -offset 2.16
   # They run to the die's edges: trimmed to their last crossing, a strap ended 0.8 um short
   # of the bump row or column beside it, and the bump centre lay on no metal of its net.
   add_pdn_stripe -grid core -layer M8 -width $mesh_upper_width -spacing $strap_spacing \
@@ -84,8 +92,11 @@ foreach net {VDD VSS} {
 }
 
 # BUMPS
-# Bumps sit on a square grid and alternate between the rails in both directions.
-# Each is written with the centre of the strap of its net under it.
+# Bumps sit on a square grid and alternate between the rails in both directions. The pad
+# of each bump joins every M9 strap of its net that lies wholly under it, so the table
+# lists feed points 2 um apart along each of those straps, within the pad. With one point
+# at each bump the whole current entered one 2 um strap, and that spread alone cost 8 mV
+# of the top's drop (runs/, record 11).
 proc strap_centres {net_name layer_name} {
   set centres {}
   set net [[block] findNet $net_name]
@@ -102,8 +113,10 @@ proc strap_centres {net_name layer_name} {
 if {$role eq "top"} {
   set columns [expr {int(floor(($die_width - 2 * $first_column) / $bump_pitch)) + 1}]
   set rows [expr {int(floor(($die_height - 2 * $first_row) / $bump_pitch)) + 1}]
+  set point_step $mesh_upper_width
+  set points_along [expr {int(floor($bump_pad / $point_step))}]
   set file [open $out/bumps.tsv w]
-  puts $file "net\tlayer\tx_um\ty_um"
+  puts $file "net\tlayer\tx_um\ty_um\tbump_x_um\tbump_y_um"
   foreach net {VDD VSS} {
     set straps($net) [strap_centres $net M9]
   }
@@ -112,13 +125,20 @@ if {$role eq "top"} {
       set x [expr {$first_column + $column * $bump_pitch}]
       set y [expr {$first_row + $row * $bump_pitch}]
       set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-      set nearest {}
+      set under 0
       foreach centre $straps($net) {
-        if {$nearest eq "" || abs($centre - $x) < abs($nearest - $x)} {
-          set nearest $centre
+        if {abs($centre - $x) + $mesh_upper_width / 2.0 > $bump_pad / 2.0} {
+          continue
+        }
+        incr under
+        for {set point 0} {$point < $points_along} {incr point} {
+          set point_y [expr {$y - $bump_pad / 2.0 + ($point + 0.5) * $point_step}]
+          puts $file [format "%s\tM9\t%.3f\t%.3f\t%.3f\t%.3f" $net $centre $point_y $x $y]
         }
       }
-      puts $file [format "%s\tM9\t%.3f\t%.3f" $net $nearest $y]
+      if {!$under} {
+        error "no M9 strap of $net lies under the bump at ($x, $y)"
+      }
     }
   }
   close $file

@@ -29,6 +29,10 @@ set max_routing_layer M6
 set clock_layers M4-M6
 set supply_pin_layer M6
 set pin_layer_vertical M5
+
+# POWER GRID
+set cell_strap_pitch 4.32
+set memory_strap_pitch {}
 set pin_layer_horizontal M4
 
 # PIN GROUPS

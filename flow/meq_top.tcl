@@ -64,7 +64,15 @@ set pin_groups {
 set pin_pitch_tracks 3
 
 # POWER MESH
+# The centre column's logic and register files sit on a grid twice as dense as a
+# partition's, and each register file on M5 straps of its own: with the partition's grid the
+# top dropped 3.8% against 1.6% (runs/, records 10 and 11). The pad size is what we assume
+# of the bumps that chip integration places (doc/integration.rst).
+set cell_strap_pitch 2.16
+set memory_strap_pitch 1.08
+set mesh_m7_pitch 5.4
 set bump_pitch 50.0
+set bump_pad 16.0
 set mesh_upper_width 2.0            ;# the widest strap that M8 and M9 allow
 set mesh_upper_pitch 6.4            ;# from a strap to the next of its net
 set mesh_upper_edge 0.5             ;# from the die's edge to the first strap
