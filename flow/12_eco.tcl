@@ -27,7 +27,12 @@ set eco_hold_margin [expr {$role eq "partition" ? 8 : 5}]
 set eco_delay_cell BUFx2_ASAP7_75t_R           ;# a hold buffer cost 38 ps of setup at SS here
 set eco_count 0
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+# Where every endpoint already meets the margin, the repair is left out: it would pad each
+# endpoint within some 15 ps of hold for coupling and variation, and at the top that took
+# 1,854 buffers and the hold buffers from 7.2% to 9.7% of the cell area (runs/, record 11).
+if {$hold_before < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+}
 
 # The repair can leave a few endpoints short where the port buffer's net serves paths of
 # other modes. Each gets a delay cell right before its pin, as long as setup allows.
