@@ -32,10 +32,12 @@ top-place: $(BUILD)/meq_top/7_dplace.stamp
 # A stage runs again only when the content of its inputs changes. Its stamp holds the
 # hash of those inputs, and the stamp of the stage before is one of them, so a change
 # restarts the flow from the stage that it touches.
-# $(1) level, $(2) stage, $(3) inputs, $(4) command, $(5) output that must exist
+# $(1) level, $(2) stage, $(3) inputs, $(4) command, $(5) output that must exist,
+# $(6) settings from make's command line that change the stage's result, if any
 define run_stage
 	@mkdir -p $(BUILD)/$(1)
-	@hash=$$(for file in $(3); do echo "== $$file"; cat $$file || exit 1; done | sha256sum | cut -c1-64); \
+	@hash=$$( { for file in $(3); do echo "== $$file"; cat $$file || exit 1; done; \
+	  $(if $(strip $(6)),echo "== settings $(strip $(6))";) } | sha256sum | cut -c1-64); \
 	test -n "$$hash" || exit 1; \
 	stamp=$(BUILD)/$(1)/$(2).stamp; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && [ -f $(5) ]; then \
@@ -97,11 +99,15 @@ closing_env = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(
 	FLOW_VIEW_LEFS="$(ROUTED_LEFS_$(1))" FLOW_VIEW_GDS="$(ROUTED_GDS_$(1))" \
 	$(foreach corner,SS TT FF,FLOW_VIEW_LIBS_$(corner)="$(filter %_$(corner).lib,$(ROUTED_LIBS_$(1)))")
 
+# A first pass that accepts the router's violations hashes that setting too, so that the
+# default run redoes the stages after it.
+closing_settings = $(if $(filter-out 0,$(ACCEPT_ROUTE_VIOLATIONS)),ACCEPT_ROUTE_VIOLATIONS=$(ACCEPT_ROUTE_VIOLATIONS))
+
 define closing_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2).stamp FORCE
 	$$(call run_stage,$$*,$(1),$$< flow/$(1).tcl flow/$$*.tcl $$(FLOW_COMMON) $$(CLOSING_COMMON) \
 	  $$(call mode_sdcs,$$*) $$(ROUTED_LEFS_$$*) $$(ROUTED_LIBS_$$*),\
-	  $$(call closing_env,$$*) $$(PNR_RUN) flow/$(1).tcl,$$(BUILD)/$$*/$(1).odb)
+	  $$(call closing_env,$$*) $$(PNR_RUN) flow/$(1).tcl,$$(BUILD)/$$*/$(1).odb,$$(closing_settings))
 endef
 
 $(eval $(call closing_stage,8_cts,7_dplace))
