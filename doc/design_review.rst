@@ -67,8 +67,9 @@ Every bench run named there passes on the RTL (sign-off bench check, 12 of
      - One insertion target at the flops for all five phases, at SS and FF;
        the shorter trunks are padded; the top's shift mux sits below the
        core balancing delay.
-     - the project's phase-offset script on the routed design (not built
-       yet)
+     - the project's clock figures on the flat routed top
+       (``make check-clocks``): offsets of 987 to 1,008 ps between
+       neighbouring phases at SS and FF (runs/, record 11)
    * - R7
      - The outline was sized before the scan swap, which adds about
        330 um2 of flops to a partition.

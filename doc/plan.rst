@@ -477,18 +477,26 @@ Power
 -----
 
 Bumps lie on a 50 um grid over the strip, ten columns from x 15 to 465 and
-two rows at y 23 and 73, VDD and VSS alternating. M9 and M8 carry the supply
-alone, so each is covered with straps of 2 um, the widest that the rules
-allow, VDD and VSS alternating every 3.2 um; each bump feeds the strap of its
-net nearest its centre, at most 3.2 um off it. M7 straps of 0.544 um every
-10.8 um take the supply down to the partitions' M6 supply pins and the
-centre column's grid. The first mesh, pairs of 1.6 um straps every 25 um at
-the bump columns and rows, dropped 9.1% on VDD and 11.3% on VSS at sign-off;
-the dense one 3.76% and 3.48% (runs/, record 10, run q), both against 1.6% at the
-measured power. The rest of the drop sits in the centre column, whose logic
-is about twice as dense as a partition's on the same M5 and M6 straps, and
-at the register files. The static
-IR limit of 3% per rail at 1.25 times each workload's peak is shared as 2.0%
-for the top and 1.0% for the partition, that is 1.6% and 0.8% at the
-measured power, since their drops add. SRAM power for IR is 1.5 mW per
-256x32 and 2.5 mW per 128x64 in ``func`` and 0.2 mW each in ``shift``.
+two rows at y 23 and 73, VDD and VSS alternating. We assume a 16 um pad over
+each bump, joined to every M9 strap of its net that lies wholly under it.
+M9 and M8 carry the supply alone, so each is covered with straps of 2 um, the
+widest that the rules allow, VDD and VSS alternating every 3.2 um. M7 straps
+of 0.544 um every 5.4 um take the supply down to the partitions' M6 supply
+pins and the centre column's grid, whose M5 and M6 straps stand every 2.16
+um, twice as dense as a partition's, since its logic is about twice as dense
+and the four register files draw about 8 mW each. Each register file also
+has M5 straps of its own every 1.08 um over its M4 supply bars.
+
+At sign-off the top dropped 9.1% (VDD) with pairs of 1.6 um straps every
+25 um at the bump columns and rows, 3.76% with the dense upper mesh and one
+feed point a bump, and 1.37% (VSS 1.44%) with the grid above and the feed
+points under each pad (runs/, records 10 and 11), against 1.6% at the
+measured power.
+
+The static IR limit of 3% per rail at 1.25 times each workload's peak is
+shared as 2.0% for the top and 1.0% for the partition, that is 1.6% and 0.8%
+at the measured power, since their drops add. SRAM power for IR is 1.5 mW
+per 256x32 and 2.5 mW per 128x64 in ``func`` and 0.2 mW each in ``shift``.
+The sign-off adds the limits' figures to the memory models' own Liberty
+power, so it counts 4.33 mW for each 256x32 and 8.03 mW for each 128x64 in
+``func`` (signoff/pending).

@@ -13,3 +13,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 10-top-routed-and-signed-off,2026-12-21,meq_top,sign-off (whole run; run k),+38.1,0,+13.6,0,0,3813.9,26078,5436,run k: first clean detailed route; open: routing; grid; ir; clocks; electrical; drc; crossings
 10-top-routed-and-signed-off,2026-12-21,meq_top,sign-off (whole run; run p),+46.9,0,+11.8,0,0,3779.2,25789,5436,run p: 28 checks pass; ir open at 9.10% VDD and 11.32% VSS against 1.6%
 10-top-routed-and-signed-off,2026-12-21,meq_top,sign-off (whole run; run q),+40.5,0,+13.8,0,0,3819.6,26432,5436,run q (committed flow): 28 checks pass; ir open at 3.76% VDD and 3.48% VSS against 1.6% with the dense upper mesh
+11-top-supply-grid,2026-12-21,meq_top,ECO (run r),+38.9,0,+15.1,0,0,4075.7,29351,5436,run r: new grid; the ECO padded 2132 endpoints that met its margin: hold buffers 9.7% against 8%
+11-top-supply-grid,2026-12-21,meq_top,sign-off (whole run; run s),+45.4,0,+14.4,0,0,3967.6,27497,5436,run s (committed flow): SIGNOFF PASS; ir 1.37% VDD and 1.44% VSS against 1.6%

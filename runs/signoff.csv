@@ -18,16 +18,16 @@ meq_antenna,wire_length_um,141445
 meq_top,bench_sustained_from_ns,6677.5
 meq_top,bench_sustained_to_ns,28349.5
 meq_top,bench_symbol_cycles,2
-meq_top,cell_area_um2,3819.6
+meq_top,cell_area_um2,3967.55
 meq_top,core_area_um2,46003.4
 meq_top,die_area_um2,46080
-meq_top,excepted_endpoints,2956
+meq_top,excepted_endpoints,2958
 meq_top,exceptions,39
-meq_top,hold_slack_ns,0.01378
+meq_top,hold_slack_ns,0.014359
 meq_top,max_delays_ns,3
 meq_top,period_ns,1
-meq_top,power_mw,114.848
-meq_top,setup_slack_ns,0.040532
+meq_top,power_mw,115.169
+meq_top,setup_slack_ns,0.045432
 meq_top,synth_cells,17804
 meq_top,timed_endpoints,36234
-meq_top,wire_length_um,284408
+meq_top,wire_length_um,285359

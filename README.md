@@ -11,30 +11,31 @@ between the front end and the decoder.
 
 ![Routed top: the four partitions drawn as their abstracts, the centre column and the corridor](doc/images/meq_top_routed.png)
 
-The design is not signed off: the top's IR drop is open. See "Status" below.
+Both levels are signed off: each level's whole sign-off run gives SIGNOFF PASS.
+The chain balance target is missed; see "Status" below.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in runs/). The
 top's figures are from its whole sign-off run on the committed flow (record
-10, run q) and the project's own checks on that layout.
+11, run s) and the project's own checks on that layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS, signed off; top: +40.5 ps at SS, sign-off's slack check passes | 08, 10 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS; top: +45.4 ps at SS; both signed off | 08, 11 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps, signed off; top: hold +13.8 ps in sign-off; flat across the hierarchy (own script): met in every mode at SS and FF, least setup +32.1 ps, least hold +11.4 ps | 08, 10 |
-| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 08, 10 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.58% (18.8 mW), shift 0.20% of 1.0% at 1.25 x; top: functional 3.76% on VDD and 3.48% on VSS at 114.9 mW (9.1% and 11.3% with the first upper mesh): missed; maps of both workloads at both levels in doc/images (`make ir-pictures`) | 08, 10 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script): core 42.5 ps at SS, phase 0 26.6 ps, phases 1-4 24.6 ps, offsets 985-1,005 ps | 10 |
-| hold buffers | under 8% of cell area | partition 2.2%; top 5.4% | 08, 10 |
-| SLVT cells | at most 32% | partition 27.8%; top 11.2% | 08, 10 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps; top: hold +14.4 ps; both signed off; flat across the hierarchy (own script): met in every mode at SS and FF, least setup +23.5 ps, least hold +8.9 ps | 08, 11 |
+| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 08, 11 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.58% (18.8 mW), shift 0.20% of 1.0% at 1.25 x; top: functional 1.37% on VDD and 1.44% on VSS at 115.2 mW, with each 128x64 at 8.03 mW as the sign-off counts it (signoff/pending); shift 0.40% of 2.0% at 1.25 x, and at most 0.60% of 3% with a partition's own drop added to the drop at its pins; 16 um bump pads assumed (doc/integration.rst); maps of both workloads at both levels in doc/images (`make ir-pictures`) | 08, 11 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script): core 47.1 ps at SS, phase 0 28.9 ps, phases 1-4 24.6 ps, offsets 987-1,008 ps | 11 |
+| hold buffers | under 8% of cell area | partition 2.2%; top 7.2%; whole design 3.3% | 08, 11 |
+| SLVT cells | at most 32% | partition 27.8%; top 11.5%; whole design 24.6% | 08, 11 |
 | scan chains | 28, lengths within 10% | 24 of 538-539 and 4 of 1,359 flops (60% apart): missed | 03, 10 |
 | partition utilization | 52% | 52.3% placed, 55.5% routed with the tree and hold buffers | 03, 08 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| size | about 124,000 cells, 12 SRAMs | 137,268: partition 27,709 routed cells x 4, top 26,432 routed; 12 SRAMs | 08, 10 |
+| size | about 124,000 cells, 12 SRAMs | 138,333: partition 27,709 routed cells x 4, top 27,497 routed; 12 SRAMs | 08, 11 |
 
 ## Building and testing
 
@@ -50,7 +51,8 @@ sign-off command whole at each level and then the project's own checks on
 the routed design: the chain definitions and the scan shift simulation on
 the routed netlists, flat timing across the hierarchy, the clock figures at
 the flops, the shift IR drop, the floorplan, cell mix and chain balance
-checks, and the four-state reset simulation, each with its bad case. It runs
+checks, the check that the top's sign-off feed points equal its bump table,
+and the four-state reset simulation, each with its bad case. It runs
 outside CI.
 
 Other targets: `make antenna-views` and `make top-views` (layout and hand-off
@@ -63,7 +65,8 @@ Tools that the project needs:
   level (only SIGNOFF PASS is signed off);
 * the synthesis, layout, simulation and equivalence tools named in
   tools/README.rst, which also says which tool runs each step;
-* OpenROAD (pictures), KLayout with its Python module (GDS merge, IR maps),
+* OpenROAD (pictures, the top's shift IR solve), KLayout with its Python
+  module (GDS merge, IR maps),
   Verilator, Python 3 with NumPy, GNU make.
 
 ## Layout of the repository
@@ -88,21 +91,20 @@ The RTL is frozen at commit 220b97b. Later RTL changes need a reason from a
 report, a review or a failing test. The partition's outline follows from its
 placed scan netlist with a growth allowance of 1% (doc/plan.rst, Floorplan).
 
-The partition is signed off: its whole sign-off run gives SIGNOFF PASS
-(runs/, record 08, figures in runs/signoff.csv). The top is routed clean and
-its whole sign-off run passes 28 checks, with the IR drop open (runs/, record
-10): SIGNOFF OPEN, so the design as a whole is not signed off. Every open
-item stands in signoff/pending with its figure. The main ones:
+Both levels are signed off. The partition's whole sign-off run gives SIGNOFF
+PASS (runs/, record 08), and so does the top's, on the layout of the committed
+flow (runs/, record 11, run s); the figures of both are in runs/signoff.csv.
+The top's IR drop rests on two stated assumptions: a 16 um pad over each bump
+(doc/integration.rst, Supply), and the sign-off's count of each memory's power,
+which adds the limits' figure to the memory model's Liberty power
+(signoff/pending).
 
-* The top's static IR drop misses its 1.6%: 3.76% on VDD and 3.48% on VSS
-  with the dense mesh of 2 um M8 and M9 straps that the flow builds (9.1%
-  and 11.3% with the first mesh). The rest sits in the centre column's lower
-  grid and at the register files; a lower grid of twice the density read
-  2.31% and 2.27% on a copy, with one global route overflow, and is not in
-  the flow. The own shift IR check misses at
-  the top too (signoff/pending).
+Open items stand in signoff/pending with their figures:
+
 * The four top chains are 2.5 times as long as the partitions' chains. The
   top holds 1.67 times a partition's registers, where equal chains need
   0.60 to 0.73, and no legal `TAPS` closes the gap (doc/plan.rst, Sizes).
+* The limits' memory power for IR is added to the Liberty power, so the
+  sign-off takes 8.03 mW for each 128x64 where the requirements give 2.5 mW.
 
 The design review and its coverage are in doc/design_review.rst.
