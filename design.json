@@ -28,9 +28,7 @@
       "+test=freeze",
       "+test=half_set",
       "+test=isi32",
-      "+test=spacing_before",
-      "+test=spacing_at",
-      "+test=spacing_after"
+      "+test=spacing +cases=spacing_before,spacing_at,spacing_after"
     ]
   },
   "spec": "doc/plan.rst",
