@@ -55,6 +55,7 @@
       "+test=cadence",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=held_transfer",
       "+test=freeze",
       "+test=half_set",
       "+test=isi32",

@@ -9,9 +9,9 @@ A review of the specification itself, by a reviewer with only the
 requirements and the two specification notes, gave the S findings.
 
 The last column names the bench run or sign-off step that covers each case.
-Every bench run named there passes on the RTL (sign-off bench check, 12 of
-12 runs). R6 waits for the routed top, R9 and the chain balance are missed
-(doc/plan.rst, Sizes), and S7 is in no run yet.
+Every bench run named there passes on the RTL (sign-off bench check, 11 of
+11 runs). R6 waits for the routed top, and R9 and the chain balance are
+missed (design plan, Sizes).
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,9 @@ Every bench run named there passes on the RTL (sign-off bench check, 12 of
        outcome.
      - medium
      - A request that drops before the core loads it loads nothing.
-     - not yet in a run
+     - bench run ``held_transfer`` (a commit held back by intervals of the
+       other bank is cut by a ring reset; ``COMMIT``, ``LIVE_SPACING`` and
+       the beats show that nothing loads)
    * - S8
      - A beat move and a slice in one cycle with 256 held had no order.
      - medium

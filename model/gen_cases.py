@@ -4,9 +4,10 @@ import os
 import sys
 
 from channel import Channel, los_matrix, pilot_levels
-from meq_model import (ANTENNAS, CMD_READ, DEFAULT_TAPS, EVENT_CORE_RESET, EVENT_RING_RESET,
-                       PART_FREEZE, PART_MU_SHIFT, READY_DELAY, RESET_MU_SHIFT, RESET_SYNC_EDGES,
-                       TOP_C0, TOP_C1, TOP_C2, TOP_COMMIT, TOP_SPACING, MeqModel, pack_lanes)
+from meq_model import (ANTENNAS, CMD_READ, DEFAULT_TAPS, EVENT_CORE_RESET, EVENT_READ_CHECK,
+                       EVENT_RING_RESET, PART_FREEZE, PART_MU_SHIFT, READY_DELAY, RESET_MU_SHIFT,
+                       RESET_SPACING, RESET_SYNC_EDGES, TOP_C0, TOP_C1, TOP_C2, TOP_COMMIT,
+                       TOP_SPACING, MeqModel, pack_lanes)
 
 CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                          '..', 'tests', 'cases'))
@@ -17,6 +18,8 @@ QUIET_AFTER_RESET = 400
 CORE_RESET_CYCLES = 60
 PULSE_CLOSE_WINDOW = 8      # cycles from a block close to a one-cycle core reset
 RING_RESET_CYCLES = 6
+CHECK_GAP = 2 * RING_GAP    # a checked read takes two reads or more
+HOLD_MARGIN = 150           # cycles that a dropped transfer stays held on either side of its reset
 
 POST_CURSOR = 0.05
 STRONG_POST_CURSOR = 0.08
@@ -36,7 +39,11 @@ LATE_PAUSE = 8
 
 TOP_STATUS = 0x02
 TOP_LIVE_SPACING = 0x03
+TOP_COMMITTED_SPACING = 0x04
 PART_LIVE = 0x02
+
+HELD_INTERVALS = 3
+HELD_PHASE_STEP = 0.003     # rad per symbol, so that weights on the phase differences show
 
 
 class CaseError(Exception):
@@ -182,6 +189,10 @@ class Case:
         for hop, address in reads:
             self.ring(hop, address, 0, read=True)
 
+    def read_check(self, address, value):
+        """A top register read that the testbench repeats until two reads agree, then compares."""
+        self.events.append((self.now, (EVENT_READ_CHECK << 16) | (address << 8) | value))
+
     # MODEL RUN AND TIMING RULES
 
     def run(self, taps):
@@ -203,10 +214,23 @@ class Case:
             return [v for v in values if low <= v <= high]
 
         # packets sharing an index queue on purpose, others must not catch up with each other
-        ring_indices = sorted(index for index, _ in self.events if index > 0)
-        for before, after in zip(ring_indices, ring_indices[1:]):
-            if 0 < after - before < RING_GAP:
-                problems.append('events at %d and %d closer than %d cycles' % (before, after, RING_GAP))
+        ring_events = sorted((index, packet >> 16) for index, packet in self.events if index > 0)
+        for (before, header), (after, _) in zip(ring_events, ring_events[1:]):
+            gap = CHECK_GAP if header == EVENT_READ_CHECK else RING_GAP
+            if 0 < after - before < gap:
+                problems.append('events at %d and %d closer than %d cycles' % (before, after, gap))
+
+        # A commit that the core holds back may meet a ring reset if the hold lasts from well before
+        # the reset until well after it, so that the exact cycles do not matter. A dropped transfer
+        # was held from its arrival, since the model loads it as soon as the other bank is free.
+        dropped = set()
+        for commit, arrival, reset, holding in model.dropped_transfers:
+            dropped.add(commit)
+            if reset < arrival + HOLD_MARGIN:
+                problems.append('ring reset at %d before the commit at %d reaches the core'
+                                % (reset, commit))
+            if max((iv.finish_cycle for iv in holding), default=-1) < reset + HOLD_MARGIN:
+                problems.append('the hold of the commit at %d ends next to the ring reset' % commit)
 
         for index, kind in model.live_changes:
             if index == 0:
@@ -219,7 +243,7 @@ class Case:
                 if hit:
                     problems.append('partition write at %d: read at %d' % (index, hit[0]))
         for index, waiting in model.commit_states:
-            if index > 0 and waiting:
+            if index > 0 and waiting and index not in dropped:
                 problems.append('commit at %d must wait for the other bank' % index)
 
         for index, packet in self.events:
@@ -245,7 +269,7 @@ class Case:
                         problems.append('live change at %d next to the core reset' % other)
             if header == EVENT_RING_RESET:
                 for other, _ in model.live_changes:
-                    if index - LIVE_WINDOW <= other <= index and other > 0:
+                    if index - LIVE_WINDOW <= other <= index and other > 0 and other not in dropped:
                         problems.append('live change at %d before the ring reset' % other)
         if problems:
             raise CaseError('%s: %s' % (self.name, '; '.join(problems)))
@@ -670,6 +694,79 @@ def report_freeze(case):
     check_neighbours(case)
 
 
+def held_set():
+    """Staged writes of a set that must never load: spacing 32 and heavy weights in the last bin."""
+    return [(TOP_SPACING, 0), (TOP_C0 + 15, 127), (TOP_C1 + 15, 127), (TOP_C2 + 15, 127)]
+
+
+def case_held_transfer():
+    channel = Channel(20, matrix=los_matrix(0.5), isi=POST_CURSOR, snr_db=40.0,
+                      phase_step=HELD_PHASE_STEP)
+    case = Case('held_transfer', channel)
+    case.configure(1)
+    case.data(4)
+    for _ in range(HELD_INTERVALS):
+        case.interval(64)
+
+    # The same set again goes to the free bank at once and is live from the next block start.
+    case.pilots(4)
+    case.data(20)
+    case.commit()
+    case.data(44)
+
+    # The intervals before that block start keep the other bank until blocks after the pause
+    # close, so the core holds the next commit back through the pause and the ring reset.
+    case.pilots(4)
+    case.data(20)
+    for address, value in held_set():
+        case.ring(0, address, value)
+        case.idle(RING_GAP)
+    case.ring(0, TOP_COMMIT, 1)
+    case.idle(RING_GAP)
+    case.read_check(TOP_COMMIT, 1)
+    case.idle(CHECK_GAP)
+    case.ring_reset([])
+    case.idle(RING_GAP)
+    for address, value in ((TOP_COMMIT, 0), (TOP_SPACING, RESET_SPACING),
+                           (TOP_COMMITTED_SPACING, RESET_SPACING), (TOP_LIVE_SPACING, 1)):
+        case.read_check(address, value)
+        case.idle(CHECK_GAP)
+    case.data(44)
+    for _ in range(HELD_INTERVALS + 4):
+        case.interval(64)
+    case.idle(RING_GAP)
+    case.read_check(TOP_LIVE_SPACING, 1)
+    case.idle(CHECK_GAP)
+    case.read_check(TOP_COMMIT, 0)
+    case.idle(CHECK_GAP)
+    return case
+
+
+def report_held_transfer(case):
+    model = case.model
+    if len(model.dropped_transfers) != 1:
+        raise CaseError('held_transfer: %d transfers dropped, not one' % len(model.dropped_transfers))
+    commit, _, reset, holding = model.dropped_transfers[0]
+    freed = max(iv.finish_cycle for iv in holding)
+    later_starts = [start for start in model.block_starts if start > freed]
+    print('held_transfer: commit at %d held back by intervals %s, ring reset at %d, bank free '
+          'from %d, %d block starts after it'
+          % (commit, [iv.number for iv in holding], reset, freed, len(later_starts)))
+    if len(later_starts) < 2:
+        raise CaseError('held_transfer: too few block starts after the bank is free')
+    if any(iv.spacing != 1 for iv in model.intervals):
+        raise CaseError('held_transfer: an interval uses the dropped set')
+
+    # Without the ring reset the held set loads once the bank is free, and the beats must show it.
+    trial = MeqModel(case.taps)
+    trial.run([tuple(line) for line in case.lines],
+              [event for event in case.events if event[1] >> 16 != EVENT_RING_RESET])
+    differ = sum(1 for a, b in zip(trial.beats, model.beats) if a != b)
+    print('held_transfer: had the set loaded, %d of %d beats would differ' % (differ, len(model.beats)))
+    if differ < 64:
+        raise CaseError('held_transfer: fewer beats than one interval tell whether the held set loaded')
+
+
 CASES = (
     (case_workload, report_workload),
     (case_isi32, report_isi32),
@@ -682,6 +779,7 @@ CASES = (
     (case_ring_reset, None),
     (case_half_set, report_half_set),
     (case_freeze, report_freeze),
+    (case_held_transfer, report_held_transfer),
 )
 
 

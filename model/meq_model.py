@@ -35,6 +35,7 @@ CMD_WRITE = 0
 CMD_READ = 1
 EVENT_CORE_RESET = 0xC0
 EVENT_RING_RESET = 0xC1
+EVENT_READ_CHECK = 0xC2     # read of a top register, with the value it must return
 
 TOP_SPACING = 0x00
 TOP_COMMIT = 0x01
@@ -238,6 +239,7 @@ class Interval:
     phases: list = None
     length_final: bool = False
     read_done: bool = False
+    finish_cycle: int = -1
 
 
 @dataclass
@@ -277,6 +279,7 @@ class MeqModel:
         self.live_bank = 0
         self.switch_pending = False
         self.pending_transfer = None
+        self.pending_commit = None
         self.live_mu = [RESET_MU_SHIFT] * ANTENNAS
         self.live_freeze = [0] * ANTENNAS
 
@@ -337,10 +340,11 @@ class MeqModel:
         self.switch_pending = True
         self.pending_transfer = None
 
-    def _queue_commit(self, arrival):
+    def _queue_commit(self, index, arrival):
         if self.pending_transfer is not None:
-            raise ModelError('commit at %d while an earlier one is still held' % arrival)
+            raise ModelError('commit at %d while an earlier one is still held' % index)
         self.pending_transfer = (arrival, self.ring.committed.copy())
+        self.pending_commit = index
 
     # EVENTS
 
@@ -352,10 +356,15 @@ class MeqModel:
             duration = packet & 0xFFFF
             self.pending_reset = (index + RESET_SYNC_EDGES, index + duration + RESET_SYNC_EDGES)
             return
+        # A ring reset drops the request of a transfer that the core has not loaded, and the
+        # intervals that held it back are kept so that cases can check the hold outlasted the reset.
         if header == EVENT_RING_RESET:
             self.ring.reset()
             if self.pending_transfer is not None:
-                self.dropped_transfers.append(index)
+                holding = [iv for iv in self.intervals
+                           if iv.tag == 1 - self.live_bank and not iv.read_done]
+                self.dropped_transfers.append(
+                    (self.pending_commit, self.pending_transfer[0], index, holding))
                 self.pending_transfer = None
             return
         command = header >> 6
@@ -368,7 +377,7 @@ class MeqModel:
         when = index if immediate else index + RING_EFFECT_DELAY
         if effect == 'commit':
             waiting = self.pending_transfer is not None or self._bank_busy(1 - self.live_bank)
-            self._queue_commit(when)
+            self._queue_commit(index, when)
             self.live_changes.append((index, 'commit'))
             self.commit_states.append((index, waiting))
         elif effect == 'partition':
@@ -626,6 +635,7 @@ class MeqModel:
 
     def _finish_interval(self, interval, cycle):
         interval.read_done = True
+        interval.finish_cycle = cycle
         self.held -= 1
         self.last_finish = cycle
         self.read_interval += 1

@@ -486,10 +486,20 @@ module meq_tb;
     return event_word[23:16] == 8'hC1;
   endfunction
 
+  function automatic bit is_read_check(input logic [47:0] event_word);
+    return event_word[23:16] == 8'hC2;
+  endfunction
+
   task automatic apply_ring_event(input logic [47:0] event_word);
     logic [23:0] response;
-    if (is_ring_reset(event_word)) ring_reset(int'(event_word[15:0]));
-    else ring_transfer(event_word[23:0], response);
+    if (is_ring_reset(event_word)) begin
+      ring_reset(int'(event_word[15:0]));
+    end else if (is_read_check(event_word)) begin
+      expect_settled(0, event_word[15:8], event_word[7:0],
+                     $sformatf("read check at line %0d", event_word[47:24]));
+    end else begin
+      ring_transfer(event_word[23:0], response);
+    end
   endtask
 
   task automatic play_ring_events(input int first);
