@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=ring",
       "+test=backpressure",
-      "+test=cadence",
+      "+test=cadence +cases=cadence,input_gaps",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=held_transfer",

@@ -1,13 +1,14 @@
 import argparse
 import math
 import os
+import random
 import sys
 
 from channel import Channel, los_matrix, pilot_levels
 from meq_model import (ANTENNAS, CMD_READ, DEFAULT_TAPS, EVENT_CORE_RESET, EVENT_READ_CHECK,
                        EVENT_RING_RESET, PART_FREEZE, PART_MU_SHIFT, READY_DELAY, RESET_MU_SHIFT,
                        RESET_SPACING, RESET_SYNC_EDGES, TOP_C0, TOP_C1, TOP_C2, TOP_COMMIT,
-                       TOP_SPACING, MeqModel, pack_lanes)
+                       TOP_SPACING, MeqModel, pack_lanes, slot_phase)
 
 CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                          '..', 'tests', 'cases'))
@@ -44,6 +45,10 @@ PART_LIVE = 0x02
 
 HELD_INTERVALS = 3
 HELD_PHASE_STEP = 0.003     # rad per symbol, so that weights on the phase differences show
+GAP_INTERVALS = 36
+GAP_CHANCE = 0.2            # chance of one more idle cycle after a data symbol
+GAP_PHASE_STEP = 0.01       # rad per symbol
+SLIPS_NEEDED = 40
 
 
 class CaseError(Exception):
@@ -767,6 +772,45 @@ def report_held_transfer(case):
         raise CaseError('held_transfer: fewer beats than one interval tell whether the held set loaded')
 
 
+def case_input_gaps():
+    channel = Channel(21, matrix=los_matrix(0.5), isi=POST_CURSOR, snr_db=40.0,
+                      phase_step=GAP_PHASE_STEP)
+    case = Case('input_gaps', channel)
+    case.configure(0, ramp_set())
+    gaps = random.Random(21)
+    case.data(3)
+    for _ in range(GAP_INTERVALS):
+        case.pilots(4)
+        for _ in range(32):
+            case.symbol(False, channel.random_symbols(), gap=2 if gaps.random() < GAP_CHANCE else 1)
+    return case
+
+
+def report_input_gaps(case):
+    """Counts reads that come three or more cycles after the read of the slot before, so that a
+    slot waits for its read while the next one is ready, and whose phase differs from the next's."""
+    model = case.model
+    slips = 0
+    telling = [0] * ANTENNAS
+    for before, record in zip(model.slots, model.slots[1:]):
+        if record.interval != before.interval or record.cycle - before.cycle < 3:
+            continue
+        interval = model.intervals[record.interval]
+        if record.slot + 1 >= len(interval.slots):
+            continue
+        slips += 1
+        pilot_set = model.banks[interval.tag]
+        phases = model._interval_phases(record.interval)
+        for antenna in range(ANTENNAS):
+            here = slot_phase(phases[antenna], pilot_set, record.slot)
+            if here != slot_phase(phases[antenna], pilot_set, record.slot + 1):
+                telling[antenna] += 1
+    print('input_gaps: %d reads slip behind a gap, of which %s per antenna have a phase other than '
+          'the next slot\'s' % (slips, telling))
+    if min(telling) < SLIPS_NEEDED:
+        raise CaseError('input_gaps: too few slipped reads where the next slot has another phase')
+
+
 CASES = (
     (case_workload, report_workload),
     (case_isi32, report_isi32),
@@ -780,6 +824,7 @@ CASES = (
     (case_half_set, report_half_set),
     (case_freeze, report_freeze),
     (case_held_transfer, report_held_transfer),
+    (case_input_gaps, report_input_gaps),
 )
 
 
