@@ -21,6 +21,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ring",
+      "+test=ring_capture",
       "+test=backpressure",
       "+test=cadence +cases=cadence,input_gaps",
       "+test=core_reset",

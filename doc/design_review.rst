@@ -9,8 +9,8 @@ A review of the specification itself, by a reviewer with only the
 requirements and the two specification notes, gave the S findings.
 
 The last column names the bench run or sign-off step that covers each case.
-Every bench run named there passes on the RTL (sign-off bench check, 11 of
-11 runs). R6 waits for the routed top, and R9 and the chain balance are
+Every bench run named there passes on the RTL (sign-off bench check, 12 of
+12 runs). R6 waits for the routed top, and R9 and the chain balance are
 missed (design plan, Sizes).
 
 .. list-table::
@@ -39,7 +39,10 @@ missed (design plan, Sizes).
      - Four-phase transfer; the core loads on a rising synchronized request;
        the nodes resend while the core's ``config_valid`` is low; a ring
        reset never starts a transfer.
-     - bench run ``ring`` (each reset case with read-back and ``LIVE``)
+     - bench run ``ring`` (each reset case with read-back and ``LIVE``);
+       bench run ``ring_capture`` (a ring reset at each of 24 offsets into
+       a core reset and the resend after it, with the ring domain on
+       ``core_clk``)
    * - R3
      - Identical partitions without an index reset every branch alike, so
        equal branches stay equal and the identity cannot be set.

@@ -97,10 +97,14 @@ module meq_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // The ring clock starts 3.7 ns late so that its edges never meet a core edge.
+  // The ring clock starts 3.7 ns late so that its edges never meet a core edge. It stands still in
+  // capture mode, where core_clk clocks the ring domain.
   initial begin
     #3.7;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever begin
+      #5.0;
+      if (test_mode !== 1'b1) ring_clk = ~ring_clk;
+    end
   end
 
   // Inputs change a fifth of a period after the rising edge, clear of any gated clock in the design.
@@ -1053,6 +1057,138 @@ module meq_tb;
     $display("RING checks %0d, ring packets %0d, errors %0d", ring_checks, ring_packets, case_errors);
   endtask
 
+  // CAPTURE RUN
+  // With test_mode high the ring domain runs on core_clk, and the handshake of a transfer is
+  // deterministic to the cycle. A core reset makes the partition's node resend its written step
+  // size, and a ring reset cuts that transfer at each offset in turn. An early ring reset drops the
+  // request, and the node then resends its reset values. A later one finds the written value loaded,
+  // and must leave it, since a ring reset starts no transfer and the core loads once for each rise
+  // of the request. So the offsets must show the reset value up to one offset and the written value
+  // from the next one on.
+  localparam int CaptureOffsets = 24;
+  localparam int CaptureLead    = 10;  // core cycles of the core reset
+  localparam int CaptureMu      = 3;
+  localparam int CaptureWait    = 40;  // core cycles for the ring's response or a transfer
+
+  task automatic capture_transfer(input logic [23:0] packet, output logic [23:0] response);
+    logic [23:0] outcome;
+    int          bytes;
+    int          waited;
+    for (int i = 0; i < 3; i++) begin
+      ring_in_valid = 1'b1;
+      ring_in_data  = packet[23 - 8 * i -: 8];
+      core_step();
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+
+    // Sampled a fifth of a period after each edge, so ring_out shows what that edge loaded.
+    response = 'x;
+    bytes    = 0;
+    waited   = 0;
+    while (bytes < 3 && waited < CaptureWait) begin
+      if (ring_out_valid === 1'b1) begin
+        response = {response[15:0], ring_out_data};
+        bytes++;
+      end else if (bytes > 0) begin
+        break;
+      end
+      core_step();
+      waited++;
+    end
+    ring_packets++;
+    outcome = ring_outcome(packet);
+    if (bytes != 3) begin
+      fail($sformatf("capture mode: ring packet %h came back as %0d bytes", packet, bytes));
+    end else if (packet[23:22] == 2'd1 && packet[18:16] <= 4) begin
+      if (response[23:8] !== outcome[23:8]) fail($sformatf("capture mode: ring read %h came back as %h", packet, response));
+    end else if (response !== outcome) begin
+      fail($sformatf("capture mode: ring packet %h came back as %h, not %h", packet, response, outcome));
+    end
+  endtask
+
+  task automatic capture_read(input int hop, input logic [7:0] address, output logic [7:0] data);
+    logic [23:0] response;
+    capture_transfer({5'b01000, 3'(hop), address, 8'h00}, response);
+    data = response[7:0];
+  endtask
+
+  task automatic capture_settled(input int hop, input logic [7:0] address, output logic [7:0] data);
+    logic [7:0] previous;
+    capture_read(hop, address, previous);
+    for (int i = 0; i < 8; i++) begin
+      capture_read(hop, address, data);
+      if (data === previous) return;
+      previous = data;
+    end
+    fail($sformatf("capture mode: hop %0d address %h never reads the same twice", hop, address));
+  endtask
+
+  task automatic capture_offset(input int offset, output logic [7:0] live);
+    logic [23:0] response;
+    logic [7:0]  status;
+
+    // Both resets, then the written step size, loaded by the core
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (8) core_step();
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (CaptureWait) core_step();
+    capture_transfer({5'b00000, 3'd1, MuShift, 8'(CaptureMu)}, response);
+    repeat (CaptureWait) core_step();
+    capture_settled(1, Live, live);
+    if (live !== live_value(CaptureMu, 1'b0))
+      fail($sformatf("capture mode, offset %0d: LIVE %h before the core reset", offset, live));
+
+    // Core reset, and a ring reset from the given offset into it
+    core_rst_n = 1'b0;
+    fork
+      begin
+        repeat (CaptureLead) core_step();
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (offset) core_step();
+        ring_rst_n = 1'b0;
+        repeat (4) core_step();
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (CaptureWait) core_step();
+
+    capture_settled(1, Live, live);
+    capture_settled(0, Status, status);
+    if ((live & LiveConfigValid) == 0 || (status & StatusConfigValid) == 0)
+      fail($sformatf("capture mode, ring reset at offset %0d: LIVE %h and STATUS %h without config_valid",
+                     offset, live, status));
+  endtask
+
+  task automatic capture_run();
+    logic [7:0] live;
+    string      pattern;
+    int         written_from;
+    watchdog_limit = core_cycle + 200000;
+    pattern      = "";
+    written_from = -1;
+    for (int offset = 0; offset < CaptureOffsets; offset++) begin
+      capture_offset(offset, live);
+      pattern = {pattern, $sformatf(" %0d", live[3:0])};
+      if (live[3:0] == 4'(CaptureMu)) begin
+        if (written_from < 0) written_from = offset;
+      end else if (live[3:0] != 4'(MuShiftReset)) begin
+        fail($sformatf("capture mode, ring reset at offset %0d: LIVE shows step size %0d", offset, live[3:0]));
+      end else if (written_from >= 0) begin
+        fail($sformatf("capture mode, ring reset at offset %0d: LIVE shows the reset step size after the written one from offset %0d",
+                       offset, written_from));
+      end
+    end
+    $display("CAPTURE live step size by offset:%s", pattern);
+    if (written_from < 0) fail("capture mode: no offset shows the written step size");
+    else if (written_from == 0) fail("capture mode: the first offset already shows the written step size");
+    $display("RING capture offsets %0d, ring packets %0d, errors %0d", CaptureOffsets, ring_packets, case_errors);
+  endtask
+
   // WATCHDOG
   always @(posedge core_clk)
     if (core_cycle > watchdog_limit) begin
@@ -1072,6 +1208,9 @@ module meq_tb;
     cases = 0;
     if (test_name == "ring") begin
       ring_run();
+    end else if (test_name == "ring_capture") begin
+      test_mode = 1'b1;
+      capture_run();
     end else begin
       name = "";
       for (int i = 0; i <= case_list.len(); i++) begin
