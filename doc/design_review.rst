@@ -10,8 +10,8 @@ requirements and the two specification notes, gave the S findings.
 
 The last column names the bench run or sign-off step that covers each case.
 Every bench run named there passes on the RTL (sign-off bench check, 12 of
-12 runs). R6 waits for the routed top, and R9 and the chain balance are
-missed (design plan, Sizes).
+12 runs). R6 is covered by the clock figures on the routed top, and R9 and
+the chain balance are missed (design plan, Sizes).
 
 .. list-table::
    :header-rows: 1
