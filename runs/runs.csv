@@ -15,3 +15,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 10-top-routed-and-signed-off,2026-12-21,meq_top,sign-off (whole run; run q),+40.5,0,+13.8,0,0,3819.6,26432,5436,run q (committed flow): 28 checks pass; ir open at 3.76% VDD and 3.48% VSS against 1.6% with the dense upper mesh
 11-top-supply-grid,2026-12-21,meq_top,ECO (run r),+38.9,0,+15.1,0,0,4075.7,29351,5436,run r: new grid; the ECO padded 2132 endpoints that met its margin: hold buffers 9.7% against 8%
 11-top-supply-grid,2026-12-21,meq_top,sign-off (whole run; run s),+45.4,0,+14.4,0,0,3967.6,27497,5436,run s (committed flow): SIGNOFF PASS; ir 1.37% VDD and 1.44% VSS against 1.6%
+12-bench-additions-and-final-signoff,2026-12-21,meq_antenna,sign-off (whole run at 1173e07),+16.5,0,+8.4,0,0,3688.2,27709,3230,SIGNOFF PASS with the new bench runs; layout of record 08
+12-bench-additions-and-final-signoff,2026-12-21,meq_top,sign-off (whole run at 1173e07),+45.4,0,+14.4,0,0,3967.6,27497,5436,SIGNOFF PASS with the new bench runs; layout of run s

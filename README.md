@@ -91,9 +91,10 @@ The RTL is frozen at commit 220b97b. Later RTL changes need a reason from a
 report, a review or a failing test. The partition's outline follows from its
 placed scan netlist with a growth allowance of 1% (doc/plan.rst, Floorplan).
 
-Both levels are signed off. The partition's whole sign-off run gives SIGNOFF
-PASS (runs/, record 08), and so does the top's, on the layout of the committed
-flow (runs/, record 11, run s); the figures of both are in runs/signoff.csv.
+Both levels are signed off. The whole sign-off runs of the partition and of
+the top give SIGNOFF PASS at commit 1173e07, on the layouts of the committed
+flow (runs/, records 08, 11 and 12); the figures of both are in
+runs/signoff.csv.
 The top's IR drop rests on two stated assumptions: a 16 um pad over each bump
 (doc/integration.rst, Supply), and the sign-off's count of each memory's power,
 which adds the limits' figure to the memory model's Liberty power
