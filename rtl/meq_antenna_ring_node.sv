@@ -82,13 +82,15 @@ module meq_antenna_ring_node (
   end
 
   // TRANSFER INTO THE CORE
-  // A core without settings asks for them again, which covers a core reset alone.
+  // A core without settings asks for them again, which covers a core reset alone. Start is
+  // held off during the ring reset, because the transfer register has no reset and the core
+  // may still be loading it.
   logic       request;
   logic       acknowledge;
   logic [4:0] held_settings;
   logic       settings_load;
 
-  assign transfer_start = transfer_pending || !live_status[5];
+  assign transfer_start = ring_rst_n && (transfer_pending || !live_status[5]);
 
   meq_handshake_source #(
     .WIDTH(5)

@@ -43,4 +43,19 @@ module meq_handshake_source #(
     end
   end
 
+  // ASSERTIONS
+  // A ring reset leaves the transfer register as it is (interface specification, Transfers
+  // into the core). The check starts once a reset has been seen, so that a random start state
+  // fires none of it. Only the assertion reads this flag, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    $past(rst_n) === 1'b0 |-> held_data === $past(held_data));
+
 endmodule
