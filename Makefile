@@ -338,9 +338,13 @@ clean:
 # SIGN-OFF
 # Every level is built from its sources to GDS and views, the sign-off command runs whole at
 # each level, one after the other, and the project's own checks run on the routed design.
-# Every step runs even when one before it failed, and the target fails if any did.
-SIGNOFF_OUT := $(BUILD)/signoff-runs
+# Every step runs even when one before it failed, and the target fails if any did. Each
+# level's run goes to build/signoff/LEVEL, where the top's run looks for the partition's
+# report. SIGNOFF_FLAGS passes more options to each run (--record writes the figures to
+# runs/signoff.csv).
+SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS := chain-definitions check-scan-shift-routed check-scan-shift-routed-top \
   check-reset-unknown check-flat-timing check-clocks check-shift-ir check-floorplan check-floorplan-top \
   check-cell-mix check-chain-balance check-bump-sources
@@ -353,7 +357,7 @@ signoff:
 	@$(MAKE) --no-print-directory layout > $(SIGNOFF_OUT)/layout.log 2>&1 \
 	  || { tail -20 $(SIGNOFF_OUT)/layout.log; touch $(SIGNOFF_OUT)/layout.failed; }
 	@for level in meq_antenna meq_top; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || touch $(SIGNOFF_OUT)/$$level.failed; \
 	done
