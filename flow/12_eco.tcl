@@ -27,17 +27,31 @@ set eco_hold_margin [expr {$role eq "partition" ? 8 : 5}]
 set eco_delay_cell BUFx2_ASAP7_75t_R           ;# a hold buffer cost 38 ps of setup at SS here
 set eco_count 0
 global_route -start_incremental
-# Where every endpoint already meets the margin, the repair is left out: it would pad each
-# endpoint within some 15 ps of hold for coupling and variation, and at the top that took
-# 1,854 buffers and the hold buffers from 7.2% to 9.7% of the cell area (runs/, record 11).
-if {$hold_before < $eco_hold_margin} {
+# The repair pads each endpoint within some 15 ps of hold for coupling and variation: at the
+# top it took 1,854 buffers where every endpoint met the margin (runs/, record 11), and 2,548
+# for eight short endpoints (record 13), each time taking the hold buffers past 8% of the cell
+# area. So at the top it runs only where many endpoints are short of the margin, and a few
+# short endpoints get delay cells of their own (below). In the partition it runs wherever an
+# endpoint is short: there a delay cell of its own on each of three ring link endpoints took
+# setup to -11.3 ps (record 13), and with the repair its hold buffers stayed near 2% of the
+# cell area (record 08).
+set eco_short_max [expr {$role eq "partition" ? 0 : 100}]
+set short [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count [expr {$eco_short_max + 1}] \
+  -endpoint_path_count 1]
+set short_count [llength [lsort -unique [lmap path $short {get_full_name [$path pin]}]]]
+puts "ECO $short_count endpoints short of the hold margin of $eco_hold_margin ps"
+if {$short_count > $eco_short_max} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+  set eco_target 0
+} else {
+  set eco_target $eco_hold_margin
 }
 
-# The repair can leave a few endpoints short where the port buffer's net serves paths of
-# other modes. Each gets a delay cell right before its pin, as long as setup allows.
+# Each endpoint still short of the target gets a delay cell right before its pin, as long as
+# setup allows. After the repair the target is zero: it can leave a few endpoints short where
+# the port buffer's net serves paths of other modes.
 for {set round 1} {$round <= 4} {incr round} {
-  set short [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+  set short [find_timing_paths -path_delay min -slack_max $eco_target -group_path_count 100 -endpoint_path_count 1]
   if {![llength $short]} {
     break
   }
