@@ -296,28 +296,27 @@ project-checks-bad: check-scan-shift-bad check-reset-unknown-bad check-cell-mix-
   check-channel-bad check-floorplan-bad
 
 # PICTURES
-# $(1) level
-picture = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(1) FLOW_PICTURE_STAGE=7_dplace \
+# $(1) level, $(2) stage, $(3) picture file, $(4) width in pixels or nothing
+picture = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(1) FLOW_PICTURE_STAGE=$(2) \
+	FLOW_PICTURE_FILE=$(abspath $(3)) $(if $(4),FLOW_PICTURE_PIXELS=$(4)) \
 	FLOW_VIEW_LEFS="$(VIEW_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
-	&& test -s $(BUILD)/$(1)/$(1).png && echo "wrote $(BUILD)/$(1)/$(1).png" \
+	&& test -s $(3) && echo "wrote $(3)" \
 	|| { tail $(BUILD)/$(1)/picture.log; echo "no picture of $(1)"; exit 1; }
 
 pictures: top-place
-	@$(call picture,meq_antenna)
-	@$(call picture,meq_top)
+	@$(call picture,meq_antenna,7_dplace,$(BUILD)/meq_antenna/meq_antenna.png)
+	@$(call picture,meq_top,7_dplace,$(BUILD)/meq_top/meq_top.png)
 
 # The README's picture of the routed partition, small enough to commit.
 doc/images/meq_antenna_routed.png: antenna-route flow/picture.tcl
 	@mkdir -p $(dir $@)
-	@FLOW_PICTURE_PIXELS=500 FLOW_PICTURE_FILE=$(CURDIR)/$@ \
-	  $(subst FLOW_PICTURE_STAGE=7_dplace,FLOW_PICTURE_STAGE=final,$(call picture,meq_antenna))
+	@$(call picture,meq_antenna,final,$@,500)
 
 # The README's picture of the routed top, its partitions drawn as their abstracts.
 doc/images/meq_top_routed.png: top-route flow/picture.tcl
 	@mkdir -p $(dir $@)
-	@FLOW_PICTURE_PIXELS=1000 FLOW_PICTURE_FILE=$(CURDIR)/$@ \
-	  $(subst FLOW_PICTURE_STAGE=7_dplace,FLOW_PICTURE_STAGE=final,$(call picture,meq_top))
+	@$(call picture,meq_top,final,$@,1000)
 
 # FIGURES
 # One line per stage from the figures that each stage writes.
