@@ -20,7 +20,7 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=ring +ring_period_ns=10.01",
       "+test=ring_capture",
       "+test=backpressure",
       "+test=cadence +cases=cadence,input_gaps",

@@ -50,7 +50,7 @@
     "instance": "dut.u_ant0",
     "plusargs": [
       "+test=workload",
-      "+test=ring",
+      "+test=ring +ring_period_ns=10.01",
       "+test=ring_capture",
       "+test=backpressure",
       "+test=cadence +cases=cadence,input_gaps",

@@ -90,19 +90,26 @@ module meq_tb;
   );
 
   // CLOCKS
-  real period_ns = 1.0;
+  real period_ns      = 1.0;
+  real ring_period_ns = 10.0;
+  real ring_drift_ns  = 0.0;  // added to every ring period while set
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // The ring clock starts 3.7 ns late so that its edges never meet a core edge. It stands still in
-  // capture mode, where core_clk clocks the ring domain.
+  // The ring clock starts 3.7 ns late, so at the default 10 ns its edges never meet a core edge. A
+  // +ring_period_ns that is not a whole number of core periods, or the drift of the sliding transfers,
+  // lets the phase slide, and edges can then meet. The bench does not race there, because every port is
+  // driven a fixed time after an edge of its own clock and sampled on that clock alone, and the
+  // stimulus position that the ring-side player reads passes a register on the core clock. The ring
+  // clock stands still in capture mode, where core_clk clocks the ring domain.
   initial begin
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) ring_period_ns = 10.0;
     #3.7;
     forever begin
-      #5.0;
+      #((ring_period_ns + ring_drift_ns) / 2.0);
       if (test_mode !== 1'b1) ring_clk = ~ring_clk;
     end
   end
@@ -481,6 +488,15 @@ module meq_tb;
   // EVENTS
   int          stimulus_cycle = -1;
   bit          stimulus_done  = 1'b0;
+  int          ring_view_cycle = -1;
+  bit          ring_view_done  = 1'b0;
+
+  // The ring-side player reads the stimulus position as the last core edge left it. A core step and a
+  // ring step can end at the same time, and the order of the two processes must not move an event.
+  always @(posedge core_clk) begin
+    ring_view_cycle <= stimulus_cycle;
+    ring_view_done  <= stimulus_done;
+  end
 
   function automatic bit is_core_reset(input logic [47:0] event_word);
     return event_word[23:16] == 8'hC0;
@@ -509,7 +525,7 @@ module meq_tb;
   task automatic play_ring_events(input int first);
     for (int i = first; i < event_count; i++) begin
       if (is_core_reset(events[i])) continue;
-      while (stimulus_cycle < int'(events[i][47:24]) && !stimulus_done) ring_step();
+      while (ring_view_cycle < int'(events[i][47:24]) && !ring_view_done) ring_step();
       apply_ring_event(events[i]);
     end
   endtask
@@ -840,6 +856,58 @@ module meq_tb;
     expect_read(1, MuShift, 8'd1, "writes during a transfer, MU_SHIFT");
   endtask
 
+  // SLIDING PHASE
+  // Each write of MU_SHIFT or FREEZE goes to the next partition in turn and is checked through LIVE
+  // before the next one starts. The ring clock drifts against the core clock meanwhile, on top of any
+  // +ring_period_ns, so the writes meet the core clock at phases spread over its period. The gaps
+  // between writes vary, so that the phases still spread when one write and its reads slide by close
+  // to a whole core period.
+  localparam int  SlideTransfers = 40;
+  localparam int  PhaseBins      = 10;
+  localparam real SlideDrift     = 0.01;  // ns per ring period
+
+  // Whole picoseconds, so that a fixed phase always falls into one bin.
+  function automatic int core_phase_bin(input realtime at);
+    longint at_ps;
+    longint period_ps;
+    at_ps     = longint'(at * 1000.0);
+    period_ps = longint'(period_ns * 1000.0);
+    return int'(((at_ps - period_ps / 2) % period_ps) * PhaseBins / period_ps);
+  endfunction
+
+  task automatic sliding_transfers();
+    bit         phase_seen [PhaseBins];
+    int         phases;
+    int         hop;
+    logic [7:0] live;
+    string      label;
+    foreach (phase_seen[b]) phase_seen[b] = 1'b0;
+    ring_drift_ns = SlideDrift;
+    for (int i = 0; i < SlideTransfers; i++) begin
+      hop  = i % 4 + 1;
+      live = live_expected[hop - 1];
+      repeat (1 + i % 7) @(posedge ring_clk);
+      phase_seen[core_phase_bin($realtime)] = 1'b1;
+      if (i % 12 >= 8) begin
+        label = $sformatf("sliding transfer %0d, FREEZE", i);
+        live  = live ^ LiveFreeze;
+        ring_write(hop, Freeze, (live & LiveFreeze) != 0 ? 8'd1 : 8'd0);
+      end else begin
+        label = $sformatf("sliding transfer %0d, MU_SHIFT", i);
+        live  = {live[7:4], live[3:0] + 4'(1 + (7 * i) % 15)};
+        ring_write(hop, MuShift, {4'd0, live[3:0]});
+      end
+      live_expected[hop - 1] = live;
+      poll_read(hop, Live, 8'hFF, live, 10, label);
+      expect_settled(hop, Live, live, label);
+    end
+    ring_drift_ns = 0.0;
+    phases = 0;
+    foreach (phase_seen[b]) phases += phase_seen[b];
+    $display("SLIDE %0d transfers at %0d of %0d core clock phases, ring period %0.3f ns", SlideTransfers, phases,
+             PhaseBins, ring_period_ns + SlideDrift);
+  endtask
+
   function automatic logic [7:0] live_value(input int mu, input bit freeze);
     return LiveConfigValid | (freeze ? LiveFreeze : 8'h00) | 8'(mu);
   endfunction
@@ -1053,6 +1121,9 @@ module meq_tb;
     // Writes while a transfer runs
     writes_during_transfer();
 
+    // Transfers at sliding phases
+    sliding_transfers();
+
     check_core_view(8'h02, "end of the ring run");
     $display("RING checks %0d, ring packets %0d, errors %0d", ring_checks, ring_packets, case_errors);
   endtask
@@ -1124,11 +1195,10 @@ module meq_tb;
     fail($sformatf("capture mode: hop %0d address %h never reads the same twice", hop, address));
   endtask
 
-  task automatic capture_offset(input int offset, output logic [7:0] live);
+  // Both resets, then the written step size, loaded by the core
+  task automatic capture_written(input string label);
     logic [23:0] response;
-    logic [7:0]  status;
-
-    // Both resets, then the written step size, loaded by the core
+    logic [7:0]  live;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (8) core_step();
@@ -1139,7 +1209,12 @@ module meq_tb;
     repeat (CaptureWait) core_step();
     capture_settled(1, Live, live);
     if (live !== live_value(CaptureMu, 1'b0))
-      fail($sformatf("capture mode, offset %0d: LIVE %h before the core reset", offset, live));
+      fail($sformatf("capture mode, %s: LIVE %h before the core reset", label, live));
+  endtask
+
+  task automatic capture_offset(input int offset, output logic [7:0] live);
+    logic [7:0] status;
+    capture_written($sformatf("offset %0d", offset));
 
     // Core reset, and a ring reset from the given offset into it
     core_rst_n = 1'b0;
@@ -1164,6 +1239,62 @@ module meq_tb;
                      offset, live, status));
   endtask
 
+  // CUT RESEND
+  // A ring reset of one cycle lands on the edge where the core takes the resend after a core reset.
+  // The node drops its request for that cycle and, with the synchronized config_valid still low,
+  // raises it again at once with the reset step size in the transfer register. The core still sees
+  // the first request high, and must see it low before it loads again. That takes two flops, one edge
+  // to re-arm and one to load, and LIVE returns through two more flops, so no read can show the reset
+  // step size before the seventh edge after the ring reset. The read at delay 0 samples LIVE in the
+  // first partition on the fourth, and the first CutHeld delays must show the written step size. The
+  // final LIVE shows the reset step size.
+  localparam int CutLead   = 2;  // core cycles for the ring reset to pass the top's synchronizer
+  localparam int CutHeld   = 3;
+  localparam int CutDelays = 6;
+
+  task automatic capture_cut(input int delay, output logic [7:0] early, output logic [7:0] live);
+    capture_written($sformatf("cut resend at delay %0d", delay));
+    core_rst_n = 1'b0;
+    repeat (CaptureLead) core_step();
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b0;
+    core_step();
+    ring_rst_n = 1'b1;
+    repeat (CutLead + delay) core_step();
+    capture_read(1, Live, early);
+    repeat (CaptureWait) core_step();
+    capture_settled(1, Live, live);
+  endtask
+
+  task automatic capture_cut_run();
+    logic [7:0] early;
+    logic [7:0] live;
+    string      pattern;
+    int         reset_from;
+    pattern    = "";
+    reset_from = -1;
+    for (int delay = 0; delay < CutDelays; delay++) begin
+      capture_cut(delay, early, live);
+      pattern = {pattern, $sformatf(" %0d", early[3:0])};
+      if (live !== live_value(MuShiftReset, 1'b0))
+        fail($sformatf("capture mode, cut resend at delay %0d: LIVE settles at %h, not %h", delay, live,
+                       live_value(MuShiftReset, 1'b0)));
+      if (early === live_value(MuShiftReset, 1'b0)) begin
+        if (reset_from < 0) reset_from = delay;
+        if (delay < CutHeld)
+          fail($sformatf("capture mode, cut resend at delay %0d: LIVE shows the reset step size before the core sees the request low",
+                         delay));
+      end else if (early !== live_value(CaptureMu, 1'b0)) begin
+        fail($sformatf("capture mode, cut resend at delay %0d: LIVE reads %h", delay, early));
+      end else if (reset_from >= 0) begin
+        fail($sformatf("capture mode, cut resend at delay %0d: LIVE shows the written step size after the reset one",
+                       delay));
+      end
+    end
+    $display("CAPTURE live step size by read delay after a cut resend:%s", pattern);
+    if (reset_from < 0) fail("capture mode: no read delay after a cut resend shows the reset step size");
+  endtask
+
   task automatic capture_run();
     logic [7:0] live;
     string      pattern;
@@ -1186,7 +1317,10 @@ module meq_tb;
     $display("CAPTURE live step size by offset:%s", pattern);
     if (written_from < 0) fail("capture mode: no offset shows the written step size");
     else if (written_from == 0) fail("capture mode: the first offset already shows the written step size");
-    $display("RING capture offsets %0d, ring packets %0d, errors %0d", CaptureOffsets, ring_packets, case_errors);
+
+    capture_cut_run();
+    $display("RING capture offsets %0d, cut resend delays %0d, ring packets %0d, errors %0d", CaptureOffsets, CutDelays,
+             ring_packets, case_errors);
   endtask
 
   // WATCHDOG
