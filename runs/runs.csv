@@ -17,3 +17,8 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 11-top-supply-grid,2026-12-21,meq_top,sign-off (whole run; run s),+45.4,0,+14.4,0,0,3967.6,27497,5436,run s (committed flow): SIGNOFF PASS; ir 1.37% VDD and 1.44% VSS against 1.6%
 12-bench-additions-and-final-signoff,2026-12-21,meq_antenna,sign-off (whole run at 1173e07),+16.5,0,+8.4,0,0,3688.2,27709,3230,SIGNOFF PASS with the new bench runs; layout of record 08
 12-bench-additions-and-final-signoff,2026-12-21,meq_top,sign-off (whole run at 1173e07),+45.4,0,+14.4,0,0,3967.6,27497,5436,SIGNOFF PASS with the new bench runs; layout of run s
+13-rebuild-ring-node-and-top-eco,2026-12-21,meq_antenna,sign-off (make signoff at 98f215e on a new machine),+16.5,0,+8.4,0,0,3688.2,27709,3230,rebuilt from a clean clone: final DEF equal to record 08's; SIGNOFF PASS
+13-rebuild-ring-node-and-top-eco,2026-12-21,meq_top,sign-off (make signoff at 98f215e on a new machine),+45.4,0,+14.4,0,0,3967.6,27497,5436,rebuilt from a clean clone: figures equal to run s; SIGNOFF PASS
+13-rebuild-ring-node-and-top-eco,2026-12-21,meq_top,ECO (ring node change; hold repair),+37.1,0,+14.4,0,0,4005.4,29729,5436,the repair padded 2548 buffers for 8 short endpoints: hold buffers 9.9% against 8%
+13-rebuild-ring-node-and-top-eco,2026-12-21,meq_antenna,sign-off (make signoff at e658cdf),+22.4,0,+6.2,0,0,3599.8,27514,3230,ring node change: SIGNOFF PASS
+13-rebuild-ring-node-and-top-eco,2026-12-21,meq_top,sign-off (make signoff at e658cdf),+29.7,0,+5.8,0,0,3857.3,27189,5436,ECO delay cells on 8 endpoints: SIGNOFF PASS; ir 1.36% VDD and 1.43% VSS against 1.6%

@@ -11,31 +11,33 @@ between the front end and the decoder.
 
 ![Routed top: the four partitions drawn as their abstracts, the centre column and the corridor](doc/images/meq_top_routed.png)
 
-Both levels are signed off: each level's whole sign-off run gives SIGNOFF PASS.
-The chain balance target is missed; see "Status" below.
+The sign-off command gives SIGNOFF PASS at both levels, but the design is not
+signed off: the scan chain balance target is missed, and the project's own
+check of it fails (see Status below).
 
 ## Targets and results
 
 Figures are from the runs named in the last column (records in runs/). The
-top's figures are from its whole sign-off run on the committed flow (record
-11, run s) and the project's own checks on that layout.
+layout figures of both levels are from `make signoff` at commit e658cdf
+(record 13): the sign-off command's whole runs and the project's own checks on
+the same layouts.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.5 ps at SS; top: +45.4 ps at SS; both signed off | 08, 11 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +22.4 ps at SS; top: +29.7 ps at SS; SIGNOFF PASS at both levels | 13 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +8.4 ps; top: hold +14.4 ps; both signed off; flat across the hierarchy (own script): met in every mode at SS and FF, least setup +23.5 ps, least hold +8.9 ps | 08, 11 |
-| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 08, 11 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.58% (18.8 mW), shift 0.20% of 1.0% at 1.25 x; top: functional 1.37% on VDD and 1.44% on VSS at 115.2 mW, with each 128x64 at 8.03 mW as the sign-off counts it (signoff/pending); shift 0.40% of 2.0% at 1.25 x, and at most 0.60% of 3% with a partition's own drop added to the drop at its pins; 16 um bump pads assumed (doc/integration.rst); maps of both workloads at both levels in doc/images (`make ir-pictures`) | 08, 11 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script): core 47.1 ps at SS, phase 0 28.9 ps, phases 1-4 24.6 ps, offsets 987-1,008 ps | 11 |
-| hold buffers | under 8% of cell area | partition 2.2%; top 7.2%; whole design 3.3% | 08, 11 |
-| SLVT cells | at most 32% | partition 27.8%; top 11.5%; whole design 24.6% | 08, 11 |
-| scan chains | 28, lengths within 10% | 24 of 538-539 and 4 of 1,359 flops (60% apart): missed | 03, 10 |
-| partition utilization | 52% | 52.3% placed, 55.5% routed with the tree and hold buffers | 03, 08 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +6.2 ps; top: hold +5.8 ps; flat across the hierarchy (own script): met in every mode at SS and FF, least setup +19.4 ps, least hold +9.4 ps | 13 |
+| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 13 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.35% (18.5 mW), shift 0.17% of 1.0% at 1.25 x; top: functional 1.36% on VDD and 1.43% on VSS at 113.8 mW, with each 128x64 at 8.03 mW as the sign-off counts it (signoff/pending); shift 0.37% of 2.0% at 1.25 x, and at most 0.54% of 3% with a partition's own drop added to the drop at its pins; 16 um bump pads assumed (doc/integration.rst); maps of both workloads at both levels in doc/images (`make ir-pictures`) | 13 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script): core 49.7 ps at SS, phase 0 29.6 ps, phases 1-4 23.2 ps, offsets 992-1,009 ps | 13 |
+| hold buffers | under 8% of cell area | partition 2.4%; top 6.4%; whole design 3.2% | 13 |
+| SLVT cells | at most 32% | partition 20.5%; top 9.3%; whole design 18.3% | 13 |
+| scan chains | 28, lengths within 10% | 24 of 538-539 and 4 of 1,359 flops (60% apart): missed | 13 |
+| partition utilization | 52% | 52.3% placed, 54.4% routed with the tree and hold buffers | 13 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| size | about 124,000 cells, 12 SRAMs | 138,333: partition 27,709 routed cells x 4, top 27,497 routed; 12 SRAMs | 08, 11 |
+| size | about 124,000 cells, 12 SRAMs | 137,245: partition 27,514 routed cells x 4, top 27,189 routed; 12 SRAMs | 13 |
 
 ## Building and testing
 
@@ -53,7 +55,8 @@ the routed netlists, flat timing across the hierarchy, the clock figures at
 the flops, the shift IR drop, the floorplan, cell mix and chain balance
 checks, the check that the top's sign-off feed points equal its bump table,
 and the four-state reset simulation, each with its bad case. It runs
-outside CI.
+outside CI, and `SIGNOFF_FLAGS=--record` writes the figures to
+runs/signoff.csv.
 
 Other targets: `make antenna-views` and `make top-views` (layout and hand-off
 views of one level), `make chain-definitions`, `make check-flat-timing`,
@@ -90,11 +93,19 @@ Tools that the project needs:
 The RTL is frozen at commit 220b97b. Later RTL changes need a reason from a
 report, a review or a failing test. The partition's outline follows from its
 placed scan netlist with a growth allowance of 1% (doc/plan.rst, Floorplan).
+One change came after the freeze: commit b469d34 holds the partition ring
+node's transfer start off during a ring reset, because its transfer register
+took the reset values against the interface specification (Transfers into
+the core). An assertion in the handshake source failed on it in every bench
+run (runs/, record 13).
 
-Both levels are signed off. The whole sign-off runs of the partition and of
-the top give SIGNOFF PASS at commit 1173e07, on the layouts of the committed
-flow (runs/, records 08, 11 and 12); the figures of both are in
-runs/signoff.csv.
+The design is not signed off, because one target is missed. `make signoff`
+at commit e658cdf, in a clone whose build folder began empty, rebuilt both
+levels to GDS, and the sign-off command gave SIGNOFF PASS at the partition
+and at the top. Every own check and its bad case passed except the chain
+balance check and the chain part of the top's floorplan check (runs/, record
+13). The figures of both levels are in runs/signoff.csv.
+
 The top's IR drop rests on two stated assumptions: a 16 um pad over each bump
 (doc/integration.rst, Supply), and the sign-off's count of each memory's power,
 which adds the limits' figure to the memory model's Liberty power
