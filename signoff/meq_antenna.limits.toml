@@ -30,3 +30,8 @@ period_ns = 5.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 98.496 x 81.0 um, from the placed scan netlist at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7979.0

@@ -84,3 +84,8 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 2.0
+
+# The strip between the front end and the decoder: 480 x 96 um
+[[goal]]
+figure = "die_area_um2"
+max = 46080.0
