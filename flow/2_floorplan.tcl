@@ -100,12 +100,13 @@ proc group_ports {edge} {
 
 # PARTITION
 proc partition_floorplan {} {
-  global outline_height target_utilization placement_growth outline_width_grid
+  global outline_width outline_height target_utilization placement_growth outline_width_grid
   global site row_height tap_master tap_distance memory_pair_fraction memory_halo
   global macro_masters platform_dir out symbol_pin_offset
 
-  # The width follows from the scan netlist, its growth through placement repair,
-  # the memories and the taps, at the target utilization.
+  # The outline is a setting. The width that the scan netlist, its growth through placement
+  # repair, the memories and the taps would give at the target utilization is written beside
+  # it for comparison, and the floorplan check judges the placed utilization.
   set cells [scan_netlist_area]
   set memories [macro_area]
   lassign [master_size $tap_master] tap_width tap_height
@@ -113,16 +114,18 @@ proc partition_floorplan {} {
   set width [expr {($cells * (1 + $placement_growth) + $memories) / ($target_utilization * $outline_height)}]
   set taps [expr {$rows * (ceil($width / $tap_distance) + 2) * $tap_width * $tap_height}]
   set width [expr {($cells * (1 + $placement_growth) + $memories + $taps) / ($target_utilization * $outline_height)}]
-  set width [snap_up $width $outline_width_grid]
+  set derived [snap_up $width $outline_width_grid]
+  set width $outline_width
   set file [open $out/2_floorplan.outline w]
   puts $file "scan_cell_area_um2 [format %.1f $cells]"
   puts $file "placement_growth $placement_growth"
   puts $file "macro_area_um2 [format %.1f $memories]"
   puts $file "tap_area_um2 [format %.1f $taps]"
   puts $file "target_utilization $target_utilization"
+  puts $file "derived_width_um [format %.3f $derived]"
   puts $file "outline_um [format %.3f $width] [format %.3f $outline_height]"
   close $file
-  puts "OUTLINE $width x $outline_height from $cells um2 of scan cells and $memories um2 of memory"
+  puts "OUTLINE $width x $outline_height, derived width $derived from $cells um2 of scan cells and $memories um2 of memory"
 
   initialize_floorplan -die_area [list 0 0 $width $outline_height] \
     -core_area [list 0 0 $width $outline_height] -site $site

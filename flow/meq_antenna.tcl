@@ -10,6 +10,8 @@ set synth_effort medium
 # OUTLINE
 # The strip fixes the height. Of the 96 um die, the corridor takes 12.96 um below and
 # 2.04 um stay free above for the top's wires into the symbol lane pins.
+# The outline is fixed at RTL freeze (98.496 x 81.0 um, 7,978 um2), derived in the plan.
+set outline_width 98.496           ;# 57 steps of the width grid
 set outline_height 81.0             ;# 300 rows
 set target_utilization 0.52
 set utilization_tolerance 0.015
