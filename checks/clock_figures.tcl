@@ -4,8 +4,8 @@ set skew_limit 100.0            ;# ps, within the core domain and within each ph
 set phase_step 1000.0           ;# ps between the rising edges of neighbouring phases
 set offset_tolerance 100.0      ;# ps
 
-# The figures are those of the tree, without derates. The early arrival is taken, since
-# the late one can run through the clock muxes' consensus terms.
+# The figures are those of the tree, without derates. Each flop counts with its early and its
+# late arrival, which differ only where a clock reaches it on two paths.
 unset_timing_derate
 
 result HEAD "mode     corner  clock                           figure     value_ps  limit_ps     flops"
@@ -19,25 +19,38 @@ proc judged {ok} {
   return [expr {$ok ? "PASS" : "FAIL"}]
 }
 
-# Early latencies of a clock at its flops, by level, and a line per level in the report.
+# Early and late latencies of a clock at its flops, as one pair per flop, by level, and a
+# line per level in the report.
 proc level_latencies {clock report} {
   set levels {}
   dict for {pin pair} [flop_latencies $clock] {
-    dict lappend levels [level_of $pin] [lindex $pair 0]
+    dict lappend levels [level_of $pin] $pair
   }
   foreach level [lsort [dict keys $levels]] {
-    set values [dict get $levels $level]
+    set pairs [dict get $levels $level]
     set line [format "%-8s %-6s  %-14s %-7s %6d flops  %7.1f .. %7.1f  mean %7.1f" \
-      $::mode $::corner $clock $level [llength $values] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+      $::mode $::corner $clock $level [llength $pairs] \
+      [earliest $pairs] [latest $pairs] [mean_of_pairs $pairs]]
     puts $report $line
     result TREE $line
   }
   return $levels
 }
 
-proc skew_of {values} {
-  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+proc earliest {pairs} {
+  return [tcl::mathfunc::min {*}[lmap pair $pairs {lindex $pair 0}]]
+}
+
+proc latest {pairs} {
+  return [tcl::mathfunc::max {*}[lmap pair $pairs {lindex $pair 1}]]
+}
+
+proc mean_of_pairs {pairs} {
+  return [mean [lmap pair $pairs {expr {([lindex $pair 0] + [lindex $pair 1]) / 2.0}}]]
+}
+
+proc skew_of {pairs} {
+  return [expr {[latest $pairs] - [earliest $pairs]}]
 }
 
 # Arrival range at the memories' clock pins, which are not counted as flops.
@@ -54,15 +67,15 @@ proc memory_row {clock} {
         }
         with_output_to_variable text [list report_arrival -digits 3 $pin]
         set at [string first $head $text]
-        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f early] == 1} {
-          lappend values [expr {$early - $rise}]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+          lappend values [expr {$early - $rise}] [expr {$late - $rise}]
         }
       }
     }
   }
   if {[llength $values]} {
     result NOTE [format "%-8s %-6s  %-30s  memory clock pins not counted as flops, %d pins at %.1f .. %.1f ps" \
-      $::mode $::corner $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      $::mode $::corner $clock [expr {[llength $values] / 2}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
 }
 
@@ -80,7 +93,7 @@ switch -- $mode {
     if {[llength $values]} {
       set skew [skew_of $values]
       row [judged [expr {$skew <= $skew_limit}]] core_clk skew $skew [format %.0f $skew_limit] [llength $values]
-      row NOTE core_clk insertion [mean $values] - [llength $values]
+      row NOTE core_clk insertion [mean_of_pairs $values] - [llength $values]
       memory_row core_clk
     }
 
@@ -88,7 +101,7 @@ switch -- $mode {
     set values [concat {*}[dict values [level_latencies ring_clk $report]]]
     if {[llength $values]} {
       row NOTE ring_clk skew [skew_of $values] - [llength $values]
-      row NOTE ring_clk insertion [mean $values] - [llength $values]
+      row NOTE ring_clk insertion [mean_of_pairs $values] - [llength $values]
     } else {
       result FAIL [format "%-8s %-6s  ring_clk reaches no flop" $mode $corner]
     }
@@ -119,7 +132,7 @@ switch -- $mode {
       }
       set skew [skew_of $own]
       row [judged [expr {$skew <= $skew_limit}]] $clock skew $skew [format %.0f $skew_limit] [llength $own]
-      dict set means $phase [mean $own]
+      dict set means $phase [mean_of_pairs $own]
       row NOTE $clock insertion [dict get $means $phase] - [llength $own]
     }
 
@@ -146,7 +159,7 @@ switch -- $mode {
     set values [concat {*}[dict values [level_latencies core_clk $report]]]
     if {[llength $values]} {
       row NOTE core_clk skew [skew_of $values] - [llength $values]
-      row NOTE core_clk insertion [mean $values] - [llength $values]
+      row NOTE core_clk insertion [mean_of_pairs $values] - [llength $values]
     } else {
       result FAIL [format "%-8s %-6s  core_clk reaches no flop" $mode $corner]
     }

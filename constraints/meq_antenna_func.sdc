@@ -10,18 +10,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports shift_clk]
 
-# CLOCK MUXES
-# test_mode closes the ring domain's test mux to core_clk, but a mux that synthesis builds with a
-# consensus term keeps that input live for the timer. Stop core_clk wherever ring_clk clocks.
-set ring_clock_pins {}
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-foreach pin [concat [all_registers -clock ring_clk -clock_pins] [get_pins -of_objects $clock_gates -filter "name == CLK"]] {
-    if {"ring_clk" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
-        lappend ring_clock_pins $pin
-    }
-}
-set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] $ring_clock_pins
-
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -10,21 +10,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports shift_clk_ph*]
 
-# CLOCK MUXES
-# test_mode closes the ring domain's test mux to core_clk, but a mux that synthesis builds with a
-# consensus term keeps that input live for the timer. Stop core_clk wherever ring_clk clocks.
-set ring_clock_pins {}
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-foreach pin [concat [all_registers -clock ring_clk -clock_pins] [get_pins -of_objects $clock_gates -filter "name == CLK"]] {
-    if {"ring_clk" in [lmap clock [get_property $pin clocks] {get_property $clock name}]} {
-        lappend ring_clock_pins $pin
-    }
-}
-set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] $ring_clock_pins
-
+# PARTITION TIMING VIEW
 # A partition read as its timing view, as in the layout flow, keeps the capture arcs from
 # core_clk to its ring ports, which test_mode closes inside it. They are cut here. Read flat,
-# as sign-off reads it, the partition has no such view and the mux above cuts them.
+# as sign-off reads it, the partition has no such view and its clock mux cuts them.
 if {[llength [get_lib_cells -quiet */meq_antenna]]} {
     set ring_ports {ring_in_valid ring_out_valid}
     for {set bit 0} {$bit < 8} {incr bit} {

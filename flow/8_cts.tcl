@@ -101,76 +101,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   {*}[tool_options clock_tree_synthesis]
 report_cts -out_file $out/8_cts.tree.rpt
 
-# CLOCK MUXES
-# Synthesis builds each clock mux with a consensus term, so one clock enters a mux on two
-# pins, which the tree builder may feed from different leaves. The timer then takes the
-# earlier leaf for early arrivals and the later for late ones, with no common path to
-# credit. Every such pin moves to the earliest of those leaves, and leaf buffers left
-# without loads go.
-proc pin_clocks {iterm} {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq ""} {
-    return {}
-  }
-  return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
-}
-
-proc remove_unloaded_driver {net} {
-  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
-    return
-  }
-  set driver [lindex [$net getITerms] 0]
-  set inst [$driver getInst]
-  if {![$driver isOutputSignal] || [[$inst getMaster] getName] ni $::clock_buffers} {
-    return
-  }
-  set input [[$inst findITerm A] getNet]
-  puts "CLOCK removed [$inst getName], which drove nothing after the mux pins moved"
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
-  remove_unloaded_driver $input
-}
-
 estimate_parasitics -placement
-set gates [lmap inst [[block] getInsts] {
-  expr {[is_register $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $clock_buffers ?
-    [continue] : $inst}
-}]
-foreach inst $gates {
-  set groups {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set clocks [pin_clocks $iterm]
-      if {[llength $clocks]} {
-        dict lappend groups $clocks $iterm
-      }
-    }
-  }
-  dict for {clocks iterms} $groups {
-    set nets [lsort -unique [lmap iterm $iterms {[$iterm getNet] getName}]]
-    if {[llength $nets] < 2} {
-      continue
-    }
-    set earliest {}
-    foreach iterm $iterms {
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      set arrival [mean_latency [lindex $clocks 0] slow [list $pin]]
-      if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
-        set earliest [list [$iterm getNet] $arrival]
-      }
-    }
-    set keep [lindex $earliest 0]
-    foreach iterm $iterms {
-      set old [$iterm getNet]
-      if {$old ne $keep} {
-        $iterm disconnect
-        $iterm connect $keep
-        puts "CLOCK [$inst getName]/[[$iterm getMTerm] getName] moved from [$old getName] to [$keep getName]"
-        remove_unloaded_driver $old
-      }
-    }
-  }
-}
 
 # MEMORY CLOCKS ON
 # Each memory joins the leaf net whose buffer stands nearest its clock pin, so it is

@@ -70,16 +70,31 @@ proc read_constraints_file {file} {
   }
 }
 
+# The port budgets take their reference pin from the clock arrivals in every scene that the
+# session holds. Sign-off loads one mode at a time, so each mode's constraints see only that
+# mode's scenes while they are read. With all of them, a ring register that core_clk reaches
+# only in capture became the functional reference, where core_clk never arrives.
+proc mode_scenes {mode} {
+  return [lmap scene [::sta::every_scene] {expr {[string match ${mode}_* [$scene name]] ? $scene : [continue]}}]
+}
+
 proc read_mode_constraints {} {
   global design corners closing_modes flow_root
   set ::clock_tree_built 1
-  foreach mode $closing_modes {
-    set_mode $mode
-    dict for {corner kit_corner} $corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $kit_corner]
+  rename ::sta::scenes ::sta::every_scene
+  try {
+    foreach mode $closing_modes {
+      set_mode $mode
+      dict for {corner kit_corner} $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $kit_corner]
+      }
+      proc ::sta::scenes {} [list mode_scenes $mode]
+      read_constraints_file $flow_root/constraints/${design}_$mode.sdc
+      set_propagated_clock [all_clocks]
     }
-    read_constraints_file $flow_root/constraints/${design}_$mode.sdc
-    set_propagated_clock [all_clocks]
+  } finally {
+    rename ::sta::scenes {}
+    rename ::sta::every_scene ::sta::scenes
   }
   set_clock_wires
 }
@@ -122,16 +137,16 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
-# Latency at every register clock pin of a clock. The early arrival is taken, since
-# the late one can run through the clock muxes' consensus terms.
+# Early and late latency at every register clock pin of a clock. They differ only where the
+# clock reaches a pin on two paths.
 proc clock_latencies {clock scene} {
   set head "([get_name [get_clocks $clock]] ^) r "
   set found {}
   foreach pin [register_clock_pins $clock] {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f early] == 1} {
-      lappend found $early
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend found $early $late
     }
   }
   return $found
@@ -334,9 +349,19 @@ proc balance_tree {clock scene pins target_pins buffer parasitics} {
   set before $arrival
   set added 0
   set step 0.0
+  # A clock mux's output can be the root. Its cells stay as built, so the hold on the
+  # driver is lifted only while a buffer is put behind it.
+  set driver [[[block] findNet $root] getFirstOutput]
+  set held [expr {$driver ne "NULL" && [[$driver getInst] isDoNotTouch]}]
   while {$arrival + $step / 2 < $target} {
     set name ${root}_delay
+    if {$held} {
+      [$driver getInst] setDoNotTouch 0
+    }
     insert_buffer -net $root -buffer_cell $buffer -buffer_name $name -net_name $name
+    if {$held} {
+      [$driver getInst] setDoNotTouch 1
+    }
     incr added
     if {$added > 30} {
       error "$root needs over 30 buffers to reach [format %.1f $target] ps"
@@ -370,7 +395,7 @@ proc clock_tree_figures {} {
         dict set figures latency_${mode}_${clock}_${corner}_ps [format %.1f $mean]
         dict set figures spread_${mode}_${clock}_${corner}_ps [format %.1f [expr {$most - $least}]]
         puts [format "CLOCK %-8s %-14s %-5s registers %5d latency %6.1f .. %6.1f mean %6.1f spread %5.1f ps" \
-          $mode $clock $corner [llength $latencies] $least $most $mean [expr {$most - $least}]]
+          $mode $clock $corner [expr {[llength $latencies] / 2}] $least $most $mean [expr {$most - $least}]]
 
         # With the trees inside the blocks, from their timing views.
         lassign [clock_extremes $clock ${mode}_$corner] least most

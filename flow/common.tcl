@@ -74,6 +74,7 @@ proc read_constraints {} {
     error "constraints that match nothing: [join $::unmatched {; }]"
   }
 
+  keep_clock_muxes
   source $platform_dir/setRC.tcl
   foreach pattern $layout_dont_use {
     set_dont_use [get_lib_cells $pattern]
@@ -107,8 +108,49 @@ proc load_stage {stage} {
   read_constraints
 }
 
+# CLOCK MUXES
+# Every clock mux keeps the kit cells that its wrapper instantiates, so that case analysis
+# on its select leaves one clock path. A stage that resized or removed one stops.
+set clock_mux_cells {
+  u_mux_select_n INVx1_ASAP7_75t_R
+  u_mux_pass_a   NAND2x1_ASAP7_75t_R
+  u_mux_pass_b   NAND2x1_ASAP7_75t_R
+  u_mux_join     NAND2x2_ASAP7_75t_R
+}
+
+proc keep_clock_muxes {} {
+  global clock_mux_cells
+  foreach inst [[block] getInsts] {
+    if {[dict exists $clock_mux_cells [lindex [split [$inst getName] .] end]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+proc check_clock_muxes {} {
+  global clock_mux_cells
+  set counts {}
+  foreach inst [[block] getInsts] {
+    set leaf [lindex [split [$inst getName] .] end]
+    if {![dict exists $clock_mux_cells $leaf]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $clock_mux_cells $leaf]} {
+      error "clock mux cell [$inst getName] is now a $master"
+    }
+    dict incr counts $leaf
+  }
+  set muxes [lsort -unique [dict values $counts]]
+  if {[dict size $counts] != [dict size $clock_mux_cells] || [llength $muxes] != 1} {
+    error "clock mux cells are incomplete: $counts"
+  }
+  puts "CLOCK MUXES $muxes, each of [dict size $clock_mux_cells] kit cells as built"
+}
+
 proc save_stage {stage} {
   global out
+  check_clock_muxes
   write_db $out/$stage.odb
   write_def $out/$stage.def
 }
