@@ -3,7 +3,7 @@ Devonport-MEQ integration notes
 
 These notes are for the integrators of the front end, the LDPC decoder and
 the chip's test controller. Ports and registers are specified in the
-interface specification (doc/interface.rst).
+interface specification.
 
 Bring-up sequence
 -----------------
@@ -40,31 +40,33 @@ Scan protocol
 * Capture: ``scan_en`` = 0, ``test_mode`` = 1. ``core_clk`` clocks every
   flop, the ring domain included.
 * The scan flops have an inverting output, so each chain inverts at every
-  stage. The chain definition file of the hand-off
-  (``views/LEVEL.chains.txt``, written by ``make chain-definitions``)
+  stage. The chain definition file of the hand-off (``LEVEL.chains.txt``)
   lists each chain's ports, phase, clock, length, polarity at ``scan_out``
   and cells in order. At the top the chains are regrouped by clock leaf
   after the tree, so the file, not the stitch order, gives the order.
+* The top's four chains hold 1,359 flops and the partitions' chains 538 or
+  539, so a full load takes 1,359 shift cycles.
 
 Pin orders
 ----------
 
-The pin orders below are those that the floorplan script places; the
-hand-off's LEF is the reference.
+The pin orders below are those that the floorplan script places. The pin
+order file of the hand-off (``meq_top.pins.txt``) is the reference, with
+every port's edge, place along it, layer and position.
 
 North edge (front end), west to east. Each antenna's lane stands over its
 partition, so the mirrored pair has its bits in falling order:
 
-=============================  ===================  =========================
-ports                          x (um)               order west to east
-=============================  ===================  =========================
-``fe_data[19:0]`` (antenna 0)  25.3 to 28.0         bit 0 (Q[0]) to bit 19 (I[9])
-``fe_data[39:20]`` (antenna 1) 130.7 to 133.5       bit 20 to bit 39
-``fe_valid``, ``fe_pilot``,    239.8 to 240.2       as listed
+================================  ================  ===============================
+ports                             x (um)            order west to east
+================================  ================  ===============================
+``fe_data[19:0]`` (antenna 0)     25.3 to 28.0      bit 0 (Q[0]) to bit 19 (I[9])
+``fe_data[39:20]`` (antenna 1)    130.7 to 133.5    bit 20 to bit 39
+``fe_valid``, ``fe_pilot``,       239.8 to 240.2    as listed
 ``core_clk``, ``core_rst_n``
-``fe_data[59:40]`` (antenna 2) 346.6 to 349.3       bit 59 to bit 40
-``fe_data[79:60]`` (antenna 3) 452.0 to 454.7       bit 79 to bit 60
-=============================  ===================  =========================
+``fe_data[59:40]`` (antenna 2)    346.6 to 349.3    bit 59 to bit 40
+``fe_data[79:60]`` (antenna 3)    452.0 to 454.7    bit 79 to bit 60
+================================  ================  ===============================
 
 South edge (decoder), west to east, under the centre column:
 ``fec_data[0]`` at x 207.9 up to ``fec_data[95]`` at x 270.7, so stream 0
@@ -108,16 +110,275 @@ table (``bumps.tsv`` beside the top's layout, written by flow/3_pdn.tcl)
 lists the feed points that the IR analysis takes: points 2 um apart along
 each of those straps, within the pad. A pad that joins fewer straps, or a
 bump that lands on one strap alone, must be analyzed again: with one point
-at each bump the top's drop was 8 mV higher (runs/, record 11).
+at each bump the top's drop was 8 mV higher (run record on the top's
+supply grid).
 
 Hand-off views
 --------------
 
-``make layout`` writes each level's views into ``build/LEVEL/views/``: the
-GDS (the partition merged into the top), the abstract LEF, one Liberty
-timing view per corner (SS, TT and FF, each written in a session of its
-own, from the constraints without driving cells), the netlist, the SPEF and
-the SDC; ``make chain-definitions`` adds the chain file. The partition's
-abstract shows its true shapes within 1 um of its edge, with its own metal
-on each pin joined to the pin, and closes every layer further in; the top
-keeps every via of its own outside the partitions' outlines.
+``make handoff`` collects the views of both levels into
+``build/handoff/meq_antenna/`` and ``build/handoff/meq_top/``. It copies what
+the layout flow and our own checks have built. Every layout stage that a view
+rests on is checked by its stamp first and runs again only where its inputs
+have changed. ``SHA256SUMS`` in each folder lists the checksums of the files
+beside it.
+
+A chip that places ``meq_top`` as one block needs only the top's GDS, LEF and
+Liberty views. Flat timing and gate-level simulation also need the
+partition's netlist and SPEF, since the top's netlist instantiates
+``meq_antenna`` four times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file (LEVEL is ``meq_top`` or ``meq_antenna``)
+     - make target
+     - made from
+     - notes
+   * - ``LEVEL.gds``
+     - ``top-views``, ``antenna-views``
+     - the final DEF and the kit's cell layouts, merged by KLayout, and at
+       the top the partition's GDS
+     - The top holds ``meq_antenna`` four times, ``u_ant0`` and ``u_ant1``
+       unmirrored (R0), ``u_ant2`` and ``u_ant3`` mirrored about the vertical
+       axis (MY). The memories (``fakeram7_256x32``, ``fakeregfile_128x64``)
+       are empty cells of their own names, because the kit's memories have no
+       drawn layout, and must be replaced by cell name. Pin shapes are also
+       drawn on their metal layer. The file holds no time stamps.
+   * - ``LEVEL.lef``
+     - ``top-views``, ``antenna-views``
+     - the routed database
+     - An abstract of class BLOCK. The partition shows its true shapes within
+       1 um of its edge, with its own metal on each pin joined to the pin, and
+       is closed further in on M1 to M6. Its supply pins are on M6. The top is
+       closed on M1 to M9, and its supply pins include the M8 and M9 straps
+       that the bumps land on.
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``top-views``, ``antenna-views``
+     - the routed database and ``LEVEL.spef``, timed with the level's flow
+       constraints less the driving cells, one session per corner
+     - See below.
+   * - ``LEVEL.v``
+     - ``top-views``, ``antenna-views``
+     - the routed database, without taps, fill and decap cells
+     - Holds the clock trees, the hold buffers and the scan flops, and no
+       supply connections. The top's netlist instantiates ``meq_antenna`` and
+       ``fakeregfile_128x64`` without defining them.
+   * - ``LEVEL.spef``
+     - ``top-views``, ``antenna-views``
+     - the extraction of the routed database
+     - One file for every corner (see below). The top's file covers the top's
+       own nets. The partition's file is read once for each instance
+       (``read_spef -path u_antk``).
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - ``handoff``
+     - the constraints of the three sign-off modes, as committed
+     - See below. Each mode is read in a session of its own.
+   * - ``LEVEL.chains.txt``
+     - ``chain-definitions``
+     - the stitched chains (at the top in their order after the tree),
+       checked link by link against ``LEVEL.v``
+     - Each chain's scan ports, shift clock (with its phase at the top),
+       enable, length, polarity at ``scan_out`` and cells in order. The top's
+       file also holds the partitions' 24 chains under their instances.
+   * - ``LEVEL_ir_func.png``, ``LEVEL_ir_shift.png``
+     - ``ir-pictures``
+     - the sign-off's power and IR run (functional), our own shift IR check
+       (shift)
+     - See below.
+   * - ``LEVEL.pins.txt``
+     - ``pin-orders``
+     - the routed database
+     - Every signal port with its edge, its place along the edge, direction,
+       layer and the centre of its shape. A partition placed MY shows its east
+       ports on the west and reverses its north and south orders.
+
+Constraints
+~~~~~~~~~~~
+
+The mode files are written for the level's own netlist, read flat or with
+its partitions as netlists. The top's functional file also serves with the
+partitions read as their Liberty views. Times are in ps and loads in fF.
+Every mode sets the following:
+
+* Every clock has an uncertainty of 30 ps for setup and 8 ps for hold.
+* Cells and nets are derated by 5% early and late, and the memories by 10%,
+  since they have a typical view only (``fakeram7_256x32`` in the partition,
+  ``fakeregfile_128x64`` in the top).
+* Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded
+  with 4 fF.
+* Port budgets count from the mean arrival of their clock at the level's
+  registers, so that a budget holds whatever the insertion delay.
+
+The mean arrival comes from the sign-off command's helper, which every file
+sources (``source /opt/signoff/sdc.tcl``, ``at_mean_arrival``), so that
+helper must be installed where the files are read. Before a clock tree
+exists the budgets count from the ideal edge.
+
+=================  ===========================================  ==============================
+mode               clocks (period in ps)                        case analysis
+=================  ===========================================  ==============================
+func               ``core_clk`` 1000, ``ring_clk`` 10000        ``scan_en`` 0, ``test_mode`` 0,
+                                                                shift clocks 0
+shift, top         ``shift_clk_ph0`` .. ``shift_clk_ph4``       ``scan_en`` 1, ``test_mode`` 1,
+                   5000, rising at 0, 1000, 2000, 3000, 4000    ``core_clk`` 0, ``ring_clk`` 0
+shift, partition   ``shift_clk`` 5000, rising at 0              as at the top
+capture            ``core_clk`` 1000                            ``scan_en`` 0, ``test_mode`` 1,
+                                                                ``ring_clk`` 0, shift clocks 0
+=================  ===========================================  ==============================
+
+In func the ring domain's registers are timed on ``ring_clk`` alone and the
+core's on ``core_clk``. The two clocks are asynchronous, and their
+crossings are bounded as listed below. In capture ``core_clk`` clocks every
+register, the ring domain's too. The partition's shift clock is moved to its
+phase by the top.
+
+Port budgets of the top are given below as maximum delays in ps, with every
+minimum at 0. A budget names its clock where that is not ``core_clk``.
+"bound" marks a ``set_max_delay -ignore_clock_latency`` with the hold check
+removed, which a port gets where no clock of the mode stands behind it.
+
+=======================================  ================  =========================  ==========
+ports                                    func              shift                      capture
+=======================================  ================  =========================  ==========
+``fe_data``                              in 400            bound 1000                 in 400
+``fe_valid``, ``fe_pilot``               in 400            in 2000, ph0               in 400
+``fec_ready``                            in 450            in 2000, ph0               in 450
+``fec_data``, ``fec_valid``              out 450           out 2000, ph0              out 450
+``ring_in_data``, ``ring_in_valid``      in 4500, ring     in 2000, ph0               in 400
+``ring_out_data``, ``ring_out_valid``    out 4500, ring    out 2000, ph0              out 450
+``scan_in``, ``scan_out``                bound 2000        2000, the chain's phase    bound 2000
+``core_rst_n``, ``ring_rst_n``           bound 1000        bound 1000                 bound 1000
+=======================================  ================  =========================  ==========
+
+Here "ring" is ``ring_clk`` and "ph0" is ``shift_clk_ph0``. The 400 ps and
+450 ps budgets are those of the front end and the decoder, 4.5 ns is the
+ring's, and the 2 ns of shift is the tester's.
+
+The partition's budgets are its share of the top's paths:
+
+==================================  ===============  ========  ========
+ports                               func             shift     capture
+==================================  ===============  ========  ========
+``sym_data``                        in 450           in 2500   in 450
+centre-facing inputs and outputs    700              2500      700
+``core_rst_n``                      in 600           in 2500   in 600
+``ring_rst_n``                      in 5500, ring    in 2500   in 600
+``ring_in_*``, ``ring_out_*``       5500, ring       2500      700
+``scan_in``, ``scan_out``           450              2500      450
+==================================  ===============  ========  ========
+
+The centre-facing ports are ``sym_valid``, ``sym_pilot``,
+``antenna_index``, ``phase_*`` and ``error_*`` in, and ``pilot_*`` and
+``partial_*`` out. In shift every port counts against ``shift_clk``. The
+450 ps on ``sym_data`` is the front end's 400 ps and the top's port buffer.
+The 700 ps covers the longest flight to the centre column with the top's own
+register, and 2.5 ns is the tester's 2.0 ns and up to 500 ps of run from the
+top's west edge. The resets reach the partition already synchronous.
+
+The exceptions, each with its reason written beside it in the files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setting
+     - modes, levels
+     - reason
+   * - ``ring_clk`` to the ``core_clk`` synchronizers' first stages, and the
+       reverse
+     - bound 1000
+     - func, both
+     - Requests, acknowledges and status read-backs cross only into a
+       two-flop synchronizer, and one core cycle keeps each well inside the
+       handshake that follows.
+   * - transfer registers (``held_data``) to ``core_clk``
+     - bound 1000
+     - func, both
+     - The register holds still from its load until the acknowledge returns,
+       and the core loads it two synchronizing flops after the request.
+   * - scan links from one domain into a flop of the other
+     - bound 1000
+     - func, top
+     - Chains are stitched by place, so a link can cross domains. With
+       ``scan_en`` low no flop takes its scan input, so the link carries
+       nothing that is captured.
+   * - ``core_rst_n``, ``ring_rst_n``
+     - bound 1000
+     - all, top
+     - Both are asynchronous at the pins and reach only the first stage of
+       their synchronizers.
+   * - ``scan_in``, ``scan_out``
+     - bound 2000
+     - func and capture, top
+     - With ``scan_en`` low the chain ends carry nothing that is captured,
+       and the bound only keeps their wires short.
+   * - ``fe_data``
+     - bound 1000
+     - shift, top
+     - The lanes reach only the partitions, and a budget against a phase that
+       clocks no flop of the top would count from the ideal edge.
+   * - ``core_clk`` arcs of each partition's timing view to its ring ports
+     - disabled
+     - func, top with partition views
+     - The view keeps the capture arcs that ``test_mode`` closes inside the
+       partition. Read flat, the partition has no such arcs.
+
+Liberty views
+~~~~~~~~~~~~~
+
+A Liberty view is the timing model of a routed level, taken from its
+database and SPEF. It gives the ports' arcs only: setup and hold of each
+input against the clocks that capture it, clock to output, and pulse width
+and period at the clock pins. Paths inside the level do not appear, since
+they are closed at its own sign-off.
+
+* Each corner's view is written in a session with only that corner's cell
+  libraries loaded. With several corners loaded, the fast view took the
+  slow clock-to-output, which hides hold at the level above.
+* The constraints that the view is written from set no driving cell, since
+  the level above drives the ports itself and a driver would be counted into
+  every arc (about 25 ps on ASAP7).
+* The arcs are plain delays, without derates or clock uncertainty. The level
+  above applies its own OCV derates and uncertainty to them.
+* The view holds the arcs of every mode at once, since it is written with
+  every clock defined and ``scan_en`` and ``test_mode`` free. Arcs against a
+  clock that a mode stops drop out with that clock. Case analysis at the level above does not
+  reach a mux inside the view, so arcs that such a mux closes must be
+  disabled there (see the last exception above).
+* ``scan_en``, ``test_mode`` and the top's resets have setup arcs and no
+  hold arcs, since they are static in each mode or asynchronous.
+* Every clock pin carries ``min_clock_tree_path`` and
+  ``max_clock_tree_path``, the earliest and latest insertion from the pin to
+  the level's registers, indexed by the slew at the pin. The level above
+  balances its own tree against their mean, as the top does at each
+  partition's ``core_clk`` pin.
+* The corners are the kit's: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
+  FF at 0.77 V and 0 C. The memories have a typical view only, which serves
+  every corner, so any arc through a memory is an estimate.
+* The views carry no power figures.
+
+Parasitics
+~~~~~~~~~~
+
+We extract once, in the last layout stage. The ASAP7 kit has one set of
+extraction rules and no RC corners, so the wires are the same at SS, TT and
+FF and one SPEF serves all three. The hand-off carries it once, as
+``LEVEL.spef``, and ``make handoff`` fails if the flow ever writes corner
+copies that differ. The Liberty views of all three corners were written with
+this same file.
+
+IR maps
+~~~~~~~
+
+Each map shows the static drop of both rails at 1.25 times the workload's
+peak power, coloured against the level's share of the 3% limit: 2.0% for the
+top and 1.0% for the partition, at 0.70 V. Areas over the share are drawn
+in magenta, and the worst instance of each rail is marked.
+
+* The functional map takes the power of the testbench's sustained workload,
+  solved by the sign-off's IR check.
+* The shift map takes random scan data on every chain, all phases at once,
+  with each SRAM at 0.2 mW, solved by our own shift check.
+* At the top each partition is drawn in the colour of the drop at its own
+  supply pins. The partition's own drop adds to it.
