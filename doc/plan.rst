@@ -372,11 +372,76 @@ that the strip leaves it, so the gradient is formed at 8 bits.
 The top synthesizes to about 18,000 cells and 5,400 registers, 1.67 times a
 partition's registers. Equal chains need 0.60 to 0.73 (see Scan), and no
 legal ``TAPS`` reaches it: at three taps the ratio is still 1.17 and the
-partition no longer fits. The top's registers are set by the specification,
-chiefly the five copies of the 386-bit pilot set (staged, committed and
-transfer in the ring node, two banks in the core, about 1,930), the 16
-intervals of phases and the four streams' pipeline registers of the LMS
-loop (about 750). The chain target is therefore missed and stays open.
+partition no longer fits. We counted the top's registers by unit in the
+synthesized netlist and set each against the least that its function needs:
+
+====================  =========  =====  ================================================
+unit                  registers  least  reason for the least
+====================  =========  =====  ================================================
+ring node             1,197      1,197  staged set, committed set and transfer register
+                                        (3 x 386), which all differ when a commit meets a
+                                        transfer that the core holds back; link,
+                                        synchronizers and control (39)
+pilot banks           787        787    an interval is read with its own bank while the
+                                        other bank takes the next set
+Wiener interpolator   1,732      1,540  17 pilot phases (16 intervals held and the one
+                                        before), 16 lengths and tags, three pipeline
+                                        stages of 4 x 12 bits
+pilot estimator       722        722    pilot register, correlators, queue, and a CORDIC
+                                        that takes one vector each cycle
+slicers               752        752    partial input, sum and error registers, cycles
+                                        4 to 6 of the LMS loop
+output buffer         126        126    beat register and pointers
+other control         120        120    qualifier, schedule, acquisition, status, reset
+                                        synchronizers, ring output register
+total                 5,436      5,244
+====================  =========  =====  ================================================
+
+The interpolator holds 192 registers more than it needs:
+
+- Its output copies the head's phase one cycle later. The head holds its
+  slot through the read, so it could drive the partitions itself (48
+  registers), with the same phase in every read cycle.
+- Its window copies four phases out of the history, and three of them still
+  belong to intervals that are held (144 registers). Reading the window
+  from the history in place would need four read ports of 16 entries x 48
+  bits, more area than the registers.
+
+The ring node needs its three copies only for the outcome of a commit that
+meets a running transfer. If such a commit were held until the transfer
+ended, the transfer register could be the committed set, and the node would
+need 814 registers. That changes the interface: coefficients written between
+the commit and the end of the transfer would go out with it, and software
+would have to wait for ``COMMIT`` to read 0 before writing the next set.
+
+The LMS loop registers stay, because each is one cycle of the budget above,
+which the testbench asserts, and placed timing leaves only 65 to 80 ps on the
+interpolator and slicer stages. Merging two CORDIC iterations per stage would
+save about 190 registers with two dependent adds in a cycle.
+
+We synthesized and placed the held commit together with the direct head
+output, and each of them alone, through detailed placement. The committed
+flow gives the committed design's figures again at three threads, so the
+columns compare like with like:
+
+============================  =========  ===========  ===========  ============
+figure                        committed  both         held commit  head output
+============================  =========  ===========  ===========  ============
+registers                     5,436      5,005        5,053        5,388
+ratio to a partition          1.68       1.55         1.56         1.67
+cells, detailed placement     25,260     23,140       23,862       23,810
+cell area, um2                3,769      3,496        3,520        3,664
+centre column density         0.633      0.597        0.601        0.625
+setup slack at placement, ps  +63.1      -179.6       -301.9       -128.3
+============================  =========  ===========  ===========  ============
+
+The bench passed on the combined change. The worst path of each change is
+an error flight from the slicers to ``u_ant0``, the longest of the LMS loop. In the combined
+run the slicers' registers stand where they stand in the committed design,
+and the repair took out 1,946 buffers where it takes out 314 in the
+committed design, so we take the miss to come from the repair of that flight
+rather than from the registers removed. Neither change was kept, since the
+top must place no worse, and the chain target stays open.
 
 The top's cells take about 3,700 um2 when placed and 3,800 um2 after global
 routing. The room left to them (see Floorplan, Top):
