@@ -52,3 +52,11 @@ comma := ,
 # $(1) file list, $(2) top module; four states, cells without timing for netlists
 rtl_simulation = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --build-threads $(THREADS)
 netlist_simulation = $(call rtl_simulation,$(1),$(2)) -nospecify
+
+# $(1) file list, $(2) top module, $(3) file of SCOPE=SDF lines, $(4) min or max of each
+# delay triple, $(5) report of timing check violations. The wires of the level above into
+# a partition's pins take their delays too.
+timed_netlist_simulation = $(call rtl_simulation,$(1),$(2)) $$(sed 's/^/-sdf $(4):/' $(3)) -sdf_port_wires \
+	-tchk_report $(5)
+# $(1) report of timing check violations; its first line is a header
+timing_violations = $$(( $$(wc -l < $(1)) - 1 ))
