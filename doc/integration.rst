@@ -113,6 +113,12 @@ bump that lands on one strap alone, must be analyzed again: with one point
 at each bump the top's drop was 8 mV higher (run record on the top's
 supply grid).
 
+The sign-off's IR check takes each memory's power as the memory model's
+Liberty power plus the limits' figure for that memory (2.5 mW for a
+``fakeregfile_128x64``, 1.5 mW for a ``fakeram7_256x32``), which gives 8.03
+and 4.33 mW. The requirements give 2.5 and 1.5 mW in all, so the check runs
+above the memory power that they state and bounds the drop at it.
+
 Hand-off views
 --------------
 
