@@ -48,6 +48,54 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+# MUTANT EQUIVALENCE
+# A copy of the RTL with one mutant is proved equal to the RTL from a reset, for every input
+# sequence after it, later resets included. The checker reads word cells in the golden only,
+# so the mutant's reference is lowered to Yosys's gate cells. The lowering writes 0 for the x
+# of a select past the end of a word. The golden keeps its x free, so an x that an input can
+# reach fails the proof. Both designs power up alike in the bits that no reset sets
+# (unset_registers: coupled), as the mutant and the RTL stand for one chip. Modules that the
+# mutant leaves alone may be kept as black boxes, whose outputs are then free but alike in
+# both designs, and whose inputs are compared.
+# $(1) top, $(2) real work folder, $(3) RTL files, $(4) mutated RTL files, $(5) black boxes,
+# $(6) clocks, $(7) resets as NAME=0, $(8) held inputs as NAME=VALUE, $(9) libraries,
+# $(10) budget in seconds
+yaml_map = {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))}
+
+define mutant_equivalence
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@$(SYNTH) ref --top $(1) $(foreach lib,$(9),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) --findings $(2)/in/rtl.findings \
+	  -o $(2)/in/rtl.v $(3) > $(2)/ref.log 2>&1 || { tail -5 $(2)/ref.log; exit 1; }
+	@$(SYNTH) ref --top $(1) $(foreach lib,$(9),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) --findings $(2)/mutant.findings \
+	  -o $(2)/mutant_words.v $(4) >> $(2)/ref.log 2>&1 || { tail -5 $(2)/ref.log; exit 1; }
+	@yosys -q -l $(2)/lower.log -p '$(foreach lib,$(9),read_liberty -lib $(lib);) \
+	  read_verilog $(2)/in/rtl.v.boxes; read_verilog -icells $(2)/mutant_words.v; hierarchy -top $(1); techmap; setundef -zero; opt_clean; \
+	  write_verilog -noattr -noexpr $(2)/in/mutant.v' > /dev/null || { tail -5 $(2)/lower.log; exit 1; }
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/rtl.v', 'in/rtl.v.boxes']"; \
+	  echo "  - ['in/mutant.v', 'in/rtl.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(9)))]"; \
+	  echo "mode: reset"; \
+	  echo "reset: $(call yaml_map,$(7))"; \
+	  echo "reset_cycles: 4"; \
+	  echo "unset_registers: coupled"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "fine_cells: both"; \
+	  echo "clock: [$(subst $(space),$(comma)$(space),$(strip $(6)))]"; \
+	  $(if $(word 2,$(6)),echo "control_rule: off"; echo "crossings: best_effort";) \
+	  echo "constants: $(call yaml_map,$(8))"; \
+	  echo "budget_wall_s: $(10)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(2)/job.yaml
+	@cd $(2) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; grep "Verdict" run.log; \
+	  if [ $$status -ne 0 ]; then echo "$(1) mutant proof: FAILED (exit $$status), see $(2)/run.log"; exit 1; fi; \
+	  echo "$(1) mutant proof: equivalent"
+endef
+
 # SIMULATION OF THE OWN CHECKS
 # $(1) file list, $(2) top module; four states, cells without timing for netlists
 rtl_simulation = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --build-threads $(THREADS)
