@@ -68,25 +68,59 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains [lmap entry [concat $up $down] {lindex $entry 0}]
 }
 
-# A chain must not end on the first stage of a synchronizer, so such a flop at the
-# end changes place with the nearest one before it that is not.
+# A chain must not end on the first stage of a synchronizer, nor on a flop outside the core
+# domain, since the scan outputs are timed against core_clk in the functional and capture
+# modes. Such a flop at the end changes place with the nearest one before it that may end.
 proc is_first_stage {flop} {
   global synchronizer_first_stage
   return [string match $synchronizer_first_stage [$flop getName]]
 }
 
+# The clock mux that a flop's clock comes from, through clock gates and buffers.
+proc clock_mux_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match *.u_mux_join $name]} {
+      return [string range $name 0 end-[string length .u_mux_join]]
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc may_end_chain {flop} {
+  global core_clock_mux
+  return [expr {![is_first_stage $flop] && [clock_mux_of $flop] eq $core_clock_mux}]
+}
+
 set ordered {}
 foreach chain $chains {
   set end [expr {[llength $chain] - 1}]
-  if {[is_first_stage [lindex $chain $end]]} {
+  if {![may_end_chain [lindex $chain $end]]} {
     for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
-      if {![is_first_stage [lindex $chain $index]]} {
+      if {[may_end_chain [lindex $chain $index]]} {
         set last [lindex $chain $end]
         lset chain $end [lindex $chain $index]
         lset chain $index $last
         break
       }
     }
+  }
+  if {![may_end_chain [lindex $chain $end]]} {
+    error "no flop of chain [llength $ordered] may end it"
   }
   lappend ordered $chain
 }

@@ -19,7 +19,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 # drives only the buffer, an output is driven only by one. Clock ports get their trees
 # instead. At the top, the repairs took the reset's port buffer out again, and sign-off
 # found 60 ports, most of them meeting partition pins, with no buffer (first sign-off runs
-# of the top, runs/, record 10): the top keeps its port buffers from here on.
+# of the top, runs/, record 10). In the partition a repair took out the buffer of
+# antenna_index[1] (record 15). Both levels keep their port buffers from here on.
 proc is_port_buffer {iterm} {
   return [string match BUF* [[[$iterm getInst] getMaster] getName]]
 }
@@ -42,23 +43,25 @@ foreach bterm [[block] getBTerms] {
     insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name -net_name $name
     puts "PORT [$bterm getName] buffered"
   }
-  if {$role eq "top"} {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[is_port_buffer $iterm]} {
-        [$iterm getInst] setDoNotTouch 1
-      }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[is_port_buffer $iterm]} {
+      [$iterm getInst] setDoNotTouch 1
     }
   }
 }
 
-# SCAN ENABLE TREE
-# Every mode holds scan_en constant, so no repair from here on times its tree, and at the
-# top one resized an inverter of it to the smallest size on a 90 um wire (0.89 ns of slew
-# at SS in the first sign-off run, against 0.32). The tree that placement built, under the
-# flow's constraints where scan_en is timed, stays as it is where the level asks for it.
-proc keep_scan_enable_tree {port} {
+# STATIC TEST TREES
+# Every mode holds scan_en and test_mode constant, so no repair from here on times their
+# trees, and at the top one resized an inverter of scan_en to the smallest size on a 90 um
+# wire (0.89 ns of slew at SS in the first sign-off run, against 0.32), and a repair buffer
+# left test_mode at 0.84 ns into u_ant2 (record 15). The trees that placement built, under
+# the flow's constraints where both are timed, stay as they are where the level asks for it,
+# with every buffer and inverter of them at least of drive 4: placement left an INVxp33 on
+# the 84 um run of test_mode to the east partitions.
+proc keep_static_tree {port} {
   set nets [list [[[block] findBTerm $port] getNet]]
   set cells 0
+  set upsized 0
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -69,6 +72,13 @@ proc keep_scan_enable_tree {port} {
       if {![$iterm isInputSignal] || [$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} $master]} {
         continue
       }
+      if {[regexp {^(BUF|INV)x(p33|p67|1|2)_(.*)$} $master -> kind size library]} {
+        set stronger [[ord::get_db] findMaster ${kind}x4_$library]
+        if {$stronger ne "NULL"} {
+          $inst swapMaster $stronger
+          incr upsized
+        }
+      }
       $inst setDoNotTouch 1
       incr cells
       set output [[$inst findITerm Y] getNet]
@@ -77,10 +87,12 @@ proc keep_scan_enable_tree {port} {
       }
     }
   }
-  puts "SCAN the $port tree of $cells buffers and inverters is kept as placed"
+  puts "TEST the $port tree of $cells buffers and inverters is kept as placed, $upsized of them upsized"
 }
-if {[info exists keep_scan_enable_tree] && $keep_scan_enable_tree} {
-  keep_scan_enable_tree $scan_enable_port
+if {[info exists static_test_trees]} {
+  foreach port $static_test_trees {
+    keep_static_tree $port
+  }
 }
 
 # MEMORY CLOCKS OFF

@@ -397,9 +397,11 @@ proc clock_tree_figures {} {
         puts [format "CLOCK %-8s %-14s %-5s registers %5d latency %6.1f .. %6.1f mean %6.1f spread %5.1f ps" \
           $mode $clock $corner [expr {[llength $latencies] / 2}] $least $most $mean [expr {$most - $least}]]
 
-        # With the trees inside the blocks, from their timing views.
+        # Every sink of the clock, the memories' clock pins included, and inside a block the
+        # clock-tree arcs of its timing view. This is not the skew at the flops, which the own
+        # clock figures measure on the flat netlist.
         lassign [clock_extremes $clock ${mode}_$corner] least most
-        dict set figures flat_spread_${mode}_${clock}_${corner}_ps [format %.1f [expr {$most - $least}]]
+        dict set figures sink_spread_${mode}_${clock}_${corner}_ps [format %.1f [expr {$most - $least}]]
       }
     }
   }

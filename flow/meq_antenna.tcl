@@ -54,6 +54,7 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set chain_length_window 0.10
 set synchronizer_first_stage *first_stage*
+set core_clock_mux u_core_clock_mux
 
 # PLACEMENT
 set place_density 0.60

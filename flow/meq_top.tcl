@@ -24,9 +24,10 @@ set memory_halo 1.0
 set memory_edge north               ;# edge of the centre column that the register files stand on
 set memory_edge_gap 3.0             ;# room for the pins of that edge
 set memory_east_margin 2.0          ;# past the last register file, whose pins face west
-# The scan_en tree keeps its placed sizes through the closing stages, which time none of it
-# (see 8_cts.tcl); the partition's tree met its slew limit at sign-off without this.
-set keep_scan_enable_tree 1
+# The scan_en and test_mode trees keep their placed sizes through the closing stages, which
+# time none of them (see 8_cts.tcl); the partition's trees met the slew limit at sign-off
+# without this.
+set static_test_trees {scan_en test_mode}
 
 # The four register files stand together, and their eight clock pins on the nearest leaf of
 # the register tree took its slew to 105 ps at TT, against 60. Each takes a leaf buffer of
@@ -84,6 +85,7 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set chain_length_window 0.10
 set synchronizer_first_stage *first_stage*
+set core_clock_mux u_core_clock_mux
 set scan_order_by_leaf 1           ;# after the tree, for hold in shift
 
 # PLACEMENT
