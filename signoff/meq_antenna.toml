@@ -36,6 +36,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement"
 
+# RETIMING
+# Synthesis moves registers of the column's product and term stages across the term adders, so
+# their names no longer pair with the RTL's. The equivalence check proves the stitched netlist
+# equal to the RTL, and what these registers feed rests on the random runs.
+[[retimed]]
+registers = ["u_column.*"]
+reason = "synthesis retimes the equalizer column's product and term registers"
+
 # CROSSINGS
 [[allow]]
 what = "unread_input"

@@ -439,6 +439,16 @@ scheme = "qualified"
 from = ["u_ring_node.u_source.held_data*"]
 reason = "transfer register, held through the handshake and loaded on the synchronized request"
 
+# The ring runs on ring_clk at both ends of every hop in functional mode. The partition's timing
+# view also carries its ring ports' capture arcs on core_clk, which test_mode closes inside the
+# partition, so its ring pins read as a domain of both clocks.
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.u_link.out_valid", "u_ring_node.u_link.out_data", "u_ring_reset_sync.q", "u_ant*.ring_out_valid", "u_ant*.ring_out_data"]
+to = ["u_ant*.ring_in_valid", "u_ant*.ring_in_data", "u_ant*.ring_rst_n", "ring_out_valid", "ring_out_data"]
+modes = ["func"]
+reason = "ring hops on ring_clk at both ends; the partition's timing view adds its capture arcs on core_clk to the ring pins, which test_mode closes inside the partition"
+
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
