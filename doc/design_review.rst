@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the requirements and the plan. Findings R1 to R9 came from
-that review and are fixed in the plan. A second reading of the plan gave
-cases N1 to N4, which changed the specification before the RTL was written.
-A review of the specification itself, by a reviewer with only the
-requirements and the two specification notes, gave the S findings.
+The plan was read before design work with only the requirements and the
+plan at hand, to break it: concrete cases were worked through it step by
+step and its budgets recomputed. Findings R1 to R9 came from that reading
+and are fixed in the plan. A second reading of the plan gave cases N1 to
+N4, which changed the specification before the RTL was written. A reading
+of the specification itself, with only the requirements and the two
+specification notes, gave the S findings.
 
 The last column names the bench run or sign-off step that covers each case.
 Every bench run named there passes on the RTL (sign-off bench check, 12 of
@@ -217,9 +218,9 @@ Top floorplan and clock balancing
 ---------------------------------
 
 The top level's floorplan and tree balancing changed once the top was taken
-through its tree and global route (runs/, record 09). A reviewer with only
-the requirements and the plan worked cases through the changed plan. The
-findings and what was done:
+through its tree and global route (runs/, record 09). The changed plan was
+read again with only the requirements and the plan, and cases were worked
+through it. The findings and what was done:
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +308,146 @@ findings and what was done:
      - The first and last flops keep their places, so the chain's last flop
        is the stitched one, which the stitch already keeps off a first stage.
      - chain definition check (no chain ends on a first stage)
+
+First full pass
+---------------
+
+The first full pass (runs/, record 13) was read against the requirements
+and the plan, with the layouts and reports of that record at hand. The
+cases below were worked through it, and each was either fixed or measured
+again in record 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - 28 chains within 10% need the top's registers at 0.60 to 0.73 of a
+       partition's, and the top holds 1.68 times a partition's (5,436
+       against 3,230).
+     - high
+     - A third attempt, a held commit in the ring node and the
+       interpolator's head driving the partitions, took the top to 5,005
+       registers (1.55), but setup at placement fell from +63.1 to
+       -179.6 ps, so it was not kept (findings P1 to P7). The least that
+       each unit needs is tabled in the plan (Sizes). The target stays
+       open.
+     - own chain balance check, which fails; plan, Sizes
+   * - F2
+     - Synthesis built each clock mux with a consensus term, so with its
+       select held a clock still reached the mux on two pins. The ring
+       registers saw ``core_clk`` 175.6 ps early and 343.4 ps late, and
+       three workarounds stood in for a clean mux.
+     - high
+     - The mux is built from an inverter and three NANDs, which case
+       analysis cuts, and every layout stage checks that they are kept.
+       The workarounds are removed. This is an RTL change after freeze.
+     - sign-off clocks, crossings and slack at both levels; own clock
+       figures with early and late arrival at every flop
+   * - F3
+     - The flow's flat spread of ``core_clk`` read 104.3 ps at SS and the
+       own clock figures 49.7 ps, and neither was shown to be the skew at
+       the flops.
+     - medium
+     - The flow's figure counts every clock sink, the memories' clock pins
+       and the partition views' clock-tree arcs included, so it is renamed
+       a sink spread. The own figures now take early and late arrival at
+       every flop, and are the skew at the flops.
+     - own clock figures (``make check-clocks``) at SS and FF
+   * - F4
+     - Top mutant 13 and partition mutant 94 were argued equivalent
+       without a proof.
+     - medium
+     - Proofs with the equivalence checker, which ended without an answer,
+       so both stay open (runs/, record 14). No test can kill either.
+     - ``make check-mutant-proofs``, which fails
+   * - F5
+     - The sign-off's DRC leaves 171,574 markers at the top and 17,124 in
+       the partition, which it does not judge, and the top's count doubled
+       with the dense supply grid.
+     - low
+     - Tabled by rule and layer. The markers of the project's own supply
+       grid follow from the kit's via arrays and the deck's orientation
+       rules. The one drawing that removed them left the partition's rails
+       with 120 router errors outside the die, so it was not kept.
+     - run record 15
+   * - F6
+     - A chain can end on a ring-domain flop, while the scan outputs are
+       timed against ``core_clk``.
+     - medium
+     - A chain ends only on a flop of the core clock mux's domain.
+     - sign-off crossings
+   * - F7
+     - Signals that every mode holds constant (``test_mode``, ``scan_en``)
+       are repaired by no stage, and one was left at 0.84 ns of slew.
+     - medium
+     - Their trees are kept from placement on, with every buffer and
+       inverter at drive 4 or more.
+     - sign-off electrical
+
+Held commit in the top ring node
+--------------------------------
+
+The third attempt of F1 changed the architecture, so its plan was read
+first in the same way. Ring writes meeting a core reset, a ring reset, a
+transfer open during a commit, a half-written set and freeze were worked
+through it. The change was built, passed the bench, placed worse and was
+not kept, so these findings stand for a later attempt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The committed set is the transfer register, so a copy during a
+       transfer could load a mix of two sets.
+     - high
+     - The register changes only at a transfer start, and a commit waits
+       for it.
+     - bench runs ``ring`` and ``held_transfer`` on the attempt
+   * - P2
+     - During a core reset the resend stays open, so coefficients written
+       after a commit go out with it.
+     - medium
+     - None without a third copy. Software waits for ``COMMIT`` to read 0.
+     - bench run ``ring``, in part
+   * - P3
+     - A held commit followed at once by writes of the next set loads a mix.
+     - medium
+     - The same software rule.
+     - bench run ``half_set``, unheld case only
+   * - P4
+     - A ring reset while the core may be loading.
+     - high
+     - No reset on the register. A flag loads the reset set at the next
+       transfer start.
+     - bench runs ``ring``, ``ring_capture`` and ``held_transfer``
+   * - P5
+     - A commit in the same cycle as a held commit's transfer start.
+     - low
+     - None. The next transfer ends on the last commit.
+     - none
+   * - P6
+     - Freeze.
+     - none
+     - The partitions' nodes are unchanged.
+     - bench run ``freeze``
+   * - P7
+     - The phase leaves the head register, not a copy.
+     - none
+     - The phase is the same in every read cycle.
+     - every bench run
+
+A later attempt needs a bench case that the reference model cannot express
+yet: a commit during a held transfer or a core reset, then a write of a
+coefficient, then the end of the transfer.
