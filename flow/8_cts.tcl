@@ -69,18 +69,23 @@ proc keep_static_tree {port} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || [$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} $master]} {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} $master]} {
         continue
       }
-      if {[regexp {^(BUF|INV)x(p33|p67|1|2)_(.*)$} $master -> kind size library]} {
-        set stronger [[ord::get_db] findMaster ${kind}x4_$library]
-        if {$stronger ne "NULL"} {
-          $inst swapMaster $stronger
-          incr upsized
+
+      # The port buffer and a clock mux's select inverter are held already, and the walk
+      # goes on through them: it stopped at the port buffer before record 15.
+      if {![$inst isDoNotTouch]} {
+        if {[regexp {^(BUF|INV)x(p33|p67|1|2)_(.*)$} $master -> kind size library]} {
+          set stronger [[ord::get_db] findMaster ${kind}x4_$library]
+          if {$stronger ne "NULL"} {
+            $inst swapMaster $stronger
+            incr upsized
+          }
         }
+        $inst setDoNotTouch 1
+        incr cells
       }
-      $inst setDoNotTouch 1
-      incr cells
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend nets $output
