@@ -108,3 +108,10 @@ timed_netlist_simulation = $(call rtl_simulation,$(1),$(2)) $$(sed 's/^/-sdf $(4
 	-tchk_report $(5)
 # $(1) report of timing check violations; its first line is a header
 timing_violations = $$(( $$(wc -l < $(1)) - 1 ))
+
+# $(1) file list, $(2) top modules, $(3) file of SCOPE=SDF lines. The cells take the late
+# delays of each SDF at 1 ps steps (their models are written at 10 ps), and the wires into a
+# scope's ports act as well.
+timed_shift_simulation = $(SIM) sim -f $(1) $(foreach top,$(2),--top $(top)) --seed 1 \
+	--threads $(THREADS) --build-threads $(THREADS) --timescale-override 1ns/1ps -sdf_port_wires \
+	$$(sed 's/^/-sdf max:/' $(3))
