@@ -1,0 +1,1 @@
+s/phase_clock\[[1-4]\]/phase_clock[0]/g
