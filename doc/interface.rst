@@ -374,3 +374,8 @@ Test modes
 all clocks are stopped. With ``scan_en`` high every flop of a level shifts on
 its phase clock; with ``test_mode`` high and ``scan_en`` low every flop,
 the ring domain's too, is clocked by ``core_clk``.
+
+While ``scan_en`` is high, ``core_clk`` and ``ring_clk`` reach no flop. A
+functional clock that keeps running through a shift, with the phase clocks
+held low, leaves every register as it was, and traffic resumes where it
+stopped once ``scan_en`` falls again.
