@@ -59,7 +59,7 @@
       "+test=held_transfer",
       "+test=freeze",
       "+test=half_set",
-      "+test=isi32",
+      "+test=isi32 +shift_hold",
       "+test=spacing +cases=spacing_before,spacing_at,spacing_after"
     ]
   },

@@ -94,9 +94,16 @@ module meq_tb;
   real ring_period_ns = 10.0;
   real ring_drift_ns  = 0.0;  // added to every ring period while set
 
+  bit  core_clock_held     = 1'b0;  // low from the next falling edge
+  bit  ring_clock_held     = 1'b0;
+  bit  ring_clock_in_shift = 1'b0;  // ring_clk runs although test_mode is high
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!core_clock_held || core_clk) core_clk = ~core_clk;
+    end
   end
 
   // The ring clock starts 3.7 ns late, so at the default 10 ns its edges never meet a core edge. A
@@ -110,7 +117,7 @@ module meq_tb;
     #3.7;
     forever begin
       #((ring_period_ns + ring_drift_ns) / 2.0);
-      if (test_mode !== 1'b1) ring_clk = ~ring_clk;
+      if ((test_mode !== 1'b1 || ring_clock_in_shift) && (!ring_clock_held || ring_clk)) ring_clk = ~ring_clk;
     end
   end
 
@@ -485,6 +492,106 @@ module meq_tb;
     received_delays.delete();
   endtask
 
+  // SHIFT HOLD
+  // With +shift_hold the case stops halfway: all clocks stop low, scan_en and test_mode rise as in
+  // shift, and core_clk and ring_clk run with the phase clocks held low and the symbol inputs held.
+  // The clocks then stop again, both test inputs fall, and the stimulus resumes at the next line. No
+  // clock may reach a flop meanwhile, so the outputs stand still through the hold and the case's
+  // beats must match the model exactly.
+  localparam int         HoldCycles = 200;    // core cycles, twenty ring cycles
+  localparam logic [7:0] HoldByte   = 8'h38;  // repeated, a write of 8'h38 to the top's C2[8]
+
+  bit shift_hold_on = 1'b0;
+
+  initial shift_hold_on = $test$plusargs("shift_hold");
+
+  function automatic logic [133:0] output_ports();
+    return {fec_data, fec_valid, ring_out_data, ring_out_valid, scan_out};
+  endfunction
+
+  // Clocks and test inputs change a quarter period after a core step, clear of the core edges and, at
+  // the default periods, of the ring edges too.
+  task automatic stop_clocks();
+    #(period_ns / 4.0);
+    core_clock_held = 1'b1;
+    ring_clock_held = 1'b1;
+    #(ring_period_ns);
+    if (core_clk !== 1'b0 || ring_clk !== 1'b0)
+      fail($sformatf("shift hold: clocks not stopped low, core_clk %b, ring_clk %b", core_clk, ring_clk));
+  endtask
+
+  // The ring domain runs alone here, so the core stands still.
+  task automatic read_held_address(output logic [7:0] data);
+    ring_clock_held = 1'b0;
+    ring_read(0, HoldByte, data);
+    stop_clocks();
+  endtask
+
+  task automatic shift_hold();
+    logic [133:0] outputs;
+    logic [7:0]   staged_before;
+    logic [7:0]   staged_after;
+    int           moved;
+    int           segment;
+    int           changed;
+    int           edges;
+
+    // Into shift
+    stop_clocks();
+    read_held_address(staged_before);
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    #(period_ns);
+    outputs = output_ports();
+    moved   = moved_count;
+    segment = segment_moved;
+
+    // The ring is idle here, so a ring domain that is clocked in shift would not show at the ports.
+    // A valid byte stands on ring_in through the hold instead, which such a domain in the top takes
+    // as writes of C2[8], and that register is read before and after the hold.
+    edges         = sent_edges.size();
+    ring_in_valid = 1'b1;
+    ring_in_data  = HoldByte;
+
+    // Functional clocks through the shift
+    ring_clock_in_shift = 1'b1;
+    core_clock_held     = 1'b0;
+    ring_clock_held     = 1'b0;
+    changed             = 0;
+    repeat (HoldCycles) begin
+      @(posedge core_clk);
+      #(period_ns / 5.0);
+      if (output_ports() !== outputs) begin
+        if (changed == 0)
+          fail($sformatf("shift hold: outputs changed with scan_en high, %h then %h", outputs, output_ports()));
+        changed++;
+      end
+    end
+
+    // Out of shift
+    stop_clocks();
+    ring_clock_in_shift = 1'b0;
+    ring_in_valid       = 1'b0;
+    ring_in_data        = '0;
+    scan_en             = 1'b0;
+    test_mode           = 1'b0;
+    #(period_ns);
+    if (output_ports() !== outputs) fail("shift hold: outputs differ after scan_en fell");
+
+    // The monitors count handshakes and ring bytes at the ports, but nothing moves in shift.
+    moved_count   = moved;
+    segment_moved = segment;
+    while (sent_edges.size() > edges) void'(sent_edges.pop_back());
+
+    read_held_address(staged_after);
+    if (staged_after !== staged_before)
+      fail($sformatf("shift hold: C2[8] reads %h after the hold, %h before it", staged_after, staged_before));
+    core_clock_held = 1'b0;
+    ring_clock_held = 1'b0;
+    $display("HOLD at line %0d, %0d beats moved before it, %0d core cycles in shift, %0d with changed outputs",
+             line_count / 2, moved, HoldCycles, changed);
+  endtask
+
   // EVENTS
   int          stimulus_cycle = -1;
   bit          stimulus_done  = 1'b0;
@@ -537,6 +644,7 @@ module meq_tb;
     release_cycle = -1;
     core_resets   = 0;
     for (int line = 0; line < line_count || release_cycle >= line; line++) begin
+      if (shift_hold_on && line == line_count / 2) shift_hold();
       stimulus_cycle = line;
       if (line == release_cycle) core_rst_n = 1'b1;
       while (next_event < event_count && int'(events[next_event][47:24]) <= line) begin
