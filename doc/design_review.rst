@@ -364,8 +364,13 @@ again in record 15.
        without a proof.
      - medium
      - Proofs with the equivalence checker, which ended without an answer,
-       so both stay open (runs/, record 14). No test can kill either.
-     - ``make check-mutant-proofs``, which fails
+       so both stay open (runs/, record 14). No test can kill either. The
+       clock mux of F2 brought a new survivor at the partition, its select
+       inverter stuck at 1, which shows only while a functional clock runs
+       during a shift; the ``isi32`` run now holds a shift with both
+       functional clocks running, and kills it.
+     - ``make check-mutant-proofs``, which fails; bench run ``isi32`` with
+       ``+shift_hold``
    * - F5
      - The sign-off's DRC leaves 171,574 markers at the top and 17,124 in
        the partition, which it does not judge, and the top's count doubled
