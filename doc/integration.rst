@@ -119,6 +119,17 @@ Liberty power plus the limits' figure for that memory (2.5 mW for a
 and 4.33 mW. The requirements give 2.5 and 1.5 mW in all, so the check runs
 above the memory power that they state and bounds the drop at it.
 
+In shift the block draws 28.5 mA on average from VDD at TT (0.7 V), with
+random data on every chain (runs/, record 15, ``make shift-current``). The
+current comes as one burst after each phase's rising edge, 92 to 95 mA for
+a partition about 370 ps after its phase and up to 97 mA over 100 ps for the
+top, and a spike of up to 152.6 mA in a 10 ps bin at the top's falling clock
+edge. The figures include 0.2 mW for each SRAM as a constant (3.4 mA). They
+leave out leakage (0.4 mA), short-circuit current beyond the Liberty
+internal energy, the logic behind the SRAMs' read data, and the package and
+decoupling capacitance, which smooth the 10 ps peaks. Delays are the
+timer's TT values without crosstalk or variation.
+
 Hand-off views
 --------------
 

@@ -348,7 +348,22 @@ they are regrouped once the tree stands: each chain keeps its flops and its
 two ends, and the flops of one leaf buffer follow each other. A link between
 two leaves sees their skew and the derates of both branches, which in shift
 at FF asked for hold padding on most links. The hand-off chain file gives
-the final order.
+the final order. A chain ends on a flop of the core clock's domain, since
+the scan outputs are timed against ``core_clk`` in the functional and
+capture modes.
+
+We measure the shift supply current on the routed netlists with ``make
+shift-current``. The top and its four partitions shift random data through
+all 28 chains in a simulation timed by an SDF of each level at TT (0.7 V).
+Each net toggle over eight shift periods is turned into charge (the net's
+wire and pin capacitance times VDD on a rise, and the Liberty internal
+energy of its driver and receivers) and credited to the phase whose clock
+edge caused it. In record 15 the current peaks at 152.6 mA in a 10 ps bin at
+the top's falling clock edge, and at 96.9 mA over 100 ps after phase 0
+rises, against a mean of 28.5 mA. Each phase draws 19.5% to 20.7% of the
+charge, and each partition's burst peaks at 92 to 95 mA about 370 ps after
+its phase rises. With all five phases on one edge the peak was 579 mA on
+the layouts before record 15.
 
 Sizes
 -----
@@ -369,7 +384,7 @@ Two taps come nearest the estimate of 27,000 cells. With the 12-bit
 gradient the partition would need 10,350 um2 at 52%, against the 8,400 um2
 that the strip leaves it, so the gradient is formed at 8 bits.
 
-The top synthesizes to about 18,000 cells and 5,400 registers, 1.67 times a
+The top synthesizes to about 18,000 cells and 5,436 registers, 1.68 times a
 partition's registers. Equal chains need 0.60 to 0.73 (see Scan), and no
 legal ``TAPS`` reaches it: at three taps the ratio is still 1.17 and the
 partition no longer fits. We counted the top's registers by unit in the
@@ -471,12 +486,19 @@ centre-facing pins west, towards the centre.
 Partition
 ~~~~~~~~~
 
-The outline follows from the placed scan netlist at 52% utilization::
+The outline was fixed at RTL freeze and the floorplan takes it as a setting
+(98.496 x 81.0 um, 7,978 um2, a goal of the specification). It follows from
+the placed scan netlist at 52% utilization::
 
     core area = (scan cell area * (1 + growth) + SRAMs + taps) / 0.52
               = (3,334.5 * 1.01 + 702.2 + 52.5) / 0.52 = 7,928 um2
     height    = 300 rows = 81.0 um
     width     = 7,928 / 81.0 = 97.9 um, rounded up to 98.496 um (57 steps of 1.728 um)
+
+The floorplan stage writes this derivation beside the setting on every run,
+and the floorplan check reads the placed utilization against 52% within
+1.5%. On the netlist of record 15 the derivation gives 3,334.7 um2 of scan
+cells and the same width.
 
 The growth allowance of 1% is the repair growth measured through placement.
 The clock tree and hold buffers come on top, in the 0.6% that the outline
