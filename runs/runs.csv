@@ -22,3 +22,7 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 13-rebuild-ring-node-and-top-eco,2026-12-21,meq_top,ECO (ring node change; hold repair),+37.1,0,+14.4,0,0,4005.4,29729,5436,the repair padded 2548 buffers for 8 short endpoints: hold buffers 9.9% against 8%
 13-rebuild-ring-node-and-top-eco,2026-12-21,meq_antenna,sign-off (make signoff at e658cdf),+22.4,0,+6.2,0,0,3599.8,27514,3230,ring node change: SIGNOFF PASS
 13-rebuild-ring-node-and-top-eco,2026-12-21,meq_top,sign-off (make signoff at e658cdf),+29.7,0,+5.8,0,0,3857.3,27189,5436,ECO delay cells on 8 endpoints: SIGNOFF PASS; ir 1.36% VDD and 1.43% VSS against 1.6%
+15-closure-and-release,2026-12-21,meq_top,global route (clock muxes from kit cells; every scene loaded),-230.4,-19609.9,-472.8,0,,3917.6,27013,5436,functional port reference fell on a ring register; each mode now reads its own scenes
+15-closure-and-release,2026-12-21,meq_top,detailed placement (held commit and head output),-179.6,-804.9,,,,3495.5,23140,5005,third chain balance attempt: ratio 1.55; not kept
+15-closure-and-release,2026-12-21,meq_antenna,sign-off (make signoff at 204b8a5),+22.2,0,+4.3,0,0,3528.9,26900,3230,clock muxes from kit cells: SIGNOFF PASS; hold buffers 0.9%
+15-closure-and-release,2026-12-21,meq_top,sign-off (make signoff at 204b8a5),+36.6,0,+8.7,0,0,3856.5,26449,5436,SIGNOFF PASS; ir 1.35% VDD and 1.43% VSS against 1.6%; hold buffers 4.5%
