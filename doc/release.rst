@@ -38,10 +38,11 @@ one of the project's own checks, so these verdicts do not show its miss.
 
 The design is not signed off as a whole, because the chain balance target
 is missed (below), and the project's own chain balance check fails on it.
-Every other own check passes: flat timing across the hierarchy, clocks at
-the flops, shift IR drop, cell mix, scan shift and capture on the routed
-netlists, the chain definitions, the four-state reset simulation and the
-bump feed points, each with its bad case.
+Every other own check in ``make signoff`` passes: flat timing across the
+hierarchy, clocks at the flops, shift IR drop, shift supply current, cell
+mix, scan shift and capture on the routed netlists, the chain definitions,
+the four-state reset simulation and the bump feed points, each with its bad
+case. The mutant proofs, which run on their own, end without an answer.
 
 Open items
 ----------
@@ -53,8 +54,8 @@ Open items
   top registers (1.55, with setup at the top's placement 179.6 ps short).
   The least that the top's function needs is 5,244 registers (plan,
   Sizes).
-- Mutant proofs: top mutant 13 and partition mutant 93 (94 in the draw of
-  record 13) were not decided by the equivalence checker (runs/, record
+- Mutant proofs: top mutant 14 and partition mutant 93 (13 and 94 in the
+  draw of record 13) were not decided by the equivalence checker (runs/, record
   14), and no test can kill either.
 
 Known weaknesses
@@ -65,10 +66,11 @@ Known weaknesses
 - The top's setup at placement is fragile on the error flights to
   ``u_ant0``: three small netlist changes each missed it there by 128 to
   302 ps.
-- The sign-off's DRC leaves markers that it does not judge, 170,977 at the top
-  and 17,431 in the partition. Most come
-  from the kit's via arrays in the supply grid and from the deck's
-  orientation rules (runs/, record 15).
+- The sign-off's DRC leaves markers that it does not judge, 170,977 at the
+  top and 17,431 in the partition. Most come from the kit's via arrays in
+  the supply grid and from the deck's orientation rules (runs/, record 15).
+- The bench is at the sign-off's limit of twelve runs, so a new case must
+  ride on an existing run.
 - The memories have typical timing views only, so paths through them are
   estimates, and the top's IR drop rests on a 16 um pad over each bump and
   on the sign-off's count of each memory's power (integration notes,
