@@ -243,7 +243,7 @@ Top node registers (hop 0)
      - write with bit 0 set commits the staged set; reads bit 0 as transfer busy
    * - 0x02
      - ``STATUS``
-     - RO
+     - RO, bits 3:1 write 1 to clear
      - 0
      - 0 acquired, 1 cadence_error, 2 spacing_error, 3 overflow, 4 config_valid
    * - 0x03
@@ -272,11 +272,13 @@ Top node registers (hop 0)
      - 0
      - coefficient on d_p2 for bin b, signed
 
-``STATUS`` bits 0 to 3 are sticky in the core domain until a core reset;
-no ring write clears them. ``STATUS``, ``LIVE_SPACING`` and ``LIVE`` pass two
-synchronizing flops bit by bit, so a read shows the core's state of a few
-ring cycles before, and a read in the cycles where a transfer lands can mix
-old and new bits. Software reads a live register until two reads agree.
+``STATUS`` bit 0 follows the core's acquisition. Bits 1 to 3 are sticky in
+the core domain until a core reset or a ring write that clears them (Clearing
+the error bits, below). Bit 4 and the other bits ignore writes. ``STATUS``,
+``LIVE_SPACING`` and ``LIVE`` pass two synchronizing flops bit by bit, so a
+read shows the core's state of a few ring cycles before, and a read in the
+cycles where a transfer lands can mix old and new bits. Software reads a live
+register until two reads agree.
 
 Partition node registers (hop k + 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -323,6 +325,56 @@ synchronizing flops. A transfer takes about four ring cycles.
   the core may be loading unchanged.
 * During a core reset the core never acknowledges, so a transfer started then
   completes after the reset ends.
+
+Clearing the error bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring write to ``STATUS`` (hop 0, address 0x02) clears each of bits 1 to 3
+whose data bit is 1. Its response keeps the written data byte, as for every
+write. Release 1.0 has no such write; there the bits stay set until a core
+reset, and a write to ``STATUS`` changes nothing but is answered the same way.
+Times below count ring cycles from the write's data byte, the cycle in which it
+is on ``ring_in_data`` with ``ring_in_valid`` high.
+
+The clear reaches the core domain by a four-phase transfer of its three bits,
+as above, separate from the transfer of the pilot set, so ``COMMIT`` bit 0 does
+not show it. The node ORs the data bits of each such write into a pending
+clear, starts a transfer of the pending clear when no clear transfer is
+running, and empties it as the transfer starts. A write whose bits 3:1 are all
+0 starts nothing. The core applies a clear in the cycle after it sees the
+synchronized request. The transfer register is timed to the core within one
+core cycle (``meq_top`` constraints, ring and core crossings). The scheme
+needs a ring cycle longer than about five core cycles, which holds with
+``core_clk`` at 1 GHz and ``ring_clk`` at 100 MHz or slower.
+
+* A clear and a new event of the same bit in the same core cycle leave the bit
+  set. An event in any later core cycle sets the bit again, so no event after
+  the clear has taken effect is lost.
+* Without a reset in between, a bit that was set before the write's data byte
+  reads 0 in every read whose data byte comes 12 or more ring cycles after the
+  write's, unless an event has set it again. An event 10 or more ring cycles
+  after the write's data byte is never cleared by it. An event between the
+  write and that time can be cleared or kept, and a read before that time can
+  show the bit still set.
+* A write while a clear transfer is running adds its bits to the pending
+  clear, which is transferred when the running one ends. Several such writes
+  give one more transfer with the union of their bits. A write in the cycle
+  where a transfer starts goes to the next transfer.
+* A write while the node's synchronized ``config_valid`` is low clears
+  nothing, and the pending clear is emptied in those cycles. The core is then in
+  a core reset or has just left it, so its error bits hold only events from
+  after the reset, and a clear sent late would erase them.
+* A ring reset empties the pending clear and drops the request. A raised
+  request stays high for at least one ring cycle, so the core has seen it, and
+  the transfer register has no reset, so a clear in flight is applied with all
+  its bits. A clear that was pending but not started is lost.
+* During a core reset the core never acknowledges, and the bits are held at
+  0. A clear in flight across a core reset alone is applied before the reset,
+  after it, or both. Every bit reads 0 after the reset until an event sets it.
+* A clear whose packet begins in the first ring cycle after a ring reset ends
+  is taken like any write and starts at once. A clear whose packet begins in
+  the first ring cycle after a core reset ends clears nothing if the node still
+  sees ``config_valid`` low, as above, and is applied normally otherwise.
 
 Pilot settings in the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
