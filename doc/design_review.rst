@@ -456,3 +456,105 @@ not kept, so these findings stand for a later attempt.
 A later attempt needs a bench case that the reference model cannot express
 yet: a commit during a held transfer or a core reset, then a write of a
 coefficient, then the end of the transfer.
+
+Clearing the STATUS error bits
+------------------------------
+
+Release 1.1 lets a ring write clear ``STATUS`` bits 1 to 3 (interface
+specification, Clearing the error bits). The change adds an interface
+behaviour and a crossing, so before it was built it was read with only the
+requirements, the interface specification and a description of the change.
+The cases worked through it were a clear meeting an event, a clear behind a
+running one, each reset at each phase of the handshake, a packet in the first
+ring cycle after each reset, the read bound, and the held data's crossing.
+The cases that held are listed in the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A clear waits behind one that a core reset holds. Both the held clear
+       and the pilot set load as the reset ends, traffic resumes, an error
+       sets bit 1, and the waiting clear then lands about 50 ns after the
+       reset and erases it.
+     - medium
+     - While the node's synchronized ``config_valid`` is low, a write
+       clears nothing and the pending clear is emptied. In that time the
+       core is in a core reset or has just left it, so its bits hold only
+       events from after the reset.
+     - bench run ``core_reset`` (``+status_clear=core_reset``)
+   * - E2
+     - The response to a write to ``STATUS`` was not defined, since the
+       register was listed as read-only and read-only registers return
+       their value.
+     - medium
+     - The register is listed as read-only with bits 3:1 write 1 to clear.
+       The response keeps the written byte, as for every write and as in
+       1.0, and ``COMMIT`` bit 0 does not show a clear transfer.
+     - bench runs ``backpressure`` and ``cadence``, which check every
+       response
+   * - E3
+     - The three bits of the transfer register reach the core's status
+       flops with no stated bound, so a long route could apply a stale mask.
+     - medium
+     - The top's constraints already bound every transfer register
+       (``*held_data*``) to one core cycle into the core, and the new one
+       matches. The specification now says so.
+     - sign-off slack and exceptions on the top of release 1.1
+   * - E4
+     - A clear in flight across a short core reset can be applied before
+       the reset, after it, or both.
+     - low
+     - Stated. Every bit reads 0 after the reset until an event sets it.
+     - bench run ``core_reset``
+   * - E5
+     - The claim that a clear in the first ring cycle after a core reset
+       finds its bits already cleared fails when the pilot set loads first
+       and traffic sets a bit.
+     - low
+     - Removed. Such a clear is applied normally once the node sees
+       ``config_valid`` high.
+     - bench run ``core_reset``
+   * - E6
+     - "Taken", "sees the request" and "since" were not visible at the
+       ports.
+     - low
+     - Times count from the write's data byte on ``ring_in_data``. A bit set
+       before the write reads 0 from 12 ring cycles on, an event 10 or more
+       cycles after it is never cleared, and one in between may go either
+       way.
+     - bench runs ``backpressure``, ``cadence`` and ``ring_reset``, which
+       measure the bound
+   * - E7
+     - Branches that cannot occur at 1 GHz and 100 MHz (a ring reset before
+       the core sees the request) could not be tested.
+     - low
+     - Removed. The specification states that the scheme needs a ring
+       cycle longer than about five core cycles.
+     - none needed
+   * - E8
+     - Held: a clear and an event in the same core cycle leave the bit set,
+       writes during a running clear give one transfer with the union,
+       a write with bits 3:1 at 0 starts nothing, the held data is stable
+       whenever the core samples it, and X at power-up reaches no bit.
+     - none
+     - None. The ports cannot show the core cycle in which a clear lands, so
+       a clear that won over a same-cycle event would only move the sweep's
+       change-over by one cycle. Assertions in ``meq_status`` hold that
+       every event sets its bit.
+     - assertions in ``meq_status`` in every bench run; bench runs
+       ``backpressure`` (union) and ``cadence`` (an event at every core
+       cycle around the clear); sign-off crossings
+   * - E9
+     - Found while the tests were written: the read bound did not say that
+       it holds only for a write taken while the node sees ``config_valid``
+       high, although such a write is dropped by E1's fix.
+     - low
+     - The bound names that condition.
+     - bench run ``core_reset``

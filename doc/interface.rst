@@ -350,8 +350,9 @@ needs a ring cycle longer than about five core cycles, which holds with
 * A clear and a new event of the same bit in the same core cycle leave the bit
   set. An event in any later core cycle sets the bit again, so no event after
   the clear has taken effect is lost.
-* Without a reset in between, a bit that was set before the write's data byte
-  reads 0 in every read whose data byte comes 12 or more ring cycles after the
+* Without a reset in between, and for a write taken while the node sees
+  ``config_valid`` high, a bit that was set before the write's data byte reads
+  0 in every read whose data byte comes 12 or more ring cycles after the
   write's, unless an event has set it again. An event 10 or more ring cycles
   after the write's data byte is never cleared by it. An event between the
   write and that time can be cleared or kept, and a read before that time can
