@@ -10,29 +10,30 @@ CAPTURE_CORNERS ?= SS FF
 CAPTURE_DELAY_SS := max
 CAPTURE_DELAY_FF := min
 CAPTURE_ROUTED_meq_antenna ?= $(BUILD)/meq_antenna/views/meq_antenna.v
-CAPTURE_ROUTED_meq_top ?= $(BUILD)/meq_top/views/meq_top.v
+CAPTURE_ROUTED_meq_top ?= $(TOP_OUT)/views/meq_top.v
 CAPTURE_DEFINITION_meq_antenna ?= $(BUILD)/meq_antenna/views/meq_antenna.chains.txt
-CAPTURE_DEFINITION_meq_top ?= $(BUILD)/meq_top/views/meq_top.chains.txt
+CAPTURE_DEFINITION_meq_top ?= $(TOP_OUT)/views/meq_top.chains.txt
 
 .PHONY: check-capture check-capture-top check-capture-bad
 
 # DELAY FILES
-# $(1) level, $(2) corner, $(3) SDF, $(4) more settings
-capture_sdf = mkdir -p $(dir $(3)) && FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(1) \
-	FLOW_THREADS=$(THREADS) CAPTURE_CORNER=$(2) CAPTURE_DATABASE=$(BUILD)/$(1)/final.odb \
-	CAPTURE_SPEF=$(BUILD)/$(1)/12_eco.spef CAPTURE_SDF=$(3) $(4) \
+# $(1) level, $(2) corner, $(3) SDF, $(4) more settings, $(5) level's build folder, $(6) its SPEF
+capture_sdf = mkdir -p $(dir $(3)) && FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(5) \
+	FLOW_THREADS=$(THREADS) CAPTURE_CORNER=$(2) CAPTURE_DATABASE=$(5)/final.odb \
+	CAPTURE_SPEF=$(6) CAPTURE_SDF=$(3) $(4) \
 	$(PNR_RUN) checks/capture_sdf.tcl > $(basename $(3)).log 2>&1 \
 	|| { tail -5 $(basename $(3)).log; echo "no delays of $(1) at $(2)"; exit 1; }
 
 $(CAPTURE)/meq_antenna/meq_antenna_%.sdf: $(BUILD)/meq_antenna/final.odb $(BUILD)/meq_antenna/12_eco.spef \
   checks/capture_sdf.tcl
-	@$(call capture_sdf,meq_antenna,$*,$@,)
+	@$(call capture_sdf,meq_antenna,$*,$@,,$(BUILD)/meq_antenna,$(BUILD)/meq_antenna/12_eco.spef)
 
 # The top's rule also writes a copy of the partition's delays for each instance.
-$(CAPTURE)/meq_top/meq_top_%.sdf: $(BUILD)/meq_top/final.odb $(BUILD)/meq_top/12_eco.spef \
+$(CAPTURE)/meq_top/meq_top_%.sdf: $(TOP_OUT)/final.odb $(TOP_SPEF) \
   $(ROUTED_VIEWS)/meq_antenna_%.lib $(CAPTURE)/meq_antenna/meq_antenna_%.sdf checks/capture_sdf.tcl
 	@$(call capture_sdf,meq_top,$*,$@,FLOW_VIEW_LEFS=$(ROUTED_VIEWS)/meq_antenna.lef \
-	  FLOW_VIEW_LIBS=$(ROUTED_VIEWS)/meq_antenna_$*.lib CAPTURE_PARTITION_SDF=$(CAPTURE)/meq_antenna/meq_antenna_$*.sdf)
+	  FLOW_VIEW_LIBS=$(ROUTED_VIEWS)/meq_antenna_$*.lib CAPTURE_PARTITION_SDF=$(CAPTURE)/meq_antenna/meq_antenna_$*.sdf,\
+	  $(TOP_OUT),$(TOP_SPEF))
 
 # RUNS
 # The violations are counted whether the run passed or not.

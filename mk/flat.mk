@@ -12,8 +12,8 @@ FLAT_PARTITION_SPEF ?= $(BUILD)/meq_antenna/views/meq_antenna_SS.spef
 # estimated from its routes. FLAT_TOP_SPEF=none leaves the top's wires ideal.
 FLAT_TOP_ODB ?=
 ifeq ($(FLAT_TOP_ODB),)
-FLAT_TOP_NETLIST ?= $(BUILD)/meq_top/views/meq_top.v
-FLAT_TOP_SPEF ?= $(BUILD)/meq_top/12_eco.spef
+FLAT_TOP_NETLIST ?= $(TOP_OUT)/views/meq_top.v
+FLAT_TOP_SPEF ?= $(TOP_SPEF)
 FLAT_TOP_FROM_ODB :=
 else
 FLAT_TOP_NETLIST ?= $(FLAT)/from_odb/meq_top.v

@@ -8,9 +8,11 @@ IR_MEMORY_MW := 0.2
 IR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # The top's drop is solved by the sign-off's solver (checks/shift_ir.tcl, SOLVE OF THE TOP)
 IR_SOLVER ?= openroad
-IR_TOP_DATABASE ?= $(BUILD)/meq_top/final.odb
-IR_TOP_SPEF ?= $(BUILD)/meq_top/12_eco.spef
+IR_TOP_DATABASE ?= $(TOP_OUT)/final.odb
+IR_TOP_SPEF ?= $(TOP_SPEF)
 IR_TOP_BUMPS ?= $(BUILD)/meq_top/bumps.tsv
+# The sign-off configuration whose power and IR run gives the top's functional map
+IR_TOP_CONFIG ?= meq_top
 IR_TOP_READY := $(wildcard $(IR_TOP_DATABASE))
 
 .PHONY: check-shift-ir check-shift-ir-antenna check-shift-ir-top check-shift-ir-bad \
@@ -94,8 +96,8 @@ ir-pictures-antenna: antenna-route $(IR_OUT)/signoff_meq_antenna/report.json
 	@$(call ir_map,meq_antenna,$(IR_OUT)/map_meq_antenna,shift)
 	@$(call ir_map,meq_antenna,$(IR_OUT)/signoff_meq_antenna,func)
 
-ir-pictures-top: ir-pictures-antenna $(IR_TOP_DATABASE) $(IR_TOP_BUMPS) $(IR_OUT)/signoff_meq_top/report.json
+ir-pictures-top: ir-pictures-antenna $(IR_TOP_DATABASE) $(IR_TOP_BUMPS) $(IR_OUT)/signoff_$(IR_TOP_CONFIG)/report.json
 	@$(call shift_ir_top,$(IR_OUT)/map_meq_top,$(IR_OUT)/map_meq_antenna); \
 	  test -s $(IR_OUT)/map_meq_top/shift_ir.figures || { tail -20 $(IR_OUT)/map_meq_top/shift_ir.log; exit 1; }
 	@$(call ir_map,meq_top,$(IR_OUT)/map_meq_top,shift)
-	@$(call ir_map,meq_top,$(IR_OUT)/signoff_meq_top,func)
+	@$(call ir_map,meq_top,$(IR_OUT)/signoff_$(IR_TOP_CONFIG),func)

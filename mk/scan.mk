@@ -5,12 +5,12 @@
 # Both read the views as they stand and fail where one is missing.
 SCAN_WORK := $(BUILD)/scan
 SCAN_ROUTED_meq_antenna ?= $(BUILD)/meq_antenna/views/meq_antenna.v
-SCAN_ROUTED_meq_top ?= $(BUILD)/meq_top/views/meq_top.v
+SCAN_ROUTED_meq_top ?= $(TOP_OUT)/views/meq_top.v
 SCAN_STITCHED_meq_antenna ?= $(BUILD)/meq_antenna/6_stitch.chains
 # The top regroups its chains by leaf buffer after the tree, so its order is the tree's.
-SCAN_STITCHED_meq_top ?= $(BUILD)/meq_top/8_cts.chains
+SCAN_STITCHED_meq_top ?= $(TOP_CHAINS)
 CHAIN_DEFINITION_meq_antenna ?= $(BUILD)/meq_antenna/views/meq_antenna.chains.txt
-CHAIN_DEFINITION_meq_top ?= $(BUILD)/meq_top/views/meq_top.chains.txt
+CHAIN_DEFINITION_meq_top ?= $(TOP_OUT)/views/meq_top.chains.txt
 
 chain_partition_meq_top = CHAIN_PARTITION=$(CHAIN_DEFINITION_meq_antenna) \
 	CHAIN_PARTITION_NETLIST=$(SCAN_ROUTED_meq_antenna)

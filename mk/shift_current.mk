@@ -10,16 +10,16 @@ CURRENT_PERIODS ?= 8
 CURRENT_BIN_PS ?= 10
 CURRENT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CURRENT_SPEF_meq_antenna ?= $(BUILD)/meq_antenna/12_eco.spef
-CURRENT_SPEF_meq_top ?= $(BUILD)/meq_top/12_eco.spef
+CURRENT_SPEF_meq_top ?= $(TOP_SPEF)
 CURRENT_INPUTS := checks/shift_current_views.tcl checks/shift_current.py checks/scan_shift_setup.tcl \
-  checks/scan_shift_tb.sv $(BUILD)/meq_antenna/final.odb $(BUILD)/meq_top/final.odb \
+  checks/scan_shift_tb.sv $(BUILD)/meq_antenna/final.odb $(TOP_OUT)/final.odb \
   $(CURRENT_SPEF_meq_antenna) $(CURRENT_SPEF_meq_top) $(SCAN_ROUTED_meq_antenna) $(SCAN_ROUTED_meq_top)
 
 .PHONY: shift-current shift-current-bad
 
-# Delays, net loads and connections of one level. $(1) level
+# Delays, net loads and connections of one level. $(1) level, $(2) its build folder
 current_views = $(call closing_env,$(1)) CURRENT_CORNER=$(CURRENT_CORNER) \
-	CURRENT_DATABASE=$(CURDIR)/$(BUILD)/$(1)/final.odb CURRENT_SPEF=$(abspath $(CURRENT_SPEF_$(1))) \
+	CURRENT_DATABASE=$(abspath $(2))/final.odb CURRENT_SPEF=$(abspath $(CURRENT_SPEF_$(1))) \
 	CURRENT_OUT=$(abspath $(CURRENT_VIEWS)) $(PNR_RUN) checks/shift_current_views.tcl \
 	> $(CURRENT_VIEWS)/$(1).log 2>&1 || { tail -5 $(CURRENT_VIEWS)/$(1).log; exit 1; }
 
@@ -47,8 +47,8 @@ shift-current: top-chain-definition
 CURRENT_RUN := $(CURRENT_OUT)/staggered
 $(CURRENT_OUT)/summary.txt: $(CURRENT_INPUTS)
 	@rm -rf $(CURRENT_OUT) && mkdir -p $(CURRENT_VIEWS) $(CURRENT_RUN)
-	@$(call current_views,meq_antenna)
-	@$(call current_views,meq_top)
+	@$(call current_views,meq_antenna,$(BUILD)/meq_antenna)
+	@$(call current_views,meq_top,$(TOP_OUT))
 	@$(call current_testbench,$(CURRENT_RUN)) || { tail -5 $(CURRENT_RUN)/run.log; exit 1; }
 	@start=$$(date +%s); $(call current_simulation,$(CURRENT_RUN)); \
 	  $(call current_analysis,$(CURRENT_RUN)); status=$$?; \
