@@ -365,7 +365,7 @@ SIGNOFF_OWN_CHECKS := chain-definitions check-scan-shift-routed check-scan-shift
   check-reset-unknown check-flat-timing check-clocks check-shift-ir check-floorplan check-floorplan-top \
   check-cell-mix check-chain-balance check-bump-sources check-capture check-capture-top shift-current
 SIGNOFF_BAD_CASES := project-checks-bad check-scan-shift-routed-bad check-flat-timing-bad check-clocks-bad \
-  check-shift-ir-bad check-bump-sources-bad check-capture-bad
+  check-shift-ir-bad check-bump-sources-bad check-capture-bad check-handoff-sdc-bad
 
 .PHONY: signoff
 signoff:

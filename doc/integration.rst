@@ -5,6 +5,33 @@ These notes are for the integrators of the front end, the LDPC decoder and
 the chip's test controller. Ports and registers are specified in the
 interface specification.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour. A ring write to ``STATUS`` clears its
+error bits 1 to 3 where the written bits are 1, with traffic running
+(interface specification, Clearing the error bits). In 1.0 they stayed set
+until a core reset. Firmware can now clear an error and watch for the next.
+
+The change was made as an ECO on the routed 1.0 top (runs/, record 16). The
+top's ports, pin shapes, pin order and outline, the placement of every 1.0
+cell and the clock tree are unchanged, which the sign-off's frozen check
+holds against the 1.0 top. The partition is not touched, and its views are
+the same files as in 1.0.
+
+* The ECO adds 42 cells to the top and removes 4. They are 13 scan flops (9
+  of the ring domain in ``u_ring_node``, 4 of the core domain in
+  ``u_clear_sink``), 28 gates and one hold buffer. The 4 removed gates were
+  the next-state logic of ``STATUS`` bits 1 to 3.
+* The 13 flops take their clocks from existing leaf nets of their own trees,
+  and join the top's chain 1 (``scan_in[1]`` to ``scan_out[1]``), which now
+  holds 1,372 flops. A full load takes 1,372 shift cycles.
+* The clear crosses from the ring domain into the core by a four-phase
+  handshake, like the pilot set. Its transfer register matches the existing
+  ``*held_data*`` bound of the top's constraints, so the constraint files are
+  the same as in 1.0.
+* The hand-off SDCs are plain SDC from this release on (Constraints, below).
+
 Bring-up sequence
 -----------------
 
@@ -44,8 +71,8 @@ Scan protocol
   lists each chain's ports, phase, clock, length, polarity at ``scan_out``
   and cells in order. At the top the chains are regrouped by clock leaf
   after the tree, so the file, not the stitch order, gives the order.
-* The top's four chains hold 1,359 flops and the partitions' chains 538 or
-  539, so a full load takes 1,359 shift cycles.
+* The top's chains hold 1,359 flops, except chain 1 with 1,372, and the
+  partitions' chains 538 or 539, so a full load takes 1,372 shift cycles.
 
 Pin orders
 ----------
@@ -135,7 +162,9 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels into
 ``build/handoff/meq_antenna/`` and ``build/handoff/meq_top/``. It copies what
-the layout flow and our own checks have built. Every layout stage that a view
+the layout flow and our own checks have built, for the top from the ECO's
+build of release 1.1 (``build/meq_top_eco``, made by ``make eco``), whose views
+have the same names and kinds as the 1.0 top's. Every layout stage that a view
 rests on is checked by its stamp first and runs again only where its inputs
 have changed. ``SHA256SUMS`` in each folder lists the checksums of the files
 beside it.
@@ -153,7 +182,7 @@ partition's netlist and SPEF, since the top's netlist instantiates
      - made from
      - notes
    * - ``LEVEL.gds``
-     - ``top-views``, ``antenna-views``
+     - ``eco-views``, ``antenna-views``
      - the final DEF and the kit's cell layouts, merged by KLayout, and at
        the top the partition's GDS
      - The top holds ``meq_antenna`` four times, ``u_ant0`` and ``u_ant1``
@@ -163,7 +192,7 @@ partition's netlist and SPEF, since the top's netlist instantiates
        drawn layout, and must be replaced by cell name. Pin shapes are also
        drawn on their metal layer. The file holds no time stamps.
    * - ``LEVEL.lef``
-     - ``top-views``, ``antenna-views``
+     - ``eco-views``, ``antenna-views``
      - the routed database
      - An abstract of class BLOCK. The partition shows its true shapes within
        1 um of its edge, with its own metal on each pin joined to the pin, and
@@ -171,26 +200,29 @@ partition's netlist and SPEF, since the top's netlist instantiates
        closed on M1 to M9, and its supply pins include the M8 and M9 straps
        that the bumps land on.
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - ``top-views``, ``antenna-views``
+     - ``eco-views``, ``antenna-views``
      - the routed database and ``LEVEL.spef``, timed with the level's flow
        constraints less the driving cells, one session per corner
      - See below.
    * - ``LEVEL.v``
-     - ``top-views``, ``antenna-views``
+     - ``eco-views``, ``antenna-views``
      - the routed database, without taps, fill and decap cells
      - Holds the clock trees, the hold buffers and the scan flops, and no
        supply connections. The top's netlist instantiates ``meq_antenna`` and
        ``fakeregfile_128x64`` without defining them.
    * - ``LEVEL.spef``
-     - ``top-views``, ``antenna-views``
+     - ``eco-views``, ``antenna-views``
      - the extraction of the routed database
      - One file for every corner (see below). The top's file covers the top's
        own nets. The partition's file is read once for each instance
        (``read_spef -path u_antk``).
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
      - ``handoff``
-     - the constraints of the three sign-off modes, as committed
-     - See below. Each mode is read in a session of its own.
+     - the constraints of the three sign-off modes, resolved on the routed
+       database and SPEF by flow/handoff_sdc.tcl
+     - Plain SDC (see below). Each mode is read in a session of its own. The
+       top's shift mode comes as one file per corner
+       (``meq_top_shift_SS.sdc``, ``_TT``, ``_FF``).
    * - ``LEVEL.chains.txt``
      - ``chain-definitions``
      - the stitched chains (at the top in their order after the tree),
@@ -213,8 +245,10 @@ partition's netlist and SPEF, since the top's netlist instantiates
 Constraints
 ~~~~~~~~~~~
 
-The mode files are written for the level's own netlist, read flat or with
-its partitions as netlists. The top's functional file also serves with the
+The project's mode files are written for the level's own netlist, read flat
+or with its partitions as netlists. The top's functional file also serves
+with the partitions read as their Liberty views. The hand-off files are
+written from them for the netlist of the hand-off, the top's with its
 partitions read as their Liberty views. Times are in ps and loads in fF.
 Every mode sets the following:
 
@@ -227,10 +261,27 @@ Every mode sets the following:
 * Port budgets count from the mean arrival of their clock at the level's
   registers, so that a budget holds whatever the insertion delay.
 
-The mean arrival comes from the sign-off command's helper, which every file
-sources (``source /opt/signoff/sdc.tcl``, ``at_mean_arrival``), so that
-helper must be installed where the files are read. Before a clock tree
-exists the budgets count from the ideal edge.
+In the project's files the mean arrival comes from the sign-off command's
+helper (``source /opt/signoff/sdc.tcl``, ``at_mean_arrival``), and before a
+clock tree exists the budgets count from the ideal edge. The hand-off files
+are plain SDC and need no helper:
+
+* ``make handoff`` writes them from the project's files on the routed
+  database and its SPEF, at SS, TT and FF. Every query, loop and variable
+  is resolved to explicit object names, and clocks are propagated.
+* Each budget names its reference with ``-reference_pin``: the register
+  clock pin whose arrival is nearest the mean of its clock at every corner,
+  as the helper chooses it. The header of each file names these pins with
+  their arrival and the mean at each corner, and the database, SPEF and run
+  (stage stamp and commit) that gave them.
+* At the top, shift phases 1 to 4 clock only the partitions, so no register
+  of the top can serve. Their budgets count from the mean arrival at the
+  partition's registers (the arrival at its clock pin plus the insertion
+  that its timing view states), written as numbers in one file per corner.
+* ``make handoff`` then reads every file in the open timer (``sta``) on the
+  level's netlist, with no helper, and fails on any error or warning, any
+  command that is not SDC, and any ``source``. ``make check-handoff-sdc-bad``
+  shows the reader failing on the committed ``meq_top_func.sdc``.
 
 =================  ===========================================  ==============================
 mode               clocks (period in ps)                        case analysis
