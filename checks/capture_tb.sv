@@ -45,10 +45,15 @@ module capture_tb;
 
   // One shift cycle of 10 ns. Outputs are read and inputs set while every clock is low,
   // and the five phases rise 1 ns apart and stay high for 2.5 ns.
-  task automatic shift_cycle(int cycle);
+  // A cycle of the flush records nothing and shifts in random bits.
+  task automatic shift_cycle(int cycle, bit flush = 1'b0);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      response[chain][cycle] = chain_out[chain];
-      chain_in[chain] = pattern[chain][cycle];
+      if (flush) begin
+        chain_in[chain] = 1'($urandom_range(1, 0));
+      end else begin
+        response[chain][cycle] = chain_out[chain];
+        chain_in[chain] = pattern[chain][cycle];
+      end
     end
     for (int phase = 0; phase < 5; phase++) begin
       automatic int index = phase;
@@ -162,6 +167,14 @@ module capture_tb;
     fill_memories();
     chain_in = '0;
     #10.0;
+
+    // FLUSH
+    // The shift clocks the memories too, and a flop that the load has not reached yet is
+    // unknown in simulation, so a write during the load could leave unknown bits in a row that
+    // the capture reads. One pass of random bits first makes every flop known.
+    for (int cycle = 0; cycle < LONGEST; cycle++) begin
+      shift_cycle(cycle, 1'b1);
+    end
 
     // LOAD, CAPTURE AND UNLOAD
     for (int cycle = 0; cycle < LOAD; cycle++) begin

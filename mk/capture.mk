@@ -18,9 +18,9 @@ CAPTURE_DEFINITION_meq_top ?= $(TOP_OUT)/views/meq_top.chains.txt
 
 # DELAY FILES
 # $(1) level, $(2) corner, $(3) SDF, $(4) more settings, $(5) level's build folder, $(6) its SPEF
-capture_sdf = mkdir -p $(dir $(3)) && FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(5) \
-	FLOW_THREADS=$(THREADS) CAPTURE_CORNER=$(2) CAPTURE_DATABASE=$(5)/final.odb \
-	CAPTURE_SPEF=$(6) CAPTURE_SDF=$(3) $(4) \
+capture_sdf = mkdir -p $(dir $(3)) && FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(strip $(5)) \
+	FLOW_THREADS=$(THREADS) CAPTURE_CORNER=$(2) CAPTURE_DATABASE=$(strip $(5))/final.odb \
+	CAPTURE_SPEF=$(strip $(6)) CAPTURE_SDF=$(3) $(4) \
 	$(PNR_RUN) checks/capture_sdf.tcl > $(basename $(3)).log 2>&1 \
 	|| { tail -5 $(basename $(3)).log; echo "no delays of $(1) at $(2)"; exit 1; }
 
