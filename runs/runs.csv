@@ -26,3 +26,7 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 15-closure-and-release,2026-12-21,meq_top,detailed placement (held commit and head output),-179.6,-804.9,,,,3495.5,23140,5005,third chain balance attempt: ratio 1.55; not kept
 15-closure-and-release,2026-12-21,meq_antenna,sign-off (make signoff at 204b8a5),+22.2,0,+4.3,0,0,3528.9,26900,3230,clock muxes from kit cells: SIGNOFF PASS; hold buffers 0.9%
 15-closure-and-release,2026-12-21,meq_top,sign-off (make signoff at 204b8a5),+36.6,0,+8.7,0,0,3856.5,26449,5436,SIGNOFF PASS; ir 1.35% VDD and 1.43% VSS against 1.6%; hold buffers 4.5%
+16-status-clear-eco,2026-12-21,meq_top,ECO stage (router on the whole database),+19.6,0,+10.6,0,0,3863.1,26487,5449,flow figures; frozen check: 173 nets rerouted against the goal of 150 (79 neighbours and a clock trunk moved)
+16-status-clear-eco,2026-12-21,meq_top,ECO stage (changed nets routed with every other net held),+12.0,0,+10.6,0,0,3863.1,26487,5449,flow figures; frozen check: 42 cells added, 4 removed, 0 moved, 89 nets rerouted
+16-status-clear-eco,2026-12-22,meq_antenna,sign-off (make signoff at 59e9536),+22.2,0,+4.3,0,0,3528.9,26900,3230,unchanged since 1.0: SIGNOFF PASS; release run SIGNOFF PASS
+16-status-clear-eco,2026-12-22,meq_top,sign-off of the ECO's top (make signoff at 59e9536),+29.6,0,+10.4,0,0,3863.1,26487,5449,SIGNOFF PASS with frozen check and ECO goals; ir 1.35% VDD and 1.43% VSS against 1.6%; release run SIGNOFF PASS

@@ -31,3 +31,20 @@ meq_top,setup_slack_ns,0.036573
 meq_top,synth_cells,18270
 meq_top,timed_endpoints,36234
 meq_top,wire_length_um,283463
+meq_top_eco,bench_status_clear_ring_cycles,6
+meq_top_eco,bench_sustained_from_ns,6677.5
+meq_top_eco,bench_sustained_to_ns,28349.5
+meq_top_eco,bench_symbol_cycles,2
+meq_top_eco,cell_area_um2,3863.12
+meq_top_eco,core_area_um2,46003.4
+meq_top_eco,die_area_um2,46080
+meq_top_eco,excepted_endpoints,4462
+meq_top_eco,exceptions,38
+meq_top_eco,hold_slack_ns,0.010445
+meq_top_eco,max_delays_ns,3
+meq_top_eco,period_ns,1
+meq_top_eco,power_mw,112.872
+meq_top_eco,setup_slack_ns,0.029572
+meq_top_eco,synth_cells,17757
+meq_top_eco,timed_endpoints,36312
+meq_top_eco,wire_length_um,284430
