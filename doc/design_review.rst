@@ -200,7 +200,8 @@ the chain balance are missed (design plan, Sizes).
      - A commit written during a core reset is loaded after the resend of
        the old set, and the sticky status bits clear only with a core reset.
      - low
-     - None; the order is stated in the interface specification.
+     - None; the order is stated in the interface specification. Release
+       1.1 clears the status bits by a ring write (E1 to E9 below).
      - none
    * - S11
      - Multi-bit live read-backs pass per-bit synchronizers and can mix old

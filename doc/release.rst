@@ -1,5 +1,106 @@
+Devonport-MEQ releases
+======================
+
+Release 1.1
+-----------
+
+Devonport-MEQ 1.1, tagged v1.1, lets a ring write clear the error bits of
+``STATUS`` with traffic running (interface specification, Clearing the error
+bits). It was made as an ECO on the routed 1.0 top, so the partition and
+every 1.0 cell, wire, pin and clock branch of the top stay as they were
+(runs/, record 16). Its sources are the 1.0 sources with the patches in
+eco/, and ``make signoff`` at commit 59e9536 built 1.0 and the ECO from a
+checkout whose build folder began empty. The commits after it up to the tag
+change documents and records only.
+
+What changed
+~~~~~~~~~~~~
+
+- ``STATUS`` bits 1 to 3 are cleared by a ring write where its data bits are
+  1. The clear crosses into the core by a four-phase transfer of its own.
+- The top gains 42 cells (13 scan flops, 28 gates and a hold buffer) and loses
+  4 gates. Its chain 1 holds 1,372 flops, 13 more than in 1.0.
+- The hand-off SDCs are plain SDC, with every port budget's reference
+  resolved, and read without the sign-off command's helper.
+
+The ports, pin shapes, pin order and outline of the top, the placement of
+every 1.0 cell and the clock tree are unchanged, as the sign-off's frozen
+check holds against the routed 1.0 top. The partition's views are those of
+1.0.
+
+Signed off
+~~~~~~~~~~
+
+The sign-off command gives SIGNOFF PASS at the partition and at the top of
+1.1 in ``make signoff``:
+
+=============================  ====================  ========================
+figure                         ``meq_antenna``       ``meq_top`` of 1.1
+=============================  ====================  ========================
+verdict                        SIGNOFF PASS, 28      SIGNOFF PASS, 30
+                               checks                checks
+setup slack at SS              +22.2 ps              +29.6 ps (capture)
+hold slack (least corner)      +4.3 ps (shift, FF)   +10.4 ps (FF)
+static IR drop, functional     0.25% (limit 0.8%)    1.43% (limit 1.6%)
+power, functional workload     18.3 mW               112.9 mW
+cells, routed                  26,900                26,487
+frozen against the 1.0 top     (not changed)         42 cells added, 4
+                                                     removed, 0 moved, 89
+                                                     nets rerouted
+=============================  ====================  ========================
+
+Its release runs (``signoff run --release``), on the build of that run,
+gave::
+
+    SIGNOFF PASS meq_antenna: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS meq_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release bars judge the sign-off command's own checks, and the record
+check compares the figures with runs/signoff.csv. The chain balance is one
+of the project's own checks, so these verdicts do not show its miss.
+
+The design is not signed off as a whole, because the chain balance target
+is still missed, and the project's own chain balance check fails on it.
+Every other own check in ``make signoff`` passes on the top of 1.1: flat
+timing across the hierarchy, clocks at the flops, shift IR drop, shift
+supply current, cell mix, scan shift and capture on the routed netlists,
+the chain definitions, the four-state reset simulation on the patched RTL
+and the bump feed points, each with its bad case, and the hand-off SDCs'
+reader fails on the committed constraints as it must.
+
+Open items
+~~~~~~~~~~
+
+- Scan chain balance: the 24 partition chains hold 538 or 539 flops and
+  the top's chains 1,359, and chain 1 1,372 with the ECO's 13 flops (60.8%
+  apart against 10%; 60.4% in 1.0). Not chased further.
+- Mutant proofs: the top's mutant 14 of 1.0, survivor 15 in the draw of the
+  1.1 sources, and partition mutant 93 were not decided by the equivalence
+  checker (runs/, record 14), and no test can kill either.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The top's setup margin at SS is +29.6 ps at sign-off and +12.0 ps in flat
+  timing, both in capture mode on the ECO's new ring logic
+  (``u_ring_reset_sync.q`` to the clear's transfer register).
+- Hold margins stay thin: +4.3 ps in the partition (shift, FF) and +10.4 ps
+  at the top (FF).
+- The ECO's routing holds every net that it does not change, except where a
+  new flop's M2 shapes fall under an old wire: 11 such nets were routed
+  again.
+- The bench cannot show the core cycle in which a clear lands, so a clear
+  that won over an event in the same cycle is caught by assertions in
+  ``meq_status``, not by a port check. A pending clear that a ring reset
+  drops before it starts, and a write with bits 3:1 at 0, are not visible at
+  the ports in any run.
+- The bench is at the sign-off's limit of twelve runs, and the clear's cases
+  ride on four of them.
+- The weaknesses of 1.0 below stand, except the hand-off constraints, which
+  no longer need the sign-off command's helper.
+
 Release 1.0
-===========
+-----------
 
 Devonport-MEQ 1.0 is the equalizer and carrier recovery as tagged v1.0. Its
 RTL, bench, constraints and scripts are those of commit 204b8a5, which
@@ -9,7 +110,7 @@ records and the wording of the open items only. The hand-off views are
 collected by ``make handoff`` (integration notes, Hand-off views).
 
 Signed off
-----------
+~~~~~~~~~~
 
 The sign-off command gives SIGNOFF PASS at both levels in ``make signoff``:
 
@@ -45,7 +146,7 @@ the four-state reset simulation and the bump feed points, each with its bad
 case. The mutant proofs, which run on their own, end without an answer.
 
 Open items
-----------
+~~~~~~~~~~
 
 - Scan chain balance: the 24 partition chains hold 538 or 539 flops and
   the four top chains 1,359 (60.4% apart against 10%). The top holds 1.68
@@ -59,7 +160,7 @@ Open items
   14), and no test can kill either.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - Hold margins are thin: +4.3 ps in the partition (shift, FF) and +8.7 ps at
   the top (capture, SS) at sign-off.
@@ -86,7 +187,7 @@ Known weaknesses
   muxes are not exercised with ``ring_clk`` running in capture.
 
 RTL changes after freeze
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 =========  ==================================================  =====================================
 commit     change                                              reason
