@@ -197,6 +197,10 @@ The release runs of the sign-off command, on the build of that run::
 The release bars judge only the sign-off command's own checks, so these
 verdicts do not show the chain balance miss.
 
+``make handoff`` on the same build collected 15 files of the partition and
+17 of the top of 1.1, and read all 8 of their SDCs without the helper with
+no error or warning. The IR maps it drew are equal to the committed ones.
+
 Not checked
 -----------
 
