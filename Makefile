@@ -152,18 +152,13 @@ antenna-equivalence: $(BUILD)/meq_antenna/6_stitch.stamp
 	  $(BUILD)/meq_antenna/6_stitch_noscan.v,core_clk ring_clk shift_clk,scan_out,$(RTL))
 
 # TOP OF THE OWN CHECKS
-# The own checks read the routed top from these files. make signoff points them at the
-# ECO's top, which keeps its extraction and chain list under names of its own.
+# The own checks read the routed top from these files. Another routed database of the top
+# is checked by setting them on make's command line.
 TOP_OUT ?= $(BUILD)/meq_top
 TOP_SPEF ?= $(TOP_OUT)/12_eco.spef
 TOP_CHAINS ?= $(TOP_OUT)/8_cts.chains
 TOP_STITCH_CHAINS ?= $(TOP_OUT)/6_stitch.chains
 TOP_RTL ?= rtl
-# The top of release 1.1 is the ECO's (mk/eco.mk). make signoff and make handoff point the
-# checks at its database, extraction, chain list and patched RTL.
-RELEASE_TOP = TOP_OUT=$(ECO_OUT) TOP_SPEF=$(ECO_OUT)/final.spef TOP_CHAINS=$(ECO_OUT)/final.chains \
-  TOP_STITCH_CHAINS=$(ECO_OUT)/final.chains TOP_RTL=$(ECO_SOURCES)/rtl CHECK_STAGE_meq_top=final \
-  IR_TOP_CONFIG=meq_top_eco
 
 # FLOORPLAN CHECK
 OPENROAD ?= openroad
@@ -350,17 +345,16 @@ clean:
 	rm -rf $(BUILD)/meq_antenna $(BUILD)/meq_top $(BUILD)/checks
 
 # SIGN-OFF
-# Every level is built from its sources to GDS and views, the 1.0 top is taken on to the
-# release's top by the ECO (mk/eco.mk), the sign-off command runs whole at the partition and
-# at the ECO's top, one after the other, and the project's own checks run on the routed
-# design with the ECO's top. Every step runs even when one before it failed, and the target
-# fails if any did. Each level's run goes to build/signoff/LEVEL, where the top's run looks
-# for the partition's report. SIGNOFF_FLAGS passes more options to each run (--record writes
-# the figures to runs/signoff.csv).
+# Every level is built from its sources to GDS and views, the sign-off command runs whole at
+# each level, one after the other, and the project's own checks run on the routed design.
+# Every step runs even when one before it failed, and the target fails if any did. Each
+# level's run goes to build/signoff/LEVEL, where the top's run looks for the partition's
+# report. SIGNOFF_FLAGS passes more options to each run (--record writes the figures to
+# runs/signoff.csv).
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := meq_antenna meq_top_eco
+SIGNOFF_LEVELS := meq_antenna meq_top
 SIGNOFF_OWN_CHECKS := chain-definitions check-scan-shift-routed check-scan-shift-routed-top \
   check-reset-unknown check-flat-timing check-clocks check-shift-ir check-floorplan check-floorplan-top \
   check-cell-mix check-chain-balance check-bump-sources check-capture check-capture-top shift-current
@@ -372,15 +366,13 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.failed
 	@$(MAKE) --no-print-directory layout > $(SIGNOFF_OUT)/layout.log 2>&1 \
 	  || { tail -20 $(SIGNOFF_OUT)/layout.log; touch $(SIGNOFF_OUT)/layout.failed; }
-	@$(MAKE) --no-print-directory eco > $(SIGNOFF_OUT)/eco.log 2>&1 \
-	  || { tail -20 $(SIGNOFF_OUT)/eco.log; touch $(SIGNOFF_OUT)/eco.failed; }
 	@for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	  grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$$level.log || touch $(SIGNOFF_OUT)/$$level.failed; \
 	done
 	@for check in $(SIGNOFF_OWN_CHECKS) $(SIGNOFF_BAD_CASES); do \
-	  if $(MAKE) --no-print-directory $$check LAYOUT_STAGE=final $(RELEASE_TOP) \
+	  if $(MAKE) --no-print-directory $$check LAYOUT_STAGE=final \
 	    > $(SIGNOFF_OUT)/$$check.log 2>&1; then echo "PASS  $$check"; \
 	  else echo "FAIL  $$check, see $(SIGNOFF_OUT)/$$check.log"; touch $(SIGNOFF_OUT)/$$check.failed; fi; \
 	done
@@ -399,7 +391,7 @@ ci_step = mkdir -p $(CI_OUT); start=$$(date +%s); \
 	if $(2) > $(CI_OUT)/$(1).log 2>&1; then echo "CI PASS $(1) ($$(( $$(date +%s) - start )) s)"; \
 	else echo "CI FAIL $(1)"; tail -40 $(CI_OUT)/$(1).log; touch $(CI_OUT)/$(1).failed; fi
 
-.PHONY: ci ci-rtl-meq_antenna ci-rtl-meq_top ci-rtl-meq_top_eco ci-layout
+.PHONY: ci ci-rtl-meq_antenna ci-rtl-meq_top ci-layout
 
 # $(1) level
 ci_rtl = $(call ci_step,signoff-rtl-$(1),signoff run signoff/$(1).toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage \
@@ -410,12 +402,6 @@ ci-rtl-meq_antenna:
 
 ci-rtl-meq_top:
 	@$(call ci_rtl,meq_top)
-
-# The ECO's top of release 1.1 on its patched sources: lock, design and bench.
-ci-rtl-meq_top_eco:
-	@$(call ci_step,eco-sources,$(MAKE) eco-sources)
-	@$(call ci_step,signoff-rtl-meq_top_eco,signoff run signoff/meq_top_eco.toml --only lock$(comma)design$(comma)bench \
-	  -j $(CI_JOBS) --out $(CI_OUT)/meq_top_eco.rtl)
 
 ci-layout:
 	@$(call ci_step,antenna-gplace,$(MAKE) antenna-gplace)
@@ -432,7 +418,7 @@ ci-layout:
 
 ci:
 	@rm -rf $(CI_OUT)
-	@$(MAKE) --no-print-directory -j 4 ci-rtl-meq_antenna ci-rtl-meq_top ci-rtl-meq_top_eco ci-layout
+	@$(MAKE) --no-print-directory -j 3 ci-rtl-meq_antenna ci-rtl-meq_top ci-layout
 	@failed=$$(ls $(CI_OUT)/*.failed 2>/dev/null | wc -l); \
 	  if [ $$failed -ne 0 ]; then echo "make ci: $$failed steps failed"; exit 1; fi
 

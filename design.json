@@ -22,10 +22,10 @@
       "+test=workload",
       "+test=ring +ring_period_ns=10.01",
       "+test=ring_capture",
-      "+test=backpressure",
-      "+test=cadence +cases=cadence,input_gaps",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=backpressure +status_clear=overflow,union",
+      "+test=cadence +cases=cadence,input_gaps +status_clear=sweep",
+      "+test=core_reset +status_clear=core_reset",
+      "+test=ring_reset +status_clear=ring_reset",
       "+test=held_transfer",
       "+test=freeze",
       "+test=half_set",

@@ -7,13 +7,6 @@ HANDOFF_LEVELS := meq_antenna meq_top
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
 
-# The top of release 1.1 is the ECO's (mk/eco.mk). Its own checks and maps read it with
-# the settings in RELEASE_TOP.
-HANDOFF_BUILD_meq_antenna := $(BUILD)/meq_antenna
-HANDOFF_BUILD_meq_top := $(ECO_OUT)
-HANDOFF_STAGE_meq_antenna := 12_eco
-HANDOFF_STAGE_meq_top := $(ECO_STAGE)
-
 .PHONY: handoff pin-orders $(addprefix handoff-,$(HANDOFF_LEVELS))
 handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
@@ -22,21 +15,12 @@ $(BUILD)/%/pins.stamp: $(BUILD)/%/views.stamp FORCE
 	$(call run_stage,$*,pins,$< flow/pin_order.tcl flow/$*.tcl $(FLOW_COMMON),\
 	  $(call flow_env,$*) $(PNR_RUN) flow/pin_order.tcl,$(BUILD)/$*/views/$*.pins.txt)
 
-# The ECO's top is read with the top's settings.
-$(ECO_OUT)/pins.stamp: $(ECO_OUT)/views.stamp FORCE
-	$(call run_stage,meq_top_eco,pins,$< flow/pin_order.tcl flow/meq_top.tcl $(FLOW_COMMON),\
-	  $(eco_env) $(PNR_RUN) flow/pin_order.tcl,$(ECO_OUT)/views/meq_top.pins.txt)
-
-pin-orders: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BUILD_$(level))/pins.stamp)
+pin-orders: $(addsuffix /pins.stamp,$(addprefix $(BUILD)/,$(HANDOFF_LEVELS)))
 
 # CHAIN DEFINITIONS
 # They are checked against the routed netlists of the views, so the views come first.
 $(BUILD)/meq_antenna/views/meq_antenna.chains.txt: $(BUILD)/meq_antenna/views.stamp
 $(BUILD)/meq_top/views/meq_top.chains.txt: $(BUILD)/meq_top/views.stamp
-
-.PHONY: release-top-chain-definition
-release-top-chain-definition: $(ECO_OUT)/views.stamp
-	@$(MAKE) --no-print-directory top-chain-definition $(RELEASE_TOP)
 
 # IR MAPS
 # The maps in doc/images are drawn again once the routed layout is newer than they are.
@@ -48,11 +32,11 @@ ir_maps = doc/images/ir_func_$(1).png doc/images/ir_shift_$(1).png
 $(call ir_maps,meq_antenna) &: $(BUILD)/meq_antenna/12_eco.stamp
 	@$(MAKE) --no-print-directory ir-pictures-antenna
 
-$(call ir_maps,meq_top) &: $(ECO_OUT)/$(ECO_STAGE).stamp | $(call ir_maps,meq_antenna)
-	@$(MAKE) --no-print-directory ir-pictures-top $(RELEASE_TOP)
+$(call ir_maps,meq_top) &: $(BUILD)/meq_top/12_eco.stamp | $(call ir_maps,meq_antenna)
+	@$(MAKE) --no-print-directory ir-pictures-top
 
 handoff-meq_antenna: $(BUILD)/meq_antenna/views/meq_antenna.chains.txt $(call ir_maps,meq_antenna)
-handoff-meq_top: release-top-chain-definition $(call ir_maps,meq_top)
+handoff-meq_top: $(BUILD)/meq_top/views/meq_top.chains.txt $(call ir_maps,meq_top)
 
 # CONSTRAINTS
 # The hand-off SDCs are plain SDC, written from the project's constraints on the routed
@@ -62,7 +46,7 @@ handoff-meq_top: release-top-chain-definition $(call ir_maps,meq_top)
 # (flow/LEVEL.tcl, constraints/LEVEL_MODE.sdc). The database, SPEF, netlist and output
 # folder are given apart, so that another routed database of a level is handed off the same
 # way, for example:
-#   make handoff-sdc HANDOFF_SDC_LEVEL=meq_top HANDOFF_SDC_BUILD=build/meq_top_eco
+#   make handoff-sdc HANDOFF_SDC_LEVEL=meq_top HANDOFF_SDC_BUILD=../release-1.0/build/meq_top
 STA ?= sta
 
 # At the top, shift phases 1 to 4 clock only the partitions, so their budgets are numbers
@@ -70,8 +54,8 @@ STA ?= sta
 HANDOFF_SDC_CORNER_MODES_meq_top := shift
 
 # The stage stamp beside the database holds the hash of that stage's inputs.
-# $(1) database, $(2) stage that wrote it
-handoff_run = stage $(or $(2),12_eco) in $(patsubst %/,%,$(dir $(1))) (inputs $(shell cut -c1-12 $(dir $(1))$(or $(2),12_eco).stamp \
+# $(1) database
+handoff_run = stage 12_eco in $(patsubst %/,%,$(dir $(1))) (inputs $(shell cut -c1-12 $(dir $(1))12_eco.stamp \
 	2>/dev/null || echo unknown), commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown))
 
 # $(1) level, $(2) database, $(3) SPEF, $(4) output folder, $(5) run
@@ -137,9 +121,9 @@ check-handoff-sdc-bad:
 # The kit has one set of extraction rules, so the views hold the same SPEF under each
 # corner's name. It is handed off once, and the target fails if a corner's copy differs,
 # since the hand-off notes then no longer hold.
-# $(1) level, $(2) its build folder
+# $(1) level
 one_extraction = for corner in $(filter-out SS,$(HANDOFF_CORNERS)); do \
-	  cmp -s $(2)/views/$(1)_SS.spef $(2)/views/$(1)_$$corner.spef || \
+	  cmp -s $(BUILD)/$(1)/views/$(1)_SS.spef $(BUILD)/$(1)/views/$(1)_$$corner.spef || \
 	  { echo "$(1): the $$corner SPEF differs from the SS one, and the hand-off carries one SPEF for every corner"; \
 	    exit 1; }; \
 	done
@@ -147,18 +131,14 @@ one_extraction = for corner in $(filter-out SS,$(HANDOFF_CORNERS)); do \
 handoff_views = $(1).gds $(1).lef $(1).v $(1).chains.txt $(1).pins.txt \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
 
-handoff-meq_antenna: $(BUILD)/meq_antenna/views.stamp $(BUILD)/meq_antenna/pins.stamp
-handoff-meq_top: $(ECO_OUT)/views.stamp $(ECO_OUT)/pins.stamp
-
-$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
-	@$(call one_extraction,$*,$(HANDOFF_BUILD_$*))
-	@$(call handoff_sdc,$*,$(HANDOFF_BUILD_$*)/final.odb,$(HANDOFF_BUILD_$*)/views/$*_SS.spef,\
-	  $(HANDOFF_BUILD_$*)/views/$*.v,$(HANDOFF_BUILD_$*)/handoff_sdc,\
-	  $(call handoff_run,$(HANDOFF_BUILD_$*)/final.odb,$(HANDOFF_STAGE_$*)))
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(BUILD)/%/views.stamp $(BUILD)/%/pins.stamp
+	@$(call one_extraction,$*)
+	@$(call handoff_sdc,$*,$(BUILD)/$*/final.odb,$(BUILD)/$*/views/$*_SS.spef,$(BUILD)/$*/views/$*.v,\
+	  $(BUILD)/$*/handoff_sdc,$(call handoff_run,$(BUILD)/$*/final.odb))
 	@rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
-	@cp -p $(addprefix $(HANDOFF_BUILD_$*)/views/,$(call handoff_views,$*)) $(HANDOFF)/$*/
-	@cp -p $(HANDOFF_BUILD_$*)/views/$*_SS.spef $(HANDOFF)/$*/$*.spef
-	@cp -p $(HANDOFF_BUILD_$*)/handoff_sdc/*.sdc $(HANDOFF)/$*/
+	@cp -p $(addprefix $(BUILD)/$*/views/,$(call handoff_views,$*)) $(HANDOFF)/$*/
+	@cp -p $(BUILD)/$*/views/$*_SS.spef $(HANDOFF)/$*/$*.spef
+	@cp -p $(BUILD)/$*/handoff_sdc/*.sdc $(HANDOFF)/$*/
 	@for workload in func shift; do \
 	  cp -p doc/images/ir_$${workload}_$*.png $(HANDOFF)/$*/$*_ir_$$workload.png || exit 1; \
 	done

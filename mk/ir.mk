@@ -61,7 +61,7 @@ check-shift-ir-bad: antenna-route
 # The sign-off feeds the top at the points of its bump table, which its configuration holds
 # as a copy (flow/bump_sources.py write).
 check-bump-sources: top-place
-	@mkdir -p $(IR_OUT); python3 flow/bump_sources.py check $(IR_TOP_BUMPS) signoff/meq_top.common.toml \
+	@mkdir -p $(IR_OUT); python3 flow/bump_sources.py check $(IR_TOP_BUMPS) signoff/meq_top.toml \
 	  > $(IR_OUT)/bump_sources.log 2>&1; status=$$?; $(call verdict,$(IR_OUT)/bump_sources.log)
 
 BUMP_CASE := tests/cases/bump_moved

@@ -66,6 +66,10 @@ module meq_top (
   logic         transfer_acknowledge;
   logic [385:0] transfer_data;
   logic [4:0]   status;
+  logic         clear_request;
+  logic [2:0]   clear_data;
+  logic         clear_load;
+  logic         clear_acknowledge;
   logic [1:0]   status_live_spacing;
 
   // CLOCKS
@@ -325,6 +329,7 @@ module meq_top (
     .overflow           (overflow),
     .config_valid       (config_valid),
     .live_spacing       (live_spacing),
+    .clear              (clear_load ? clear_data : 3'd0),
     .status             (status),
     .status_live_spacing(status_live_spacing)
   );
@@ -342,7 +347,10 @@ module meq_top (
     .core_live_spacing   (status_live_spacing),
     .transfer_request    (transfer_request),
     .transfer_data       (transfer_data),
-    .transfer_acknowledge(transfer_acknowledge)
+    .transfer_acknowledge(transfer_acknowledge),
+    .clear_request       (clear_request),
+    .clear_data          (clear_data),
+    .clear_acknowledge   (clear_acknowledge)
   );
 
   meq_handshake_sink u_set_sink (
@@ -352,6 +360,15 @@ module meq_top (
     .allow      (set_allow),
     .load       (set_load),
     .acknowledge(transfer_acknowledge)
+  );
+
+  meq_handshake_sink u_clear_sink (
+    .clk        (core_domain_clk),
+    .rst_n      (core_reset_n),
+    .request    (clear_request),
+    .allow      (1'b1),
+    .load       (clear_load),
+    .acknowledge(clear_acknowledge)
   );
 
 endmodule

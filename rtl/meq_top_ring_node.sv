@@ -11,7 +11,10 @@ module meq_top_ring_node (
   input  logic [1:0]   core_live_spacing,      // core domain
   output logic         transfer_request,
   output logic [385:0] transfer_data,          // spacing in 385:384, C2, C1, C0 below
-  input  logic         transfer_acknowledge    // core domain
+  input  logic         transfer_acknowledge,   // core domain
+  output logic         clear_request,
+  output logic [2:0]   clear_data,             // overflow, spacing_error, cadence_error
+  input  logic         clear_acknowledge       // core domain
 );
 
   localparam logic [7:0] ADDRESS_SPACING = 8'h00;
@@ -40,6 +43,12 @@ module meq_top_ring_node (
   logic                 coefficient_write;
   logic [5:0]           coefficient_index;
   logic                 commit_write;
+
+  logic       status_write;
+  logic [2:0] clear_pending;
+  logic       clear_start;
+  logic       clear_load;
+  logic       clear_busy;
 
   logic       commit_pending;
   logic       transfer_start;
@@ -70,6 +79,7 @@ module meq_top_ring_node (
   assign coefficient_write = reg_write && coefficient_address;
   assign coefficient_index = reg_address[5:0] - 6'd16;
   assign commit_write = reg_write && (reg_address == ADDRESS_COMMIT) && reg_write_data[0];
+  assign status_write = reg_write && (reg_address == ADDRESS_STATUS);
 
   // STAGED SET
   meq_clock_gate u_staged_gate (
@@ -137,6 +147,34 @@ module meq_top_ring_node (
     .request    (transfer_request),
     .held_data  (transfer_data),
     .busy       (transfer_busy)
+  );
+
+  // STATUS CLEAR
+  // Writes during a running clear collect in the pending bits and go as one more transfer.
+  // While the core holds no set it is in or just out of a core reset, and its error bits can
+  // only hold events from after that reset, so pending clears are dropped rather than sent late.
+  assign clear_start = rst_n && (clear_pending != 3'd0);
+  assign clear_load = clear_start && !clear_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_config_valid) begin
+      clear_pending <= 3'd0;
+    end else begin
+      clear_pending <= (clear_load ? 3'd0 : clear_pending) | (status_write ? reg_write_data[3:1] : 3'd0);
+    end
+  end
+
+  meq_handshake_source #(
+    .WIDTH(3)
+  ) u_clear_source (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (clear_start),
+    .data       (clear_pending),
+    .acknowledge(clear_acknowledge),
+    .request    (clear_request),
+    .held_data  (clear_data),
+    .busy       (clear_busy)
   );
 
   // CORE STATUS

@@ -51,17 +51,15 @@ partition is unchanged since.
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design
-and bench checks with mutants and coverage at both levels, the lock, design
-and bench checks of the top of 1.1 on its patched sources, the flow through
+and bench checks with mutants and coverage at both levels, the flow through
 global placement of the partition, the equivalence of that netlist with the
 RTL, the sign-off command's early checks at both levels, the floorplan check
 and the own scan and reset checks with their bad cases. `.ci/run` installs
 what it needs and calls it.
 
-`make signoff` builds both levels of 1.0 from the sources to GDS and views,
-takes the 1.0 top on to the top of 1.1 by the ECO (`make eco`), runs the
-sign-off command whole at the partition and at the ECO's top, and then the
-project's own checks on the routed design with the ECO's top: the chain definitions, the scan shift and capture
+`make signoff` builds both levels from the sources to GDS and views, runs the
+sign-off command whole at each level and then the project's own checks on
+the routed design: the chain definitions, the scan shift and capture
 simulations on the routed netlists, flat timing across the hierarchy, the
 clock figures at the flops, the shift IR drop, the shift supply current,
 the floorplan, cell mix and chain balance checks, the check that the top's
@@ -71,14 +69,9 @@ simulation, each with its bad case, and the hand-off SDC reader's bad case
 its own, `make shift-current-bad`, for its 19 minutes). It runs outside CI,
 and `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv.
 
-CI leaves out the ECO's layout, its mutants and coverage, which `make
-signoff` runs.
-
-Other targets: `make eco` (the top of 1.1: patched sources, synthesis, the
-ECO stage on the routed 1.0 top, GDS, views and the proof against the
-patched RTL), `make handoff` (every level's hand-off views in build/handoff,
-the top's from the ECO, with plain SDC read back without the sign-off
-command's helper; doc/integration.rst, Hand-off views), `make antenna-views`
+Other targets: `make handoff` (every level's hand-off views in build/handoff,
+with plain SDC read back without the sign-off command's helper;
+doc/integration.rst, Hand-off views), `make antenna-views`
 and `make top-views`, `make chain-definitions`, `make check-flat-timing`,
 `make check-clocks`, `make check-shift-ir`, `make check-capture`,
 `make shift-current`, `make check-mutant-proofs` (the proofs of the two
@@ -102,14 +95,13 @@ Tools that the project needs:
 | doc/ | the plan (specification with floorplan and clocking), the interface specification, integration notes, the design review |
 | rtl/ | the SystemVerilog RTL, one module per file |
 | model/ | the bit-accurate reference model and the channel generator |
-| tb/ | the self-checking testbench and the SRAM and clock-gate models for simulation |
+| tb/ | the self-checking testbench, the SRAM and clock-gate models for simulation, and the open items |
 | tests/cases/ | the generated test cases and the bad inputs of the own checks |
-| eco/ | the RTL and bench patches of release 1.1 and its design description |
 | constraints/ | SDC by level and mode |
 | flow/ | the layout scripts, one per stage, with the level settings |
 | tools/ | everything that names the installed tools |
 | checks/ | the project's own checks |
-| signoff/ | sign-off configurations, locked limits and open items |
+| signoff/ | sign-off configurations and locked limits |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Releases
@@ -118,6 +110,9 @@ Tools that the project needs:
 |---|---|---|
 | 1.0 | v1.0 | the first full design, signed off by the sign-off command at both levels; chain balance missed (runs/, record 15) |
 | 1.1 | v1.1 | `STATUS` bits 1 to 3 cleared by a ring write, made as an ECO on the routed 1.0 top; hand-off SDCs in plain SDC, read without the sign-off command's helper (runs/, record 16) |
+
+The repository holds no tags: 1.0 is rebuilt from its release commit 74bdc36
+and 1.1 from its release commit 4334e58.
 
 The release notes are in doc/release.rst.
 
@@ -134,9 +129,9 @@ report, a review or a failing test. Two came after the freeze:
   synthesis had built the muxes with a consensus term, which three
   workarounds stood in for (runs/, record 15).
 
-Release 1.1 leaves rtl/ and tb/ as frozen. Its change to the RTL and bench
-is the pair of patches in eco/, which `make eco` applies to a copy, and its
-top has its own sign-off configuration, signoff/meq_top_eco.toml.
+Release 1.1 left rtl/ and tb/ as frozen and made its change to the RTL and
+bench as a pair of patches that its ECO applied to a copy. Both patches now
+stand in rtl/ and tb/, and the top of 1.1 is built by the full flow.
 
 The design is not signed off, because one target is missed. `make signoff`
 at commit 59e9536, in a clone whose build folder began empty, rebuilt 1.0 to
@@ -150,7 +145,7 @@ checks, and the chain balance is one of the project's own, so the release
 verdict does not show the miss. The figures of both levels are in
 runs/signoff.csv.
 
-Open items stand in signoff/pending with their figures:
+Open items stand in tb/pending with their figures:
 
 * The top's chains are 2.5 times as long as the partitions' chains (1,359
   to 1,372 flops against 538 to 539). The top holds 1.69 times a
