@@ -32,6 +32,8 @@ top-place: $(BUILD)/meq_top/7_dplace.stamp
 # A stage runs again only when the content of its inputs changes. Its stamp holds the
 # hash of those inputs, and the stamp of the stage before is one of them, so a change
 # restarts the flow from the stage that it touches.
+# A stage's log names files relative to the checkout, with the build folder by its link
+# rather than its target, so that lines from it read the same on any machine.
 # $(1) level, $(2) stage, $(3) inputs, $(4) command, $(5) output that must exist,
 # $(6) settings from make's command line that change the stage's result, if any
 define run_stage
@@ -44,7 +46,9 @@ define run_stage
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \
 	  rm -f $$stamp; echo "$(1) $(2): running"; start=$$(date +%s); \
-	  if $(4) > $(BUILD)/$(1)/$(2).log 2>&1; then \
+	  real_build=$$(cd $(BUILD) && pwd -P); \
+	  if $(4) 2>&1 | sed -u -e "s|$$real_build/|$(BUILD)/|g" -e "s|$(CURDIR)/||g" > $(BUILD)/$(1)/$(2).log; \
+	    [ $${PIPESTATUS[0]} -eq 0 ]; then \
 	    echo $$hash > $$stamp; echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "$(1) $(2): FAILED, see $(BUILD)/$(1)/$(2).log"; tail -20 $(BUILD)/$(1)/$(2).log; exit 1; \

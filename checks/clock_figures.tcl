@@ -79,23 +79,31 @@ proc memory_row {clock} {
   }
 }
 
+# CORE DOMAIN
+# Skew is judged over every flop of the top and the partitions, in functional and capture
+# mode alike.
+proc core_domain {report} {
+  global mode corner partitions skew_limit
+  set levels [level_latencies core_clk $report]
+  set values [concat {*}[dict values $levels]]
+  foreach level [concat top $partitions] {
+    if {![dict exists $levels $level]} {
+      result FAIL [format "%-8s %-6s  core_clk reaches no flop of %s" $mode $corner $level]
+    }
+  }
+  if {![llength $values]} {
+    return
+  }
+  set skew [skew_of $values]
+  row [judged [expr {$skew <= $skew_limit}]] core_clk skew $skew [format %.0f $skew_limit] [llength $values]
+  row NOTE core_clk insertion [mean_of_pairs $values] - [llength $values]
+  memory_row core_clk
+}
+
 set report [open $out/$session.clocks.rpt w]
 switch -- $mode {
   func {
-    # CORE DOMAIN
-    set levels [level_latencies core_clk $report]
-    set values [concat {*}[dict values $levels]]
-    foreach level [concat top $partitions] {
-      if {![dict exists $levels $level]} {
-        result FAIL [format "%-8s %-6s  core_clk reaches no flop of %s" $mode $corner $level]
-      }
-    }
-    if {[llength $values]} {
-      set skew [skew_of $values]
-      row [judged [expr {$skew <= $skew_limit}]] core_clk skew $skew [format %.0f $skew_limit] [llength $values]
-      row NOTE core_clk insertion [mean_of_pairs $values] - [llength $values]
-      memory_row core_clk
-    }
+    core_domain $report
 
     # RING DOMAIN
     set values [concat {*}[dict values [level_latencies ring_clk $report]]]
@@ -156,13 +164,8 @@ switch -- $mode {
   }
   capture {
     # AT-SPEED CAPTURE
-    set values [concat {*}[dict values [level_latencies core_clk $report]]]
-    if {[llength $values]} {
-      row NOTE core_clk skew [skew_of $values] - [llength $values]
-      row NOTE core_clk insertion [mean_of_pairs $values] - [llength $values]
-    } else {
-      result FAIL [format "%-8s %-6s  core_clk reaches no flop" $mode $corner]
-    }
+    # The ring domain's flops join the core domain here, through the test clock mux.
+    core_domain $report
   }
   default {
     result FAIL [format "%-8s %-6s  no clock figures for this mode" $mode $corner]

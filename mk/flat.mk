@@ -56,8 +56,9 @@ check-clocks: $(FLAT_TOP_FROM_ODB)
 	@$(call flat_sessions,checks/clock_figures.tcl,$(FLAT)/clocks,$(call flat_session_list,$(FLAT_MODES)),); \
 	  status=$$?; $(call verdict,$(FLAT)/clocks/summary.log)
 
-# The timing case shortens the core clock in a copy of the functional constraints, and
-# the clock case delays the phase of u_ant1 at its port.
+# The timing case shortens the core clock in a copy of the functional constraints. The
+# clock cases delay the phase of u_ant1 at its port in shift mode, and the core clock of
+# u_ant1 in capture mode.
 FLAT_PERIOD_CASE := tests/cases/flat_period_short
 FLAT_PERIOD_SDC := $(FLAT)/period_short/meq_top_func.sdc
 check-flat-timing-bad: $(FLAT_TOP_FROM_ODB)
@@ -69,6 +70,9 @@ check-flat-timing-bad: $(FLAT_TOP_FROM_ODB)
 	  status=$$?; $(call expect_failure,$(FLAT)/period_short/run/summary.log,$(FLAT_PERIOD_CASE))
 
 FLAT_CLOCK_CASE := tests/cases/clock_phase_late
+FLAT_CAPTURE_SKEW_CASE := tests/cases/capture_skew_high
 check-clocks-bad: $(FLAT_TOP_FROM_ODB)
 	@$(call flat_sessions,checks/clock_figures.tcl,$(FLAT)/phase_late,shift_SS,FLAT_EXTRA=$(FLAT_CLOCK_CASE)/delay.tcl); \
 	  status=$$?; $(call expect_failure,$(FLAT)/phase_late/summary.log,$(FLAT_CLOCK_CASE))
+	@$(call flat_sessions,checks/clock_figures.tcl,$(FLAT)/capture_skew_high,capture_SS,FLAT_EXTRA=$(FLAT_CAPTURE_SKEW_CASE)/delay.tcl); \
+	  status=$$?; $(call expect_failure,$(FLAT)/capture_skew_high/summary.log,$(FLAT_CAPTURE_SKEW_CASE))
