@@ -140,3 +140,21 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# RELEASE 1.2
+# Ports, pins and outline stay those of release 1.1. The reference holds the outline, rows,
+# memories and pins of the 1.1 release build, written by flow/frozen_reference.py.
+[frozen]
+start = "signoff/frozen/meq_antenna_1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Functional power at least 15% under release 1.1 (18.27 mW), and at least a tenth of it
+# out of the logic (9.61 mW)
+[[goal]]
+figure = "power_mw"
+max = 15.5
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.65

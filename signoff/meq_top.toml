@@ -484,3 +484,22 @@ input_ns = [0.0, 2.0]
 name = ["fec_data", "fec_valid", "ring_out_*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# RELEASE 1.2
+# Ports, pins and outline stay those of release 1.1, which are those of 1.0. The reference
+# holds the outline, rows, macros and pins of the 1.1 release build, written by
+# flow/frozen_reference.py.
+[frozen]
+start = "signoff/frozen/meq_top_1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Functional power with the four partitions at least 15% under release 1.1 (112.87 mW), and
+# at least a tenth of the top's own logic (7.66 mW) out
+[[goal]]
+figure = "power_mw"
+max = 95.9
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.9
