@@ -559,3 +559,100 @@ The cases that held are listed in the last row.
      - low
      - The bound names that condition.
      - bench run ``core_reset``
+
+Clock gating for functional power
+---------------------------------
+
+Release 1.2 gates the datapath stages and the memory clocks (design plan,
+Clock gating and memory clocks). The plan was read before it was built with
+only the requirements, the plan, the interface specification and the power
+record of 1.1 (runs/, record 17). The cases worked were a slot right after
+reset, slots two cycles apart, a core reset in the middle of the pipeline, a
+tap update between a regressor load and its product, the step size or
+``FREEZE`` changing between slots, a full output buffer with reads and
+writes of a register file in one cycle, shift and capture, each gate's
+enable timing, the memory clock timing and hold, the LMS delay, the values
+at the ports between slots, the mutant draw and the area window. The cases
+that held are in the last row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The slicer input gates take ``partial_valid`` of partition 0 across
+       the strip to a gate's enable, which is due a gate delay and a leaf
+       buffer earlier than a flop's data pin, on the top's least-slack
+       flights.
+     - high
+     - Kept, since a local copy of the valid would add a register chain
+       whose agreement with the partition needs its own proof. The setup of
+       every gate enable at SS in every mode is read from the sign-off's
+       timing and the flat timing, against the 15 ps that the release holds.
+     - sign-off slack and the own flat timing check (runs/, record 18)
+   * - P2
+     - The plan's saving figures counted registers that it leaves ungated
+       (the delay line, the LMS error input, the port register, the
+       derotator and the slicer error register).
+     - medium
+     - Recomputed in the plan: about 1.6 mW of flop clock power in a
+       partition and 0.9 mW at the top, with the leaf buffers on top. The
+       top's logic goal rests on those, so it is judged on the sign-off's
+       power run.
+     - sign-off power and goals at both levels (runs/, record 18)
+   * - P3
+     - The gated stages have no reset and no longer ran through one, so
+       after a core reset ``partial_data`` showed the last slot before the
+       reset until the first slot after it, where 1.1 read zero, against
+       "a core reset alone clears the whole core domain".
+     - medium
+     - The core reset is ORed into every gated stage's enable (column, LMS,
+       slicer), as into the tap gates, so a reset flushes them as before.
+       The interface specification now states ``partial_data`` between slots
+       and after a reset.
+     - bench run ``core_reset`` for the values with valid; the values
+       between slots are not checked by any run
+   * - P4
+     - Nothing rebalances the tree after a memory's gate is fed at a leaf
+       buffer's input, so the memory's clock arrival and the hold at its
+       inputs are assumed, not shown, and a register file's two clocks no
+       longer share a leaf.
+     - medium
+     - The plan no longer claims the arrival. It is read from the clock
+       figures at the memory pins, and hold at the memory inputs at FF from
+       the sign-off's timing in the functional and shift modes.
+     - own clock check (memory pin arrivals) and sign-off slack (runs/,
+       record 18)
+   * - P5
+     - The plan named both the column's and the LMS's stage valid
+       ``product_valid``; taking the column's for the gradient gate would
+       load the gradient a cycle late.
+     - low
+     - The plan names each by its unit. In the RTL each is local to its
+       module.
+     - bench run ``workload`` (taps against the reference model)
+   * - P6
+     - A gate whose enable never falls passes every function check, and
+       the sign-off proves such a mutant equivalent, so a lost saving shows
+       only in the power figures.
+     - low
+     - None beyond the power goals, which ``make signoff`` judges at both
+       levels. CI does not measure power.
+     - sign-off power and goals
+   * - P0
+     - Held: slots two cycles apart, a slot right after reset, a tap update
+       between the regressor load and its product, ``step_shift`` and
+       ``FREEZE`` changes between slots, the LMS delay of 11 cycles with a
+       one-cycle accumulate, a full output buffer and a read and write in one
+       cycle, shift and capture with ``scan_en`` on every gate's test
+       enable, the local gates' enable timing, the area window, shift power,
+       and the memory clock charge saved (3.33 mW per partition, 14.25 mW at
+       the top).
+     - none
+     - None.
+     - bench runs at both levels; sign-off mutants and coverage

@@ -144,6 +144,10 @@ core ports are registered at the partition's edge unless noted.
      - 1, 1, 1, 6, 6
      - the partition's shift phase and its six chains
 
+Between slots ``partial_data`` holds the last slot's partial sums, and after a
+core reset of four cycles or more it reads zero until the first slot after
+the reset. Only the cycles with ``partial_valid`` high carry a slot.
+
 Timing seen at the ports
 ------------------------
 

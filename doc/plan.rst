@@ -561,6 +561,89 @@ blockages keep the placer's logic out of them. The corridor under the end
 partitions was open to cells at first, and global routing then left 1,956
 overflows (runs/, record 09).
 
+Clock gating and memory clocks
+------------------------------
+
+A slot reaches the datapath at most every second cycle, and in the workload
+run on 38% of cycles. In release 1.1 the partition's column and LMS
+registers and the top's slicer and Wiener registers were clocked in every
+cycle and reloaded the value that they held on the other 62%, and every
+memory clock ran in every cycle. The memories' Liberty views charge 1.345 pJ
+on each edge of each clock pin whatever the enables, 2.69 mW per pin at
+1 GHz (runs/, record 17). Release 1.2 gates these clocks:
+
+=================  ==========================================  ==========  ======================================  =====
+level              registers or memory                         flops       gate enable                             gates
+=================  ==========================================  ==========  ======================================  =====
+partition          each 256x32 SRAM                            (memory)    the bank's chip enable                  2
+partition          column products, per stream                 4 x 192     ``regressor_valid``                     4
+partition          column terms, per stream                    4 x 100     the column's ``product_valid``          4
+partition          LMS products, per stream                    4 x 120     ``error_taken``                         4
+partition          LMS gradients, per stream                   4 x 64      the LMS's ``product_valid``             4
+partition          LMS updates, per stream                     4 x 64      ``gradient_valid``                      4
+top                each register file, read and write clocks   (memory)    ``fetch``, ``store``                    8
+top                slicer input, per stream                    4 x 128     ``partial_valid`` of partition 0        4
+top                slicer sum, per stream                      4 x 36      the input register's valid              4
+top                Wiener stage 1 (with the coefficients)      216         ``emit``                                1
+top                Wiener stage 2                              276         stage 2 advances and stage 1 is valid   1
+top                Wiener head                                 48          the head advances and stage 2 is valid  1
+=================  ==========================================  ==========  ======================================  =====
+
+- Every gate is the clock-gate wrapper (``ICGx1`` with its test enable on
+  ``scan_en``), so it is transparent in shift and runs on its enable in
+  capture, as the tap and bank gates of 1.0 do. The Wiener registers had
+  enables already, so their gates replace 540 enable multiplexers.
+- The core reset is ORed into the enables of the column, LMS and slicer
+  stages, as into the tap gates. These stages have no reset of their own
+  and ran freely in 1.1, so a reset flushed them with the cleared
+  regressors and taps. Clocked through the reset they are flushed the same
+  way, and ``partial_data`` reads zero after it (interface specification,
+  Partition ports).
+- A gated stage loads at exactly the edges at which the stage of 1.1 loaded
+  a valid slot, and holds it until the next one. Each consumer reads it only
+  while it holds that slot: a stage reads its input stage in the cycle of
+  the input's valid, the taps read the update only with ``update_valid``,
+  and the output buffer and error register read the sum only while it holds
+  its slot. Every value that the ports show with its valid is therefore
+  unchanged. Between slots ``partial_data`` now holds the last slot, where
+  1.1 showed new taps times the old regressor.
+- The LMS loop keeps its cycles: the update reaches the taps 11 cycles
+  after the regressor register and is accumulated in one.
+- Not gated: the partition's regressor delay line (224 flops), whose delay
+  counts cycles, not slots; the LMS error input register, whose enable would
+  come from a port; the ``partial_data`` port register and the Wiener output
+  copy, which load from held stages and so change only once a slot; the
+  derotator. The tap and bank gates of 1.0 stay.
+- A memory's gate stands beside its clock pin. Before the tree is built its
+  clock input comes off the net in place of the memory's pin, and after it
+  the gate is fed where the leaf buffer nearest the pin is fed and takes a
+  leaf-strength size (``ICGx4``), so that the memory is clocked near the
+  leaf arrival of the registers around it, as in 1.1. Nothing rebalances
+  the tree after that, so the arrival at each memory pin and the hold at
+  the memories' inputs at FF, in the functional and shift modes, are read
+  from the clock figures and the sign-off's timing (runs/, record 18). The
+  read data of both memories holds while their clocks are stopped, as with
+  the enables low.
+- Every gate enable is a register output or a few levels of logic on
+  registers (``chip_enable``, ``fetch``, ``store``, ``emit`` and the Wiener
+  advances), set up at the gate's clock pin, which stands a leaf buffer
+  ahead of the registers. The slicer gates take ``partial_valid`` of
+  partition 0 across the strip, where 1.1 took it into the acquisition's
+  flops. Their setup at SS is read from the sign-off's timing in every mode
+  (runs/, record 18).
+
+The gates add 22 cells to a partition (about 7 um2, against a window of
+about -140 to +95 um2 around 1.1's placed cell area at 52% utilization) and
+19 gates and four valid registers to the top. At 1.21 uW of clock power per
+ungated flop on the 62% of cycles without a slot (runs/, record 17), the
+gated registers save about 1.6 mW in a partition and 0.9 mW at the top,
+plus the leaf buffers below the gates (0.6 and 0.35 mW, not measured
+before the change), and the memory clocks 3.33 mW of SRAM clock charge per
+partition and 14.25 mW of register file clock charge at the top. The goals
+are 15.5 mW (8.65 mW logic) and 95.9 mW (6.9 mW of the top's own logic),
+so the top's logic goal rests on the leaf buffers and is judged on the
+sign-off's power run. Sizing and threshold voltage are left as the flow sets them.
+
 Power
 -----
 
