@@ -94,6 +94,7 @@ module meq_antenna #(
   meq_symbol_buffer u_symbol_buffer (
     .clk         (core_clock),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .sym_data    (sym_data),
     .sym_valid   (sym_valid),
     .sym_pilot   (sym_pilot),
@@ -139,6 +140,7 @@ module meq_antenna #(
   ) u_column (
     .clk            (core_clock),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .rotated_i      (rotated_i),
     .rotated_q      (rotated_q),
     .rotated_pilot  (rotated_pilot),
@@ -165,6 +167,7 @@ module meq_antenna #(
   ) u_lms (
     .clk            (core_clock),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .regressor_i    (regressor_i),
     .regressor_q    (regressor_q),
     .regressor_pilot(regressor_pilot),

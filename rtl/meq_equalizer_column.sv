@@ -4,6 +4,7 @@ module meq_equalizer_column #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [11:0] rotated_i,
   input  logic signed [11:0] rotated_q,
   input  logic               rotated_pilot,
@@ -52,33 +53,57 @@ module meq_equalizer_column #(
     end
   end
 
-  // TAP PRODUCTS
-  logic signed [23:0] product_ii [4][TAPS];
-  logic signed [23:0] product_qq [4][TAPS];
-  logic signed [23:0] product_iq [4][TAPS];
-  logic signed [23:0] product_qi [4][TAPS];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      for (int t = 0; t < TAPS; t++) begin
-        product_ii[s][t] <= weight_i[s][t] * regressor_i[t];
-        product_qq[s][t] <= weight_q[s][t] * regressor_q[t];
-        product_iq[s][t] <= weight_i[s][t] * regressor_q[t];
-        product_qi[s][t] <= weight_q[s][t] * regressor_i[t];
-      end
-    end
-  end
-
-  // COMPLEX PRODUCTS
+  // TAP PRODUCTS AND COMPLEX PRODUCTS
+  // Each stage of a stream is clocked only in the cycle after its input stage took a slot,
+  // so both hold their slot until the next one. The stages are also clocked through a core
+  // reset, which flushes them with the cleared regressors.
   logic signed [24:0] term_i [4][TAPS];
   logic signed [24:0] term_q [4][TAPS];
+  logic               product_valid;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
+  for (genvar s = 0; s < 4; s++) begin : g_stream
+    logic               product_clock;
+    logic               term_clock;
+    logic signed [23:0] product_ii [TAPS];
+    logic signed [23:0] product_qq [TAPS];
+    logic signed [23:0] product_iq [TAPS];
+    logic signed [23:0] product_qi [TAPS];
+    logic signed [24:0] stream_term_i [TAPS];
+    logic signed [24:0] stream_term_q [TAPS];
+
+    meq_clock_gate u_product_gate (
+      .clk        (clk),
+      .enable     (regressor_valid || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
       for (int t = 0; t < TAPS; t++) begin
-        term_i[s][t] <= product_ii[s][t] - product_qq[s][t];
-        term_q[s][t] <= product_iq[s][t] + product_qi[s][t];
+        product_ii[t] <= weight_i[s][t] * regressor_i[t];
+        product_qq[t] <= weight_q[s][t] * regressor_q[t];
+        product_iq[t] <= weight_i[s][t] * regressor_q[t];
+        product_qi[t] <= weight_q[s][t] * regressor_i[t];
       end
+    end
+
+    meq_clock_gate u_term_gate (
+      .clk        (clk),
+      .enable     (product_valid || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (term_clock)
+    );
+
+    always_ff @(posedge term_clock) begin
+      for (int t = 0; t < TAPS; t++) begin
+        stream_term_i[t] <= product_ii[t] - product_qq[t];
+        stream_term_q[t] <= product_iq[t] + product_qi[t];
+      end
+    end
+
+    for (genvar t = 0; t < TAPS; t++) begin : g_tap
+      assign term_i[s][t] = stream_term_i[t];
+      assign term_q[s][t] = stream_term_q[t];
     end
   end
 
@@ -126,7 +151,6 @@ module meq_equalizer_column #(
   end
 
   // SLOT VALID AND PILOT FLAG
-  logic product_valid;
   logic product_pilot;
   logic term_valid;
   logic term_pilot;

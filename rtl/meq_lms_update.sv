@@ -4,6 +4,7 @@ module meq_lms_update #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [11:0] regressor_i [TAPS],
   input  logic signed [11:0] regressor_q [TAPS],
   input  logic [TAPS-1:0]    regressor_pilot,
@@ -86,69 +87,94 @@ module meq_lms_update #(
     end
   end
 
-  // ERROR TIMES CONJUGATE REGRESSOR
-  // The clamp keeps every product within 127 * 128, so 15 bits hold it.
+  // ERROR TIMES CONJUGATE REGRESSOR, GRADIENT AND UPDATE
+  // The clamp keeps every product within 127 * 128, so 15 bits hold it. Each stage of a
+  // stream is clocked only in the cycle after its input stage took a slot, and through a
+  // core reset, so the update holds between slots. The taps read it only with update_valid.
   logic signed [7:0]  aligned_i [TAPS];
   logic signed [7:0]  aligned_q [TAPS];
-  logic signed [14:0] product_ii [4][TAPS];
-  logic signed [14:0] product_qq [4][TAPS];
-  logic signed [14:0] product_qi [4][TAPS];
-  logic signed [14:0] product_iq [4][TAPS];
+  logic signed [16:0] rounding;
+  logic               product_valid;
+  logic               gradient_valid;
 
   assign aligned_i = delayed_i[REGRESSOR_DELAY-1];
   assign aligned_q = delayed_q[REGRESSOR_DELAY-1];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      for (int t = 0; t < TAPS; t++) begin
-        product_ii[s][t] <= 15'(clamped_i[s] * aligned_i[t]);
-        product_qq[s][t] <= 15'(clamped_q[s] * aligned_q[t]);
-        product_qi[s][t] <= 15'(clamped_q[s] * aligned_i[t]);
-        product_iq[s][t] <= 15'(clamped_i[s] * aligned_q[t]);
-      end
-    end
-  end
-
-  logic signed [15:0] gradient_i [4][TAPS];
-  logic signed [15:0] gradient_q [4][TAPS];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      for (int t = 0; t < TAPS; t++) begin
-        gradient_i[s][t] <= 16'(product_ii[s][t]) + 16'(product_qq[s][t]);
-        gradient_q[s][t] <= 16'(product_qi[s][t]) - 16'(product_iq[s][t]);
-      end
-    end
-  end
-
-  // STEP SIZE AND ROUNDING
-  logic signed [16:0] rounding;
-  logic signed [16:0] rounded_i [4][TAPS];
-  logic signed [16:0] rounded_q [4][TAPS];
-
   assign rounding = (step_shift == 4'd0) ? 17'sd0 : 17'sd1 <<< (step_shift - 4'd1);
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
+  for (genvar s = 0; s < 4; s++) begin : g_stream
+    logic               product_clock;
+    logic               gradient_clock;
+    logic               update_clock;
+    logic signed [14:0] product_ii [TAPS];
+    logic signed [14:0] product_qq [TAPS];
+    logic signed [14:0] product_qi [TAPS];
+    logic signed [14:0] product_iq [TAPS];
+    logic signed [15:0] gradient_i [TAPS];
+    logic signed [15:0] gradient_q [TAPS];
+    logic signed [16:0] rounded_i [TAPS];
+    logic signed [16:0] rounded_q [TAPS];
+    logic signed [15:0] stream_update_i [TAPS];
+    logic signed [15:0] stream_update_q [TAPS];
+
+    meq_clock_gate u_product_gate (
+      .clk        (clk),
+      .enable     (error_taken || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
       for (int t = 0; t < TAPS; t++) begin
-        rounded_i[s][t] = (17'(gradient_i[s][t]) + rounding) >>> step_shift;
-        rounded_q[s][t] = (17'(gradient_q[s][t]) + rounding) >>> step_shift;
+        product_ii[t] <= 15'(clamped_i[s] * aligned_i[t]);
+        product_qq[t] <= 15'(clamped_q[s] * aligned_q[t]);
+        product_qi[t] <= 15'(clamped_q[s] * aligned_i[t]);
+        product_iq[t] <= 15'(clamped_i[s] * aligned_q[t]);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
+    meq_clock_gate u_gradient_gate (
+      .clk        (clk),
+      .enable     (product_valid || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (gradient_clock)
+    );
+
+    always_ff @(posedge gradient_clock) begin
       for (int t = 0; t < TAPS; t++) begin
-        update_i[s][t] <= rounded_i[s][t][15:0];
-        update_q[s][t] <= rounded_q[s][t][15:0];
+        gradient_i[t] <= 16'(product_ii[t]) + 16'(product_qq[t]);
+        gradient_q[t] <= 16'(product_qi[t]) - 16'(product_iq[t]);
       end
+    end
+
+    // STEP SIZE AND ROUNDING
+    always_comb begin
+      for (int t = 0; t < TAPS; t++) begin
+        rounded_i[t] = (17'(gradient_i[t]) + rounding) >>> step_shift;
+        rounded_q[t] = (17'(gradient_q[t]) + rounding) >>> step_shift;
+      end
+    end
+
+    meq_clock_gate u_update_gate (
+      .clk        (clk),
+      .enable     (gradient_valid || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (update_clock)
+    );
+
+    always_ff @(posedge update_clock) begin
+      for (int t = 0; t < TAPS; t++) begin
+        stream_update_i[t] <= rounded_i[t][15:0];
+        stream_update_q[t] <= rounded_q[t][15:0];
+      end
+    end
+
+    for (genvar t = 0; t < TAPS; t++) begin : g_tap
+      assign update_i[s][t] = stream_update_i[t];
+      assign update_q[s][t] = stream_update_q[t];
     end
   end
 
   // UPDATE VALID AND PILOT FLAG
-  logic            product_valid;
-  logic            gradient_valid;
   logic [TAPS-1:0] product_pilot;
   logic [TAPS-1:0] gradient_pilot;
 

@@ -2,6 +2,7 @@
 module meq_output_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        slot_valid,     // a data slot is sliced in this cycle
   input  logic [95:0] slot_data,      // stream k in bits 24k+23..24k
   output logic [95:0] fec_data,
@@ -83,6 +84,7 @@ module meq_output_buffer (
 
     meq_sram_tp128x64 u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read_enable  (fetch),
       .read_address (fetch_slot[7:1]),
       .read_data    (read_data[s]),

@@ -1,6 +1,9 @@
 // Four-way sum, decision and error of one output stream.
 module meq_stream_slicer (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         partial_valid,      // the four partitions present a slot
   input  logic [127:0] partial_data,       // antenna k in bits 32k+31..32k, I above Q
   input  logic         pilot,              // the sum register holds a pilot slot
   input  logic         pilot_negative,     // pilot target is -496 at this position
@@ -71,8 +74,30 @@ module meq_stream_slicer (
   endfunction
 
   // INPUT REGISTER
-  always_ff @(posedge clk) begin
+  // The input and sum registers are clocked only when a slot reaches them, and through a
+  // core reset, and hold the slot until the next one. The error register and the soft data
+  // read the sum in every cycle.
+  logic input_clock;
+  logic input_valid;
+  logic sum_clock;
+
+  meq_clock_gate u_input_gate (
+    .clk        (clk),
+    .enable     (partial_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
     partial_input <= partial_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= partial_valid;
+    end
   end
 
   // FOUR-WAY SUM
@@ -85,7 +110,14 @@ module meq_stream_slicer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  meq_clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (input_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
     sum_i <= sum_next_i;
     sum_q <= sum_next_q;
   end

@@ -2,6 +2,7 @@
 module meq_symbol_buffer (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [19:0]       sym_data,
   input  logic              sym_valid,
   input  logic              sym_pilot,
@@ -68,6 +69,7 @@ module meq_symbol_buffer (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     meq_sram_sp256x32 u_sram (
       .clk         (clk),
+      .scan_en     (scan_en),
       .chip_enable (access && (access_pointer[8] == 1'(bank))),
       .write_enable(write_strobe),
       .address     (access_pointer[7:0]),

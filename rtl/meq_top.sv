@@ -280,6 +280,9 @@ module meq_top (
   for (genvar s = 0; s < STREAMS; s++) begin : gen_stream
     meq_stream_slicer u_slicer (
       .clk              (core_domain_clk),
+      .rst_n            (core_reset_n),
+      .scan_en          (scan_en),
+      .partial_valid    (partial_valid[0]),
       .partial_data     ({partial_data[3][32*s +: 32], partial_data[2][32*s +: 32], partial_data[1][32*s +: 32], partial_data[0][32*s +: 32]}),
       .pilot            (sum_pilot),
       .pilot_negative   (pilot_negative[s]),
@@ -311,6 +314,7 @@ module meq_top (
   meq_output_buffer u_output_buffer (
     .clk       (core_domain_clk),
     .rst_n     (core_reset_n),
+    .scan_en   (scan_en),
     .slot_valid(sum_data_valid),
     .slot_data (soft_data),
     .fec_data  (fec_data),

@@ -221,10 +221,35 @@ module meq_wiener_interpolator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      s1_coefficients <= coefficients;
-    end
+  // STAGE CLOCK GATES
+  // The stage registers of the four antennas take a slot only with their stage's advance.
+  logic s1_clock;
+  logic s2_clock;
+  logic head_clock;
+
+  meq_clock_gate u_s1_gate (
+    .clk        (clk),
+    .enable     (emit),
+    .test_enable(scan_en),
+    .gated_clk  (s1_clock)
+  );
+
+  meq_clock_gate u_s2_gate (
+    .clk        (clk),
+    .enable     (s2_advance && s1_valid),
+    .test_enable(scan_en),
+    .gated_clk  (s2_clock)
+  );
+
+  meq_clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_advance && s2_valid),
+    .test_enable(scan_en),
+    .gated_clk  (head_clock)
+  );
+
+  always_ff @(posedge s1_clock) begin
+    s1_coefficients <= coefficients;
   end
 
   // PER ANTENNA
@@ -245,13 +270,11 @@ module meq_wiener_interpolator (
     logic [11:0]        output_phase;
 
     // wrapped differences
-    always_ff @(posedge clk) begin
-      if (emit) begin
-        s1_before <= window[0][12*antenna +: 12] - window[1][12*antenna +: 12];
-        s1_next <= window[2][12*antenna +: 12] - window[1][12*antenna +: 12];
-        s1_after <= window[3][12*antenna +: 12] - window[1][12*antenna +: 12];
-        s1_phase <= window[1][12*antenna +: 12];
-      end
+    always_ff @(posedge s1_clock) begin
+      s1_before <= window[0][12*antenna +: 12] - window[1][12*antenna +: 12];
+      s1_next <= window[2][12*antenna +: 12] - window[1][12*antenna +: 12];
+      s1_after <= window[3][12*antenna +: 12] - window[1][12*antenna +: 12];
+      s1_phase <= window[1][12*antenna +: 12];
     end
 
     // weighted differences
@@ -259,22 +282,18 @@ module meq_wiener_interpolator (
     assign product_next = $signed(s1_coefficients[15:8]) * s1_next;
     assign product_after = $signed(s1_coefficients[23:16]) * s1_after;
 
-    always_ff @(posedge clk) begin
-      if (s2_advance && s1_valid) begin
-        s2_before <= product_before;
-        s2_next <= product_next;
-        s2_after <= product_after;
-        s2_phase <= s1_phase;
-      end
+    always_ff @(posedge s2_clock) begin
+      s2_before <= product_before;
+      s2_next <= product_next;
+      s2_after <= product_after;
+      s2_phase <= s1_phase;
     end
 
     // phi_j enters the sum as phi_j * 128 beside the rounding constant, so bits 18:7 are the slot phase.
     assign phase_sum = s2_before + s2_next + s2_after + {s2_phase, 7'd64};
 
-    always_ff @(posedge clk) begin
-      if (head_advance && s2_valid) begin
-        head_phase <= phase_sum[18:7];
-      end
+    always_ff @(posedge head_clock) begin
+      head_phase <= phase_sum[18:7];
     end
 
     // The head holds its slot through the read cycle, so a copy one cycle late meets phase_valid.
