@@ -104,10 +104,20 @@ if {[info exists static_test_trees]} {
 # The tree builder would put the memories on a macro tree of their own, clocked well
 # ahead of the registers. Their clock pins come off the net while the tree is built and
 # go back on the register tree afterwards.
+# A memory whose clock has a gate of its own keeps it. The gate's clock input comes off
+# instead, and the gate takes the place of the memory's leaf buffer afterwards.
 set memory_clocks {}
+set memory_gates {}
 foreach inst [insts_of_masters $macro_masters] {
   foreach pin $memory_clock_pins {
     set iterm [$inst findITerm $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      lappend memory_gates [list $iterm $gate]
+      [$gate findITerm CLK] disconnect
+      continue
+    }
     lappend memory_clocks $iterm
     $iterm disconnect
   }
@@ -128,9 +138,11 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Only a register's clock pin makes a leaf: a repair buffer of the same master can drive
+# data pins.
 proc is_leaf_net {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
       return 1
     }
   }
@@ -188,6 +200,34 @@ foreach iterm $memory_clocks {
   $iterm connect $best
   $best_driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
   puts "CLOCK [[$iterm getInst] getName] on [$best getName], [format %.1f [um $best_distance]] um from its buffer"
+}
+
+# GATED MEMORY CLOCKS
+# Each memory's gate is fed where the leaf buffer nearest the memory's clock pin is fed,
+# and stands beside the pin, so the memory is clocked at the registers' leaf arrival as
+# before. The gate drives the pin's load at the tree's strongest drive.
+foreach pair $memory_gates {
+  lassign $pair iterm gate
+  lassign [centre [$iterm getBBox]] x y
+  set best_driver {}
+  set best_distance {}
+  foreach leaf $leaf_drivers {
+    set inst [lindex $leaf 0]
+    lassign [centre [$inst getBBox]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best_driver eq "" || $distance < $best_distance} {
+      set best_driver $inst
+      set best_distance $distance
+    }
+  }
+  if {$best_driver eq ""} {
+    error "no leaf buffer of the register tree for [[$iterm getInst] getName]"
+  }
+  $gate swapMaster [[ord::get_db] findMaster $memory_gate_master]
+  [$gate findITerm CLK] connect [[$best_driver findITerm A] getNet]
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] - round(2 * [dbu])}] $y
+  $gate setPlacementStatus PLACED
+  puts "CLOCK [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its gate [$gate getName], fed beside [$best_driver getName]"
 }
 
 # SCAN ORDER BY LEAF

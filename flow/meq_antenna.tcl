@@ -67,6 +67,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_target 50            ;# of the 100 ps allowed, the rest for routing and the top
 set memory_clock_pins clk
+set memory_gate_master ICGx4_ASAP7_75t_L   ;# a gated memory clock, at the leaf drive
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set shift_phases {}                 ;# one phase, so none to align
 

@@ -101,6 +101,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_target 30            ;# of the 100 ps allowed over the flat design
 set memory_clock_pins {wclk rclk}
+set memory_gate_master ICGx4_ASAP7_75t_L   ;# a gated memory clock, at the leaf drive
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set shift_phases {shift_clk_ph0 shift_clk_ph1 shift_clk_ph2 shift_clk_ph3 shift_clk_ph4}
 
