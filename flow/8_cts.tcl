@@ -103,9 +103,9 @@ if {[info exists static_test_trees]} {
 # MEMORY CLOCKS OFF
 # The tree builder would put the memories on a macro tree of their own, clocked well
 # ahead of the registers. Their clock pins come off the net while the tree is built and
-# go back on the register tree afterwards.
-# A memory whose clock has a gate of its own keeps it. The gate's clock input comes off
-# instead, and the gate takes the place of the memory's leaf buffer afterwards.
+# go back on the register tree of the same net afterwards. A memory whose clock has a
+# gate of its own keeps it: the gate's clock input comes off instead, and the gate takes
+# the place of the memory's leaf buffer afterwards.
 set memory_clocks {}
 set memory_gates {}
 foreach inst [insts_of_masters $macro_masters] {
@@ -114,11 +114,12 @@ foreach inst [insts_of_masters $macro_masters] {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
       set gate [$driver getInst]
-      lappend memory_gates [list $iterm $gate]
-      [$gate findITerm CLK] disconnect
+      set clock_input [$gate findITerm CLK]
+      lappend memory_gates [list $iterm $gate [[$clock_input getNet] getName]]
+      $clock_input disconnect
       continue
     }
-    lappend memory_clocks $iterm
+    lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
@@ -131,9 +132,10 @@ report_cts -out_file $out/8_cts.tree.rpt
 estimate_parasitics -placement
 
 # MEMORY CLOCKS ON
-# Each memory joins the leaf net whose buffer stands nearest its clock pin, so it is
-# clocked with the registers around it. The memory's clock pin loads that leaf heavily,
-# so its buffer takes the strongest size of the tree to keep the registers' edges sharp.
+# Each memory joins the leaf net whose buffer stands nearest its clock pin, among the
+# leaves of the net that it came off, so it is clocked with the registers around it. The
+# memory's clock pin loads that leaf heavily, so its buffer takes the strongest size of
+# the tree to keep the registers' edges sharp.
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -149,6 +151,22 @@ proc is_leaf_net {net} {
   return 0
 }
 
+# The net above the tree's buffers that feeds a net
+proc leaf_tree_root {net} {
+  global clock_buffers clock_root_buffer
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni [concat $clock_buffers $clock_root_buffer]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 set leaf_drivers {}
 foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -157,27 +175,36 @@ foreach inst [[block] getInsts] {
   }
   set net [[$inst findITerm Y] getNet]
   if {$net ne "NULL" && [is_leaf_net $net]} {
-    lappend leaf_drivers [list $inst $net]
+    lappend leaf_drivers [list $inst $net [[leaf_tree_root $net] getName]]
   }
 }
-foreach iterm $memory_clocks {
+
+# Leaf buffer nearest a pin, among those under the named net: {buffer net distance}
+proc nearest_leaf {iterm root} {
+  global leaf_drivers
   lassign [centre [$iterm getBBox]] x y
   set best {}
-  set best_driver {}
-  set best_distance {}
-  foreach pair $leaf_drivers {
-    lassign $pair inst net
+  foreach leaf $leaf_drivers {
+    lassign $leaf inst net leaf_root
+    if {$leaf_root ne $root} {
+      continue
+    }
     lassign [centre [$inst getBBox]] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_driver $inst
-      set best_distance $distance
+    if {$best eq "" || $distance < [lindex $best 2]} {
+      set best [list $inst $net $distance]
     }
   }
   if {$best eq ""} {
-    error "no leaf net of the register tree for [[$iterm getInst] getName]"
+    error "no leaf of $root for [[$iterm getInst] getName]"
   }
+  return $best
+}
+
+foreach pair $memory_clocks {
+  lassign $pair iterm root
+  lassign [centre [$iterm getBBox]] x y
+  lassign [nearest_leaf $iterm $root] best_driver best best_distance
   if {[info exists memory_clock_leaf] && $memory_clock_leaf eq "own"} {
     # The memory takes a leaf buffer of its own beside its pins, fed where the nearest
     # leaf buffer is fed, so that the registers' leaf keeps its load.
@@ -203,31 +230,18 @@ foreach iterm $memory_clocks {
 }
 
 # GATED MEMORY CLOCKS
-# Each memory's gate is fed where the leaf buffer nearest the memory's clock pin is fed,
-# and stands beside the pin, so the memory is clocked at the registers' leaf arrival as
-# before. The gate drives the pin's load at the tree's strongest drive.
-foreach pair $memory_gates {
-  lassign $pair iterm gate
+# Each memory's gate is fed where the nearest leaf buffer of its own net is fed, and
+# stands beside the memory's pin, so that the memory is clocked near the registers' leaf
+# arrival. The gate drives the pin's load at the tree's leaf drive.
+foreach triple $memory_gates {
+  lassign $triple iterm gate root
   lassign [centre [$iterm getBBox]] x y
-  set best_driver {}
-  set best_distance {}
-  foreach leaf $leaf_drivers {
-    set inst [lindex $leaf 0]
-    lassign [centre [$inst getBBox]] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best_driver eq "" || $distance < $best_distance} {
-      set best_driver $inst
-      set best_distance $distance
-    }
-  }
-  if {$best_driver eq ""} {
-    error "no leaf buffer of the register tree for [[$iterm getInst] getName]"
-  }
+  set best_driver [lindex [nearest_leaf $iterm $root] 0]
   $gate swapMaster [[ord::get_db] findMaster $memory_gate_master]
   [$gate findITerm CLK] connect [[$best_driver findITerm A] getNet]
   $gate setLocation [expr {$x - [[$gate getMaster] getWidth] - round(2 * [dbu])}] $y
   $gate setPlacementStatus PLACED
-  puts "CLOCK [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its gate [$gate getName], fed beside [$best_driver getName]"
+  puts "CLOCK [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its gate [$gate getName], fed beside [$best_driver getName] under $root"
 }
 
 # SCAN ORDER BY LEAF
