@@ -171,10 +171,13 @@ module capture_tb;
     // FLUSH
     // The shift clocks the memories too, and a flop that the load has not reached yet is
     // unknown in simulation, so a write during the load could leave unknown bits in a row that
-    // the capture reads. One pass of random bits first makes every flop known.
+    // the capture reads. One pass of random bits first makes every flop known, and the
+    // memories are filled again after it, since the flush itself writes unknown data into
+    // rows that the load may not write again.
     for (int cycle = 0; cycle < LONGEST; cycle++) begin
       shift_cycle(cycle, 1'b1);
     end
+    fill_memories();
 
     // LOAD, CAPTURE AND UNLOAD
     for (int cycle = 0; cycle < LOAD; cycle++) begin
