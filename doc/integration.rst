@@ -5,6 +5,50 @@ These notes are for the integrators of the front end, the LDPC decoder and
 the chip's test controller. Ports and registers are specified in the
 interface specification.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the block's power and changes nothing that a neighbour
+connects to: the ports, pin shapes, pin order, outline, the 28 scan chains
+and their phases, the timing views' kinds and the constraint files are as in
+1.1. The datapath stages and every memory clock are gated (design plan,
+Clock gating and memory clocks). The top is placed and routed afresh, so its
+cells, wires and chain orders differ from 1.1.
+
+* The top's four chains hold 1,363 to 1,364 flops (1.1: 1,359 to 1,372), and
+  a full load takes 1,364 shift cycles. The partitions' chains are unchanged
+  in length (538 to 539).
+* Every new clock gate is transparent while ``scan_en`` is high, so shift is
+  as before. In capture the gates follow their enables.
+* The partition's ``partial_data`` now holds the last slot between slots,
+  where 1.1 showed changing values. It is read only with ``partial_valid``.
+
+Power, as measured at sign-off (workload run ``test=workload`` over its
+28.7 us, core clock 1 GHz, ring clock 100 MHz, corner TT at 0.7 V, activity
+from a run without cell delays):
+
+===============================  ================  ================
+figure                           ``meq_antenna``   ``meq_top``
+===============================  ================  ================
+functional power                 12.75 mW          75.27 mW
+of it memories                   5.34 mW           17.86 mW and the
+                                                   four partitions
+of it logic                      7.41 mW           6.39 mW
+shift, mean supply current       -                 28.6 mA (20.0 mW)
+shift, peak in a 10 ps bin       -                 151.2 mA
+shift, peak over 100 ps          -                 99.0 mA
+===============================  ================  ================
+
+The shift figures are from ``make shift-current`` (eight shift periods of
+5 ns with random data on all 28 chains, routed netlists, TT) and cover the
+whole block with its four partitions. Of the saving against 1.1 (5.52 mW
+per partition, 37.60 mW in all), the memory models' charge on each clock
+edge gives 3.33 mW per partition and 14.25 mW at the four register files,
+because the memories' clocks now stop with their enables. The kit's models
+charge 1.345 pJ on every clock edge whatever the enables, so a memory with
+a real clock-edge charge below that would save less. The rest is logic:
+2.19 mW per partition and 1.27 mW in the top's own cells.
+
 Release 1.1
 -----------
 
@@ -142,16 +186,20 @@ supply grid).
 
 The sign-off's IR check takes each memory's power as the memory model's
 Liberty power plus the limits' figure for that memory (2.5 mW for a
-``fakeregfile_128x64``, 1.5 mW for a ``fakeram7_256x32``), which gives 8.03
-and 4.33 mW. The requirements give 2.5 and 1.5 mW in all, so the check runs
-above the memory power that they state and bounds the drop at it.
+``fakeregfile_128x64``, 1.5 mW for a ``fakeram7_256x32``). With the memory
+clocks gated in 1.2 the Liberty power follows the enables, and the check
+counts 4.46 mW for each register file and 2.67 mW for each SRAM in the
+workload (8.03 and 4.33 mW in 1.1). The requirements give 2.5 and 1.5 mW in
+all, so the check runs above the memory power that they state and bounds
+the drop at it. The functional drop is 0.82% (VDD) and 0.88% (VSS) at the
+top and 0.20% in a partition (runs/, record 18).
 
-In shift the block draws 28.5 mA on average from VDD at TT (0.7 V), with
-random data on every chain (runs/, record 15, ``make shift-current``). The
-current comes as one burst after each phase's rising edge, 92 to 95 mA for
-a partition about 370 ps after its phase and up to 97 mA over 100 ps for the
-top, and a spike of up to 152.6 mA in a 10 ps bin at the top's falling clock
-edge. The figures include 0.2 mW for each SRAM as a constant (3.4 mA). They
+In shift the block draws 28.6 mA on average from VDD at TT (0.7 V), with
+random data on every chain (runs/, record 18, ``make shift-current``). The
+current comes as one burst after each phase's rising edge, up to 99.0 mA
+over 100 ps, and a spike of up to 151.2 mA in a 10 ps bin at the top's
+falling clock edge. A partition's burst peaked at 92 to 95 mA about 370 ps
+after its phase in 1.0 (record 15). The figures include 0.2 mW for each SRAM as a constant (3.4 mA). They
 leave out leakage (0.4 mA), short-circuit current beyond the Liberty
 internal energy, the logic behind the SRAMs' read data, and the package and
 decoupling capacitance, which smooth the 10 ps peaks. Delays are the
@@ -162,9 +210,7 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels into
 ``build/handoff/meq_antenna/`` and ``build/handoff/meq_top/``. It copies what
-the layout flow and our own checks have built, for the top from the ECO's
-build of release 1.1 (``build/meq_top_eco``, made by ``make eco``), whose views
-have the same names and kinds as the 1.0 top's. Every layout stage that a view
+the layout flow and our own checks have built. Every layout stage that a view
 rests on is checked by its stamp first and runs again only where its inputs
 have changed. ``SHA256SUMS`` in each folder lists the checksums of the files
 beside it.
@@ -182,7 +228,7 @@ partition's netlist and SPEF, since the top's netlist instantiates
      - made from
      - notes
    * - ``LEVEL.gds``
-     - ``eco-views``, ``antenna-views``
+     - ``top-views``, ``antenna-views``
      - the final DEF and the kit's cell layouts, merged by KLayout, and at
        the top the partition's GDS
      - The top holds ``meq_antenna`` four times, ``u_ant0`` and ``u_ant1``
@@ -192,7 +238,7 @@ partition's netlist and SPEF, since the top's netlist instantiates
        drawn layout, and must be replaced by cell name. Pin shapes are also
        drawn on their metal layer. The file holds no time stamps.
    * - ``LEVEL.lef``
-     - ``eco-views``, ``antenna-views``
+     - ``top-views``, ``antenna-views``
      - the routed database
      - An abstract of class BLOCK. The partition shows its true shapes within
        1 um of its edge, with its own metal on each pin joined to the pin, and
@@ -200,18 +246,18 @@ partition's netlist and SPEF, since the top's netlist instantiates
        closed on M1 to M9, and its supply pins include the M8 and M9 straps
        that the bumps land on.
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - ``eco-views``, ``antenna-views``
+     - ``top-views``, ``antenna-views``
      - the routed database and ``LEVEL.spef``, timed with the level's flow
        constraints less the driving cells, one session per corner
      - See below.
    * - ``LEVEL.v``
-     - ``eco-views``, ``antenna-views``
+     - ``top-views``, ``antenna-views``
      - the routed database, without taps, fill and decap cells
      - Holds the clock trees, the hold buffers and the scan flops, and no
        supply connections. The top's netlist instantiates ``meq_antenna`` and
        ``fakeregfile_128x64`` without defining them.
    * - ``LEVEL.spef``
-     - ``eco-views``, ``antenna-views``
+     - ``top-views``, ``antenna-views``
      - the extraction of the routed database
      - One file for every corner (see below). The top's file covers the top's
        own nets. The partition's file is read once for each instance

@@ -1,6 +1,83 @@
 Devonport-MEQ releases
 ======================
 
+Release 1.2
+-----------
+
+Devonport-MEQ 1.2, tagged v1.2, draws 12.75 mW per partition and 75.27 mW
+for the whole block in the functional workload, against 18.27 and 112.87 mW
+in 1.1, with the same function, ports, pins, outline and scan chains
+(runs/, record 18). ``make signoff`` at commit 5412138 built both levels
+from a checkout whose build folder began empty. The commits after it up to
+the tag change documents and records only.
+
+What changed
+~~~~~~~~~~~~
+
+- The datapath stages take gated clocks, each on its stage valid: per
+  stream the column's products and terms, the LMS products, gradients and
+  updates, and the slicers' input and sum registers, and the three Wiener
+  stages. The column, LMS and slicer gates also open in a core reset.
+- Each SRAM's clock stops with its chip enable, and each register file's
+  read and write clocks with their enables.
+- 22 gates in each partition and 19 at the top, each the clock-gate wrapper
+  with ``scan_en`` as test enable, so transparent in shift. The top gains
+  four valid registers in the slicers, and 540 enable multiplexers of the
+  Wiener stages go.
+- Between slots the partition's ``partial_data`` holds the last slot, and
+  it reads zero after a core reset (interface specification, Partition
+  ports). Every value shown with its valid is as in 1.1.
+- The change of 1.1 stands in rtl/ and tb/, and the full flow builds both
+  levels. The bench and test cases are those of 1.1, now locked.
+- The own clock check judges the capture mode's core skew against 100 ps.
+
+The ports, pin shapes, pin order and outline of both levels are those of
+1.1, which the sign-off's frozen check holds against references taken from
+the 1.1 layouts. The top is placed and routed afresh, so its cells and
+wires are not those of 1.1.
+
+Signed off
+~~~~~~~~~~
+
+=============================  ====================  ========================
+figure                         ``meq_antenna``       ``meq_top``
+=============================  ====================  ========================
+verdict                        SIGNOFF PASS          SIGNOFF PASS
+power, functional workload     12.75 mW (goal 15.5)  75.27 mW (goal 95.9)
+logic power                    7.41 mW (goal 8.65)   6.39 mW (goal 6.9)
+setup slack at SS              +16.6 ps (capture)    +31.9 ps (func)
+hold slack (least corner)      +9.1 ps (FF)          +10.2 ps (FF)
+static IR drop, functional     0.20% (limit 0.8%)    0.88% (limit 1.6%)
+cells, routed                  26,843                26,645
+frozen against 1.1             ports, pins, pin      ports, pins, pin
+                               order, outline equal  order, outline equal
+=============================  ====================  ========================
+
+The design is not signed off as a whole, because the chain balance target
+is still missed, and the project's own chain balance check fails on it.
+Every other own check in ``make signoff`` passes.
+
+Open items
+~~~~~~~~~~
+
+- Scan chain balance: 538 to 1,364 flops, 60.6% apart against 10%. Not
+  chased further.
+- Mutant proofs: the top's mutant 14 of 1.0 (16 in the draw of 1.2) and
+  partition mutant 93 were not decided (runs/, record 14).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Partition mutant 26, a product gate's enable stuck at 1, survives within
+  the sign-off's bars: it shows only in ``partial_data`` between slots after
+  a one-cycle core reset, which no bench run checks.
+- The core clock skew at SS rose to 64.5 ps (func) and 76.7 ps (capture)
+  with the gated branches, against 100 ps.
+- The partition's least setup slack is +16.6 ps, on the capture mode's
+  budget from ``ring_in_valid``, against the 15 ps that this release holds.
+- The power figures come from a workload run without cell delays, and the
+  memories' power is their Liberty figures and the requirements' additions.
+
 Release 1.1
 -----------
 

@@ -30,3 +30,7 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 16-status-clear-eco,2026-12-21,meq_top,ECO stage (changed nets routed with every other net held),+12.0,0,+10.6,0,0,3863.1,26487,5449,flow figures; frozen check: 42 cells added, 4 removed, 0 moved, 89 nets rerouted
 16-status-clear-eco,2026-12-22,meq_antenna,sign-off (make signoff at 59e9536),+22.2,0,+4.3,0,0,3528.9,26900,3230,unchanged since 1.0: SIGNOFF PASS; release run SIGNOFF PASS
 16-status-clear-eco,2026-12-22,meq_top,sign-off of the ECO's top (make signoff at 59e9536),+29.6,0,+10.4,0,0,3863.1,26487,5449,SIGNOFF PASS with frozen check and ECO goals; ir 1.35% VDD and 1.43% VSS against 1.6%; release run SIGNOFF PASS
+18-clock-gating-and-release-1.2,2026-12-22,meq_antenna,trial sign-off power (gated RTL before the reset term),+26.6,0,+2.9,0,0,3553.9,26968,3230,power 12.76 mW and logic 7.42 mW against 18.27 and 9.61; layout not committed
+18-clock-gating-and-release-1.2,2026-12-22,meq_top,trial sign-off power (gated RTL before the reset term),,,,0,0,,26721,5453,workload failed on the final netlist: a register file's gates fed from a data net
+18-clock-gating-and-release-1.2,2026-12-22,meq_antenna,sign-off (make signoff at 5412138),+16.6,0,+9.1,0,0,3551.8,26843,3230,SIGNOFF PASS; power 12.75 mW and logic 7.41 mW
+18-clock-gating-and-release-1.2,2026-12-22,meq_top,sign-off (make signoff at 5412138),+31.9,0,+10.2,0,0,3913.5,26645,5453,SIGNOFF PASS; power 75.27 mW and own logic 6.39 mW; ir 0.82% VDD and 0.88% VSS against 1.6%

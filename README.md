@@ -11,42 +11,62 @@ between the front end and the decoder.
 
 ![Routed top: the four partitions drawn as their abstracts, the centre column and the corridor](doc/images/meq_top_routed.png)
 
-Release 1.1 (tag v1.1) adds a ring write that clears the error bits of
-`STATUS` with traffic running. It was made as an ECO on the routed 1.0 top,
-which keeps every 1.0 cell, pin and clock branch in place (runs/, record 16).
+Release 1.2 cuts the functional power by a third at both levels with the
+same function, ports, pins, outline and scan chains: the datapath stages
+and the memory clocks are gated (doc/plan.rst, Clock gating and memory
+clocks; runs/, record 18). It is built by the full flow from rtl/, which now
+holds the change of 1.1.
 
 The sign-off command gives SIGNOFF PASS at the partition and at the top of
-1.1, but the design is not signed off: the scan chain balance target is
-missed, and the project's own check of it fails (see Status below).
+1.2, with its power goals, but the design is not signed off: the scan chain
+balance target is missed, and the project's own check of it fails (see
+Status below).
 
 ## Targets and results
 
-The figures are from `make signoff` at commit 59e9536 in a clone whose build
-folder began empty (runs/, record 16): the sign-off command's whole runs at
-the partition and at the ECO's top, and the project's own checks on the same
-layouts. Clock figures are given at SS and FF. Rows marked 15 come from release
-1.0's `make signoff` at commit 204b8a5 (runs/, record 15), and the
-partition is unchanged since.
+The figures are from `make signoff` at commit 5412138 in a clone whose build
+folder began empty (runs/, record 18): the sign-off command's whole runs at
+the partition and at the top, and the project's own checks on the same
+layouts. Clock figures are given at SS and FF. The 1.1 figures in brackets
+are from record 16.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +22.2 ps at SS; top: +29.6 ps at SS (capture); SIGNOFF PASS at both levels | 16 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.6 ps at SS (capture); top: +31.9 ps at SS (func); SIGNOFF PASS at both levels | 18 |
+| functional power | (release 1.2 goals: partition at most 15.5 mW and 8.65 mW of logic, top at most 95.9 mW and 6.9 mW of its own logic) | partition 12.75 mW, logic 7.41 mW (1.1: 18.27 and 9.61); top with its partitions 75.27 mW, own logic 6.39 mW (1.1: 112.87 and 7.66); by class in the power table below | 18 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
-| STATUS clear | a read 12 ring cycles after the write shows the bits cleared | first read showing the clear at most 6 ring cycles after the write (`FIGURE status_clear_ring_cycles`); an event from 12 core cycles after the write's edge stands | bench, 4 runs |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 | partition: hold +4.3 ps (shift, FF); top: hold +10.4 ps (FF, every mode); flat across the hierarchy (own script): met in every mode at SS and FF, least setup +12.0 ps (capture, SS), least hold +9.4 ps (FF) | 16 |
-| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 16 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.25% (18.3 mW), shift 0.20% of 1.0% at 1.25 x; top: functional 1.35% on VDD and 1.43% on VSS at 112.9 mW, with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift 0.35% of 2.0% at 1.25 x, and at most 0.54% of 3% with a partition's own drop added to the drop at its pins; 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 16 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 53.7 ps at SS and 31.1 ps at FF in functional mode, and 68.5 ps at SS and 33.2 ps at FF in capture mode, where `core_clk` clocks every flop (1.0: 53.7 and 30.6, 68.5 and 32.8); phases 43.3-49.0 ps at SS and 23.7-26.7 ps at FF; offsets 986.5-1,008.0 ps at SS and 990.4-1,009.8 ps at FF | 16 |
-| hold buffers | under 8% of cell area | partition 0.9%; top 4.5%; whole design 1.7% | 16 |
-| SLVT cells | at most 32% | partition 12.1%; top 13.4%; whole design 12.4% | 16 |
-| scan chains | 28, lengths within 10% | 24 of 538-539 flops, 3 of 1,359 and 1 of 1,372 (60.8% apart): missed | 16 |
-| shift supply current | (for the modem's supply budget) | peak 151.2 mA in a 10 ps bin at the top's falling shift clock edge (2.80 ns after phase 0 rises), 96.6 mA over 100 ps, mean 28.5 mA at TT (0.7 V); each phase draws 19.2-20.9% of the charge, and each partition's own burst peaks at 91-95 mA (routed netlists, own simulation, `make shift-current`) | 16 |
-| ECO of 1.1 | the project's goals: at most 80 cells added, 20 removed, 0 moved, 150 nets rerouted | 42 added, 4 removed, 0 moved, 89 nets rerouted; ports, pins, pin order, outline, placement and clock tree as in 1.0 (frozen check) | 16 |
-| partition utilization | 52% | 52.3% placed, 53.5% routed with the tree and hold buffers; outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 15 |
+| STATUS clear | a read 12 ring cycles after the write shows the bits cleared | first read showing the clear at most 6 ring cycles after the write (`FIGURE status_clear_ring_cycles`) | bench, 4 runs |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.2 holds setup at +15 ps) | partition: setup +21.4 (func), +16.6 (capture), +2,122 (shift) ps at SS, hold +9.1 ps (FF); top: setup +31.9, +32.0, +106.7 ps at SS, hold +10.2 ps (FF); flat across the hierarchy (own script): least setup +28.4 ps (capture, SS), least hold +9.0 ps (FF) | 18 |
+| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 18 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.19% VDD and 0.20% VSS (12.8 mW), shift 0.16% of 1.0% at 1.25 x; top: functional 0.82% VDD and 0.88% VSS at 75.3 mW (1.1: 1.35% and 1.43%), with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift 0.36% of 2.0% at 1.25 x, and at most 0.51% of 3% with a partition's own drop added to the drop at its pins; 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 18 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 64.5 ps at SS and 35.6 ps at FF in functional mode, and 76.7 ps at SS and 43.7 ps at FF in capture mode, where `core_clk` clocks every flop (1.1: 53.7, 31.1, 68.5, 33.2); phases 41.4-51.2 ps at SS and 22.3-30.1 ps at FF; offsets 984.7-1,004.1 ps at SS and 993.4-1,006.9 ps at FF | 18 |
+| hold buffers | under 8% of cell area | partition 1.7%; top 5.5%; whole design 2.5% | 18 |
+| SLVT cells | at most 32% | partition 13.2%; top 17.5%; whole design 14.0% | 18 |
+| scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,363-1,364 (60.6% apart): missed | 18 |
+| shift supply current | (for the modem's supply budget; release 1.2 holds it within 5% of 1.1) | peak 151.2 mA in a 10 ps bin at the top's falling shift clock edge (2.82 ns after phase 0 rises), 99.0 mA over 100 ps, mean 28.6 mA at TT (0.7 V) (1.1: 151.2, 96.6 and 28.5 mA); routed netlists, own simulation, `make shift-current` | 18 |
+| ports, pins, outline | equal to 1.1 (release 1.2) | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 18 |
+| partition utilization | 52% | 52.2% placed, 53.8% routed with the tree and hold buffers; outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 18 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| size | about 124,000 cells, 12 SRAMs | 134,087: partition 26,900 routed cells x 4, top 26,487 routed; 12 SRAMs | 16 |
+| size | about 124,000 cells, 12 SRAMs | 134,017: partition 26,843 routed cells x 4, top 26,645 routed; 12 SRAMs | 18 |
+
+Functional power by class, on the sign-off's power check (workload run,
+28.7 us, mode func, TT), in mW:
+
+| class | partition 1.1 | partition 1.2 | top's own 1.1 | top's own 1.2 |
+|---|---|---|---|---|
+| memories (Liberty plus the limits' figure) | 8.67 | 5.34 | 32.11 | 17.86 |
+| flops | 4.78 | 3.21 | 2.91 | 2.18 |
+| clock tree and gates | 1.66 | 1.31 | 1.71 | 1.47 |
+| repeaters, buffers, hold buffers | 0.73 | 0.72 | 2.51 | 2.24 |
+| arithmetic and other logic | 2.43 | 2.17 | 0.53 | 0.51 |
+| leakage (in the classes above) | 0.29 | 0.29 | 0.56 | 0.57 |
+| total | 18.27 | 12.75 | 112.87 with partitions | 75.27 with partitions |
+
+The memory savings are the kit model's clock charge on the cycles that the
+enables now stop: 3.33 mW per partition and 14.25 mW for the four register
+files. The rest is logic: 2.19 mW per partition and 1.27 mW at the top.
 
 ## Building and testing
 
@@ -106,20 +126,23 @@ Tools that the project needs:
 
 ## Releases
 
-| release | tag | what changed |
-|---|---|---|
-| 1.0 | v1.0 | the first full design, signed off by the sign-off command at both levels; chain balance missed (runs/, record 15) |
-| 1.1 | v1.1 | `STATUS` bits 1 to 3 cleared by a ring write, made as an ECO on the routed 1.0 top; hand-off SDCs in plain SDC, read without the sign-off command's helper (runs/, record 16) |
+| release | make signoff at | release commit | what changed |
+|---|---|---|---|
+| 1.0 | 204b8a5 | 74bdc36 | the first full design, signed off by the sign-off command at both levels; chain balance missed (runs/, record 15) |
+| 1.1 | 59e9536 | 4334e58 | `STATUS` bits 1 to 3 cleared by a ring write, made as an ECO on the routed 1.0 top; hand-off SDCs in plain SDC, read without the sign-off command's helper (runs/, record 16) |
+| 1.2 | 5412138 | the commit that tags v1.2 | functional power down by 30% in the partition and 33% at the top, from clock gates on the datapath stages and on every memory clock; ports, pins, outline and chains unchanged; built by the full flow with the 1.1 change in rtl/ (runs/, record 18) |
 
-The repository holds no tags: 1.0 is rebuilt from its release commit 74bdc36
-and 1.1 from its release commit 4334e58.
+Between the commit that `make signoff` ran at and the release commit, only
+documents and records change, so either builds the release. Release commits
+are tagged v1.0, v1.1 and v1.2 where they were made, but the repository as
+delivered holds no tags, so the table names the commits.
 
 The release notes are in doc/release.rst.
 
 ## Status
 
-The RTL is frozen at commit 220b97b. Later RTL changes need a reason from a
-report, a review or a failing test. Two came after the freeze:
+The RTL was frozen at commit 220b97b, and later RTL changes need a reason
+from a report, a review or a failing test. Two came after the freeze:
 
 * commit b469d34 holds the partition ring node's transfer start off during a
   ring reset, because its transfer register took the reset values against
@@ -129,34 +152,44 @@ report, a review or a failing test. Two came after the freeze:
   synthesis had built the muxes with a consensus term, which three
   workarounds stood in for (runs/, record 15).
 
-Release 1.1 left rtl/ and tb/ as frozen and made its change to the RTL and
-bench as a pair of patches that its ECO applied to a copy. Both patches now
-stand in rtl/ and tb/, and the top of 1.1 is built by the full flow.
+Release 1.1 made its change as patches that an ECO applied to a copy. Both
+patches now stand in rtl/ and tb/, and the bench and test cases are locked.
+Release 1.2 changes the RTL for power, from the record of where the power
+went (runs/, record 17), after the design review of its plan
+(doc/design_review.rst, Clock gating for functional power).
 
 The design is not signed off, because one target is missed. `make signoff`
-at commit 59e9536, in a clone whose build folder began empty, rebuilt 1.0 to
-GDS, took its top on to the top of 1.1 by the ECO, and the sign-off command
-gave SIGNOFF PASS at the partition and at the ECO's top, its frozen check and
-the ECO's goals included. Every own check and its bad case passed except the
-chain balance check and the chain part of the top's floorplan check (runs/,
-record 16). The release runs of the sign-off command gave SIGNOFF PASS at
-the partition (29 checks) and at the top of 1.1 (31 checks). The release bars judge only the sign-off command's own
-checks, and the chain balance is one of the project's own, so the release
-verdict does not show the miss. The figures of both levels are in
-runs/signoff.csv.
+at commit 5412138, in a clone whose build folder began empty, built both
+levels to GDS, and the sign-off command gave SIGNOFF PASS at the partition
+and at the top, with the frozen check against 1.1 and the four power goals.
+Every own check and its bad case passed except the chain balance check and
+the chain part of the top's floorplan check (runs/, record 18). The release
+runs of the sign-off command gave SIGNOFF PASS at both levels. The release
+bars judge only the sign-off command's own checks, and the chain balance is
+one of the project's own, so the release verdict does not show the miss.
+The figures of both levels are in runs/signoff.csv.
 
 Open items stand in tb/pending with their figures:
 
-* The top's chains are 2.5 times as long as the partitions' chains (1,359
-  to 1,372 flops against 538 to 539). The top holds 1.69 times a
+* The top's chains are 2.5 times as long as the partitions' chains (1,363
+  to 1,364 flops against 538 to 539). The top holds 1.69 times a
   partition's registers, where equal chains need 0.60 to 0.73. Three
   attempts missed, the last with fewer top registers (1.55, but setup at
   the top's placement fell by 243 ps), and the least that the top's
   function needs is 5,244 registers (doc/plan.rst, Sizes). It is not chased
   further.
-* The proofs that the top's mutant 14 (15 in the draw of 1.1) and the
+* The proofs that the top's mutant 14 (16 in the draw of 1.2) and the
   partition's mutant 93 equal the RTL end without an answer (runs/, record
   14), and no test can kill either.
+
+Weaknesses found and not closed:
+
+* The partition's mutant 26 (the column's stream 0 product gate with its
+  enable stuck at 1) survives within the sign-off's bars. It shows only in
+  `partial_data` with `partial_valid` low after a one-cycle core reset,
+  which no bench run checks, and the bench is locked.
+* The core clock's skew rose by about 10 ps at SS with the gated branches
+  (64.5 ps in func and 76.7 ps in capture, against 100 ps).
 
 The design review and its coverage are in doc/design_review.rst. The tools
 and the step that each runs are in tools/README.rst.
