@@ -42,7 +42,8 @@ Signed off
 =============================  ====================  ========================
 figure                         ``meq_antenna``       ``meq_top``
 =============================  ====================  ========================
-verdict                        SIGNOFF PASS          SIGNOFF PASS
+verdict                        SIGNOFF PASS, 29      SIGNOFF PASS, 30
+                               checks                checks
 power, functional workload     12.75 mW (goal 15.5)  75.27 mW (goal 95.9)
 logic power                    7.41 mW (goal 8.65)   6.39 mW (goal 6.9)
 setup slack at SS              +16.6 ps (capture)    +31.9 ps (func)
@@ -52,6 +53,12 @@ cells, routed                  26,843                26,645
 frozen against 1.1             ports, pins, pin      ports, pins, pin
                                order, outline equal  order, outline equal
 =============================  ====================  ========================
+
+Its release runs (``signoff run --release``), on the build of that run,
+gave::
+
+    SIGNOFF PASS meq_antenna: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS meq_top: 31 passed; not applicable: antenna, rebuilt, faults
 
 The design is not signed off as a whole, because the chain balance target
 is still missed, and the project's own chain balance check fails on it.

@@ -183,6 +183,29 @@ between slots; no bench run checks ``partial_data`` with ``partial_valid``
 low after such a reset. The other survivors are the known 93 (partition)
 and 16 (top, 15 in the draw of 1.1).
 
+Release runs
+------------
+
+``signoff run --release`` on the build of that run, one level at a time::
+
+    SIGNOFF PASS meq_antenna: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS meq_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make signoff`` itself gave SIGNOFF PASS at the partition (29 checks) and
+the top (30 checks), and every own check and bad case passed except the
+chain balance check and the chain part of the top's floorplan check, which
+are listed. ``.ci/run`` on a clean clone of commit b97d04a passed its 11
+steps.
+
+Hand-off
+--------
+
+``make handoff`` on the same build collected 15 files of the partition and
+17 of the top, redrew the IR maps of both workloads at both levels (now in
+doc/images), and read all eight hand-off SDCs in the open timer without the
+sign-off command's helper, with no error or warning. The chain definitions
+of both levels passed link by link.
+
 Not checked
 -----------
 

@@ -11,8 +11,9 @@ between the front end and the decoder.
 
 ![Routed top: the four partitions drawn as their abstracts, the centre column and the corridor](doc/images/meq_top_routed.png)
 
-Release 1.2 cuts the functional power by a third at both levels with the
-same function, ports, pins, outline and scan chains: the datapath stages
+Release 1.2 cuts the functional power by 30% in the partition and 33% for
+the whole block, with the same function, ports, pins, outline and scan
+chains: the datapath stages
 and the memory clocks are gated (doc/plan.rst, Clock gating and memory
 clocks; runs/, record 18). It is built by the full flow from rtl/, which now
 holds the change of 1.1.
@@ -164,7 +165,8 @@ levels to GDS, and the sign-off command gave SIGNOFF PASS at the partition
 and at the top, with the frozen check against 1.1 and the four power goals.
 Every own check and its bad case passed except the chain balance check and
 the chain part of the top's floorplan check (runs/, record 18). The release
-runs of the sign-off command gave SIGNOFF PASS at both levels. The release
+runs of the sign-off command gave SIGNOFF PASS at the partition (30 checks)
+and at the top (31 checks). The release
 bars judge only the sign-off command's own checks, and the chain balance is
 one of the project's own, so the release verdict does not show the miss.
 The figures of both levels are in runs/signoff.csv.
