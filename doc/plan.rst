@@ -670,5 +670,6 @@ shared as 2.0% for the top and 1.0% for the partition, that is 1.6% and 0.8%
 at the measured power, since their drops add. SRAM power for IR is 1.5 mW
 per 256x32 and 2.5 mW per 128x64 in ``func`` and 0.2 mW each in ``shift``.
 The sign-off adds the limits' figures to the memory models' own Liberty
-power, so it counts 4.33 mW for each 256x32 and 8.03 mW for each 128x64 in
-``func`` (signoff/pending).
+power, so it counted 4.33 mW for each 256x32 and 8.03 mW for each 128x64 in
+``func`` up to release 1.1, and 2.67 and 4.46 mW in release 1.2, whose
+memory clocks stop with their enables (runs/, record 18).
