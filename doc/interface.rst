@@ -144,9 +144,20 @@ core ports are registered at the partition's edge unless noted.
      - 1, 1, 1, 6, 6
      - the partition's shift phase and its six chains
 
-Between slots ``partial_data`` holds the last slot's partial sums, and after a
-core reset of four cycles or more it reads zero until the first slot after
-the reset. Only the cycles with ``partial_valid`` high carry a slot.
+Between slots ``partial_data`` holds the last slot's partial sums, also while
+the taps change under an update. A core reset is judged when no read is on
+its way through the partition (no ``phase_valid`` in the 16 cycles before
+it):
+
+* after a reset of one cycle, ``partial_data`` keeps the last slot's partial
+  sums until the first slot after the reset, whatever updates reached the
+  taps since that slot;
+* after a reset of four cycles or more it reads zero from the first cycle
+  after the reset until the first slot after it;
+* after a reset of two or three cycles its value is not specified until the
+  first slot after the reset.
+
+Only the cycles with ``partial_valid`` high carry a slot.
 
 Timing seen at the ports
 ------------------------
