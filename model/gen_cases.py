@@ -296,6 +296,21 @@ class Case:
                 out.write('%024x\n' % beat)
         with open(prefix + '.len.hex', 'w') as out:
             out.write('%x\n%x\n%x\n' % (len(self.lines), len(model.beats), model.split))
+            tracking = self.tracking_line()
+            if tracking is not None:
+                out.write('%x\n' % tracking)
+
+    # The LMS tracks on data errors from the block after the one that acquired. The testbench
+    # times that block's first pilot symbol.
+    def tracking_line(self):
+        acquired = None
+        for record in self.model.slots:
+            if acquired is None:
+                if record.acquired:
+                    acquired = (record.epoch, record.interval)
+            elif (record.epoch, record.interval) != acquired and record.slot == 0:
+                return record.line
+        return None
 
     # FIGURES
 

@@ -141,6 +141,13 @@ modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# POWER
+# Power and IR are taken in the LMS tracking window of the workload run, from the first
+# block after acquisition to the end of the sustained interval at the FEC link.
+[power]
+from_ns = "tracking_from_ns"
+to_ns = "sustained_to_ns"
+
 # RELEASE 1.2
 # Ports, pins and outline stay those of release 1.1. The reference holds the outline, rows,
 # memories and pins of the 1.1 release build, written by flow/frozen_reference.py.

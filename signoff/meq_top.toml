@@ -38,10 +38,14 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # POWER
+# Power and IR are taken in the LMS tracking window of the workload run, from the first
+# block after acquisition to the end of the sustained interval at the FEC link.
 # Feed points 2 um apart on each M9 strap of the net under each bump's 16 um pad. The lists
 # are written by flow/bump_sources.py from the top's bump table (build/meq_top/bumps.tsv,
 # written by flow/3_pdn.tcl); make check-bump-sources holds them equal.
 [power]
+from_ns = "tracking_from_ns"
+to_ns = "sustained_to_ns"
 sources.VDD = [
   ["M9", 11.100, 16.000],
   ["M9", 11.100, 18.000],

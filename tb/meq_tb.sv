@@ -151,11 +151,13 @@ module meq_tb;
   logic [87:0] stimulus [MaxLines];
   logic [47:0] events   [MaxEvents];
   logic [95:0] expected [MaxBeats];
-  logic [31:0] lengths  [3];
+  logic [31:0] lengths  [4];
   int          line_count  = 0;
   int          event_count = 0;
   int          beat_count  = 0;
   int          split_index = 0;
+  int          tracking_line = -1;
+  realtime     tracking_time = -1.0;
 
   function automatic bit file_exists(input string path);
     int descriptor;
@@ -180,6 +182,7 @@ module meq_tb;
     line_count  = int'(lengths[0]);
     beat_count  = int'(lengths[1]);
     split_index = int'(lengths[2]);
+    tracking_line = (lengths[3] === '1) ? -1 : int'(lengths[3]);
     if ($isunknown(lengths[2]) || lengths[2] === '1 || lengths[0] > MaxLines || lengths[1] > MaxBeats
         || lengths[2] > lengths[1]) begin
       fail($sformatf("case %s: unusable lengths %h %h %h", name, lengths[0], lengths[1], lengths[2]));
@@ -677,6 +680,7 @@ module meq_tb;
         fe_data   = '0;
       end
       core_step();
+      if (line == tracking_line) tracking_time = $realtime;
     end
     fec_ready = 1'b1;
     fe_pilot  = 1'b0;
@@ -860,6 +864,13 @@ module meq_tb;
     $display("FIGURE symbol_cycles %0.3f", cycles / real'(slots));
     $display("FIGURE sustained_from_ns %0.1f", moved_time[start_beat]);
     $display("FIGURE sustained_to_ns %0.1f", moved_time[end_beat]);
+    if (tracking_line < 0 || tracking_time < 0.0) begin
+      fail("workload: the case gives no block after acquisition, so the tracking window is unknown");
+      return;
+    end
+    if (tracking_time < moved_time[start_beat] || tracking_time >= moved_time[end_beat])
+      fail($sformatf("workload: tracking starts at %0.1f ns, outside the sustained interval", tracking_time));
+    $display("FIGURE tracking_from_ns %0.1f", tracking_time);
   endfunction
 
   // CASE PLAYER
