@@ -645,6 +645,114 @@ are 15.5 mW (8.65 mW logic) and 95.9 mW (6.9 mW of the top's own logic),
 so the top's logic goal rests on the leaf buffers and is judged on the
 sign-off's power run. Sizing and threshold voltage are left as the flow sets them.
 
+Spare cells
+-----------
+
+Both levels carry spare groups in their base layers, so that a fix after
+the base layers are fixed can be made in metal. Spares are physical cells
+like taps, fill and decap: they serve no function until a change wires them
+in. That is the one exception to the rule that every cell serves the
+function, and we make it because a change without them is a full re-spin.
+
+Each group holds the cells of a small fix, all RVT:
+
+==============  =====  ===============================================
+cell            count  used for
+==============  =====  ===============================================
+``SDFHx1``      1      a status bit, a counter bit or a delayed enable,
+                       of the chains' type
+``NAND2xp5``    2      AND and OR terms with the inverters
+``NOR2xp33``    2      the same, and a sticky set
+``INVx1``       2      polarity
+``AOI22xp5``    1      a hold-or-load multiplexer, a clear over a set
+``OAI22xp5``    1      a corrected condition of two terms each
+``XOR2xp5``     1      a counter's toggle, a compare, a polarity fix
+``BUFx4f``      1      a wire across a group pitch (about 25 um)
+``TIEHIx1``,    1, 1   the group's own input levels
+``TIELOx1``
+==============  =====  ===============================================
+
+A gated enable takes a NAND or NOR and an inverter, a counter bit the flop
+and the XOR with a NAND for the carry, a sticky status bit the flop and an
+AOI22 for set and clear, and a corrected condition an AOI22 or OAI22 and an
+inverter. A change of that size uses at most half a group, so two groups
+within reach cover a fix of a few flops' worth of logic.
+
+Grid
+~~~~
+
+Groups stand on a regular grid over each level's logic areas, at the
+centres of its cells, so that no standard cell there stands more than 15 um
+from the nearest group. A grid point that falls on a memory or its halo
+moves to the nearest side of it, 1.5 um past the halo.
+
+==========  =========================================  ======  ======  =========
+level       area                                       grid    groups  worst
+==========  =========================================  ======  ======  =========
+partition   core, 98.496 x 81.0 um                     6 x 4   24      13.0 um
+top         centre column, x 205.632-274.368,          4 x 4   16
+            y 12.96-93.96
+top         corridor rows between the channel          11 x 1  11      13.7 um
+            mouths, x 113.136-366.864, y 0-12.96                       (both)
+==========  =========================================  ======  ======  =========
+
+The worst distance is that of the 1.2 placement to the grid points. A 5 x 4
+grid in the partition reaches 14.1 um and 10 groups along the corridor
+14.2 um, too close to 15 um once the groups are made legal. The spares are
+312 cells in a partition (1.2% of its 26,843) and 351 at the top (1.3% of
+26,645).
+
+The top leaves out by name the rows that hold only port buffers: the west
+port strip (x below 12 um in the corridor), the edge margins beside the end
+partitions and the three rows above the partitions, where the buffers of
+the symbol inputs stand over the partitions' pins. No logic of the top
+stands there, and no fix would place a gate in them.
+
+Ties, names and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group goes to the group's tie cells, NAND and AOI inputs
+to ``TIEHI`` and all others to ``TIELO``. Outputs are left open. The flop
+has its clock, data, scan input and scan enable on ``TIELO``, so it stands
+off the clock tree and off the chains. Names begin with ``spare_``, then
+the group (``spare_g07``) and the cell's use (``spare_g07_nand1``), and the
+tie nets are ``spare_g07_high`` and ``spare_g07_low``.
+
+The groups are inserted by flow/spares.tcl at the start of detailed
+placement, after global placement and the chains' stitch and before the
+trees. The detailed placement makes them legal with the rest, and they are
+then fixed. The gates and the tie nets are ``dont_touch``. The flops are
+not, because a flop that cannot be touched stops the tree builder, so they
+are held by their fixed placement alone. The placement check of the project
+(``make check-spares``) gives each level's spares by cell and the largest
+distance from a standard cell to a group, and confirms against the detailed
+placement that no spare moved, changed cell or went. The size, SLVT and
+hold-buffer figures count spares apart.
+
+Utilization counts the spares' area, about 0.3 points in a partition, which
+stays within 52% plus or minus 1.5 points.
+
+Using a group
+~~~~~~~~~~~~~
+
+A change comes as an RTL patch. Its resynthesized cones are mapped onto the
+spare cells nearest the logic that they join, and only the changed nets are
+routed again, in M1 to M6 in the partition and M1 to M7 at the top. The
+cells, their places and the fill stay those of the base layers.
+
+- A gate is taken off its tie nets and wired in place. A gate left over
+  keeps its ties.
+- A spare flop's clock pin moves from ``TIELO`` to the nearest leaf net of
+  the core tree, driven by the leaf buffer nearest the group, so it is
+  clocked with the registers around it.
+- Its scan enable joins ``scan_en``, and it is stitched into the nearest
+  chain of its level between two neighbouring flops, on that chain's phase
+  (the partition's phase in a partition, phase 0 at the top). The flop's QN
+  inverts like every other stage, and the chain definition file grows by
+  that flop.
+- Hold at a new flop is met with the group's buffer or spare inverter pairs
+  where the router's delay is not enough.
+
 Power
 -----
 
