@@ -32,13 +32,15 @@ top-place: $(BUILD)/meq_top/7_dplace.stamp
 # A stage runs again only when the content of its inputs changes. Its stamp holds the
 # hash of those inputs, and the stamp of the stage before is one of them, so a change
 # restarts the flow from the stage that it touches.
+# Inputs are named relative to the checkout in the hash too, so a clone elsewhere reuses a
+# build copied from another.
 # A stage's log names files relative to the checkout, with the build folder by its link
 # rather than its target, so that lines from it read the same on any machine.
 # $(1) level, $(2) stage, $(3) inputs, $(4) command, $(5) output that must exist,
 # $(6) settings from make's command line that change the stage's result, if any
 define run_stage
 	@mkdir -p $(BUILD)/$(1)
-	@hash=$$( { for file in $(3); do echo "== $$file"; cat $$file || exit 1; done; \
+	@hash=$$( { for file in $(3); do echo "== $${file#$(CURDIR)/}"; cat $$file || exit 1; done; \
 	  $(if $(strip $(6)),echo "== settings $(strip $(6))";) } | sha256sum | cut -c1-64); \
 	test -n "$$hash" || exit 1; \
 	stamp=$(BUILD)/$(1)/$(2).stamp; \
@@ -64,9 +66,11 @@ $(BUILD)/%/1_synth.stamp: FORCE
 	  $(call flow_env,$*) $(SYNTH_RUN),$(BUILD)/$*/1_synth.v)
 
 # One rule per layout stage, each on the stamp of the stage before.
+STAGE_INPUTS_7_dplace := flow/spares.tcl
+
 define layout_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2).stamp FORCE
-	$$(call run_stage,$$*,$(1),$$< flow/$(1).tcl flow/$$*.tcl $$(FLOW_COMMON) $$(VIEW_LEFS_$$*),\
+	$$(call run_stage,$$*,$(1),$$< flow/$(1).tcl flow/$$*.tcl $$(FLOW_COMMON) $$(VIEW_LEFS_$$*) $$(STAGE_INPUTS_$(1)),\
 	  $$(call flow_env,$$*) $$(PNR_RUN) flow/$(1).tcl,$$(BUILD)/$$*/$(1).odb)
 endef
 

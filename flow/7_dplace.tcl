@@ -3,6 +3,17 @@ load_stage 6_stitch
 flow_hook dplace_start
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+
+# SPARE CELLS
+# The groups are made legal with the rest and then fixed, so that no later stage moves them.
+source $::env(FLOW_ROOT)/flow/spares.tcl
+detailed_placement
+foreach inst [[block] getInsts] {
+  if {[is_spare $inst]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 estimate_parasitics -placement
 
 # Slew, load and fan-out first, which gives the scan enable its buffer tree.

@@ -191,6 +191,11 @@ proc is_register {inst} {
   return [expr {[string match DFF* $master] || [string match SDF* $master]}]
 }
 
+# Spare groups are physical cells for later metal-only changes, counted apart from the design.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc flavour_of {master} {
   if {[regexp {_ASAP7_75t_(\w+)$} $master -> flavour]} {
     return $flavour
@@ -242,6 +247,8 @@ proc stage_figures {} {
   set cell_area 0.0
   set tap_area 0.0
   set macro_area 0.0
+  set spare_cells 0
+  set spare_area 0.0
   set flavours [dict create R 0 L 0 SL 0 other 0]
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
@@ -253,6 +260,11 @@ proc stage_figures {} {
       set tap_area [expr {$tap_area + [area_of $inst]}]
       continue
     }
+    if {[is_spare $inst]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + [area_of $inst]}]
+      continue
+    }
     incr cells
     set cell_area [expr {$cell_area + [area_of $inst]}]
     if {[is_register $inst]} {
@@ -262,10 +274,11 @@ proc stage_figures {} {
   }
   set core [[block] getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set used [expr {$cell_area + $tap_area + $macro_area}]
+  set used [expr {$cell_area + $tap_area + $macro_area + $spare_area}]
   return [dict create cells $cells registers $registers \
     cell_area_um2 [format %.1f $cell_area] tap_area_um2 [format %.1f $tap_area] \
-    macro_area_um2 [format %.1f $macro_area] core_area_um2 [format %.1f $core_area] \
+    macro_area_um2 [format %.1f $macro_area] spare_cells $spare_cells \
+    spare_area_um2 [format %.1f $spare_area] core_area_um2 [format %.1f $core_area] \
     utilization [format %.4f [expr {$used / $core_area}]] \
     rvt [dict get $flavours R] lvt [dict get $flavours L] slvt [dict get $flavours SL] \
     slvt_share [format %.4f [expr {$cells ? double([dict get $flavours SL]) / $cells : 0}]]]

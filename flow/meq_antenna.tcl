@@ -59,6 +59,14 @@ set core_clock_mux u_core_clock_mux
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# Groups on a grid of 6 x 4 over the core, each area {west south east north columns rows}.
+# No cell stands more than 13.1 um from a group's point on the 1.2 placement, against
+# 15 um (plan, Spare cells).
+set spare_areas {
+  core {0.0 0.0 98.496 81.0 6 4}
+}
+
 # CLOCK TREE
 # The trunks are routed on M5, whose 19 ohm/um the estimates take in place of the
 # platform's 51.
