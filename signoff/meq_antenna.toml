@@ -148,20 +148,21 @@ output_ns = [0.0, 2.5]
 from_ns = "tracking_from_ns"
 to_ns = "sustained_to_ns"
 
-# RELEASE 1.2
+# FROZEN PORTS AND OUTLINE
 # Ports, pins and outline stay those of release 1.1. The reference holds the outline, rows,
 # memories and pins of the 1.1 release build, written by flow/frozen_reference.py.
 [frozen]
 start = "signoff/frozen/meq_antenna_1.1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Functional power at least 15% under release 1.1 (18.27 mW), and at least a tenth of it
-# out of the logic (9.61 mW)
+# RELEASE 1.3
+# Power in the tracking window at most 2% above release 1.2's there (15.28 mW), and the
+# logic's at most 4% above its 9.29 mW
 [[goal]]
 figure = "power_mw"
-max = 15.5
+max = 15.58
 
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 8.65
+max = 9.66

@@ -489,7 +489,7 @@ name = ["fec_data", "fec_valid", "ring_out_*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# RELEASE 1.2
+# FROZEN PORTS AND OUTLINE
 # Ports, pins and outline stay those of release 1.1, which are those of 1.0. The reference
 # holds the outline, rows, macros and pins of the 1.1 release build, written by
 # flow/frozen_reference.py.
@@ -497,13 +497,14 @@ output_ns = [0.0, 2.0]
 start = "signoff/frozen/meq_top_1.1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Functional power with the four partitions at least 15% under release 1.1 (112.87 mW), and
-# at least a tenth of the top's own logic (7.66 mW) out
+# RELEASE 1.3
+# Power with the four partitions in the tracking window at most 2% above release 1.2's there
+# (89.04 mW), and the top's own logic at most 4% above its 7.75 mW
 [[goal]]
 figure = "power_mw"
-max = 95.9
+max = 90.82
 
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 6.9
+max = 8.05
