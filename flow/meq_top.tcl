@@ -101,6 +101,11 @@ set spare_areas {
   column   {205.632 12.96 274.368 93.96 4 4}
   corridor {113.136 0.0 366.864 12.96 11 1}
 }
+# The column's groups hold most of the top's control and status logic, so each takes a
+# second flop and XOR, for changes of a few register bits.
+set spare_extra {
+  column {flop 1 xor 1}
+}
 
 # CLOCK TREE
 # The trunks are routed on M5, whose 19 ohm/um the estimates take in place of the

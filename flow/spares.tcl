@@ -36,6 +36,33 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Memories that stand together, such as the partition's back-to-back pair, block as one, so
+# that a point never moves onto the next one.
+set merged 1
+while {$merged} {
+  set merged 0
+  set boxes $blocked
+  set blocked {}
+  while {[llength $boxes]} {
+    set box [lindex $boxes 0]
+    set boxes [lrange $boxes 1 end]
+    set rest {}
+    foreach other $boxes {
+      lassign $box west south east north
+      lassign $other other_west other_south other_east other_north
+      if {$other_west <= $east && $other_east >= $west && $other_south <= $north && $other_north >= $south} {
+        set box [list [expr {min($west, $other_west)}] [expr {min($south, $other_south)}] \
+          [expr {max($east, $other_east)}] [expr {max($north, $other_north)}]]
+        set merged 1
+      } else {
+        lappend rest $other
+      }
+    }
+    lappend blocked $box
+    set boxes $rest
+  }
+}
+
 proc spare_point {x y blocked} {
   foreach box $blocked {
     lassign $box west south east north
@@ -65,7 +92,11 @@ foreach {area grid} $spare_areas {
         dict set nets $level [odb::dbNet_create [block] ${prefix}_$level]
       }
       set cells {}
+      set extra [expr {[info exists spare_extra] && [dict exists $spare_extra $area] ? [dict get $spare_extra $area] : {}}]
       foreach {function base count} $spare_mix {
+        if {[dict exists $extra $function]} {
+          incr count [dict get $extra $function]
+        }
         set master [$db findMaster ${base}_ASAP7_75t_$spare_flavour]
         if {$master eq "NULL"} {
           error "no cell ${base}_ASAP7_75t_$spare_flavour for the spare groups"
