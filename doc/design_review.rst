@@ -656,3 +656,115 @@ that held are in the last row.
      - none
      - None.
      - bench runs at both levels; sign-off mutants and coverage
+
+Spare cells
+-----------
+
+Release 1.3 adds spare groups to both levels (design plan, Spare cells). The
+section was read before the groups were built with only the requirements and
+the plan. The cases worked were the grid distances with the points moved off
+the memories, cell counts and area against the utilization window, the
+example fixes built from one group with a QN-only flop, the spare flop's
+clock and scan stitching against the scan plan, ties and held placement
+against the tree builder and repair, the routing layers of a metal-only
+change, and the areas left out at the top. Where a finding rests on an
+outline that the plan does not give, the routed layouts of 1.3 decide it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - SP1
+     - Three quarters of a partition's flops sit behind clock gates, so the
+       leaf nearest a group is usually gated: a sticky bit on a gated leaf
+       loses a one-cycle set, and a delayed enable is delayed by a slot. A
+       fix in the ring domain had no clock at all.
+     - high
+     - A spare flop takes the nearest leaf whose buffer is not behind a
+       gate, and a ring leaf for a ring-domain fix.
+     - the trial metal-only change (runs/, record 19)
+   * - SP2
+     - A change of the size of the 1.1 ``STATUS`` clear (13 flops at the
+       top) would use most of the top's spare flops, with one flop and one
+       XOR in each group.
+     - high
+     - The top's centre column groups hold two flops and two XORs (48 spare
+       flops at the top). A change larger than that is a base-layer change,
+       as in 1.1.
+     - placement check (spare count by cell)
+   * - SP3
+     - With the points moved off the memories, the worst distance was
+       estimated at 15.4 to 17.6 um in the centre column and 15.35 um below
+       the partition's memory pair, on assumed outlines.
+     - medium
+     - Not met on the real outlines: the placement check measures every
+       routed layout, and the 1.3 layouts read 13.1 um (partition) and 13.9
+       um (top).
+     - placement check (``make check-spares``)
+   * - SP4
+     - The move rule took a point off one memory of the back-to-back pair
+       onto the other: a point at x 41.0 moved west to x 35.8, inside the
+       first memory, where only the legalizer put the group beside the pair.
+     - medium
+     - Memories that touch, halo included, now block as one.
+     - placement check; detailed placement of 1.3
+   * - SP5
+     - Eight of the eleven corridor groups stand under the inner partitions,
+       in rows that the plan gives to repair buffers, where wires run only
+       along the corridor.
+     - medium
+     - None. Those rows hold 6,135 cells of the 1.2 top, 2,239 of them
+       synthesized logic, so they are a logic area, and a fix there is wired
+       in the corridor's own rows.
+     - placement check (corridor area)
+   * - SP6
+     - The rows left out at the top (west port strip, edge margins, the
+       rows above the partitions) are where a port timing fix would go, and
+       the nearest group is 90 to 112 um away.
+     - medium
+     - None. Those rows hold only the buffers that repair puts on port
+       wires, whose hold and slew are met with margin at every corner. A fix
+       there is a base-layer change.
+     - sign-off timing at SS and FF
+   * - SP7
+     - Spare cells serve no function, against the rule that every cell
+       does.
+     - medium
+     - Stated in the plan as the one exception, with its reason. The size,
+       SLVT and hold-buffer figures count spares apart.
+     - cell mix check; stage figures
+   * - SP8
+     - A spare flop stitched between flops of two other leaves makes two
+       links between leaves, which needed hold padding in shift at FF.
+     - medium
+     - The flop goes between two consecutive flops of its own leaf where the
+       chain has them, and a used spare counts in the hold-buffer figure.
+     - the trial metal-only change (sign-off hold in shift at FF)
+   * - SP9
+     - The counter and sticky-bit recipes ignored QN and the missing reset:
+       D = XOR(QN, carry) toggles with no carry.
+     - low
+     - The recipes now work on QN with the reset in the data.
+     - none (plan text)
+   * - SP10
+     - A tied flop stays off every tree, so holding it without
+       ``dont_touch`` was argued on a wrong reason, and the chain checks
+       would report it as a flop outside the 28 chains.
+     - low
+     - The flops stay without ``dont_touch``, held by their fixed placement,
+       which the placement check confirms. The scan and chain checks count
+       ``spare_*`` flops apart by name.
+     - placement check; chain definition and floorplan checks
+   * - SP0
+     - Held: 312 and 383 cells (1.2% and 1.4% of each level), 0.4 points of
+       utilization, static outputs of every tied gate, one added flop
+       lengthening a chain by 0.2%, the chain's level and phase, and the
+       routing layers of a change.
+     - none
+     - None.
+     - placement check; floorplan check

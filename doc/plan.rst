@@ -654,29 +654,35 @@ like taps, fill and decap: they serve no function until a change wires them
 in. That is the one exception to the rule that every cell serves the
 function, and we make it because a change without them is a full re-spin.
 
-Each group holds the cells of a small fix, all RVT:
+Each group holds the cells of a small fix, all RVT (counts in parentheses
+for the top's centre column):
 
 ==============  =====  ===============================================
 cell            count  used for
 ==============  =====  ===============================================
-``SDFHx1``      1      a status bit, a counter bit or a delayed enable,
+``SDFHx1``      1 (2)  a status bit, a counter bit or a delayed enable,
                        of the chains' type
 ``NAND2xp5``    2      AND and OR terms with the inverters
 ``NOR2xp33``    2      the same, and a sticky set
 ``INVx1``       2      polarity
 ``AOI22xp5``    1      a hold-or-load multiplexer, a clear over a set
 ``OAI22xp5``    1      a corrected condition of two terms each
-``XOR2xp5``     1      a counter's toggle, a compare, a polarity fix
-``BUFx4f``      1      a wire across a group pitch (about 25 um)
+``XOR2xp5``     1 (2)  a counter's toggle, a compare, a polarity fix
+``BUFx4f``      1      a wire across a group pitch (16 to 23 um)
 ``TIEHIx1``,    1, 1   the group's own input levels
 ``TIELOx1``
 ==============  =====  ===============================================
 
-A gated enable takes a NAND or NOR and an inverter, a counter bit the flop
-and the XOR with a NAND for the carry, a sticky status bit the flop and an
-AOI22 for set and clear, and a corrected condition an AOI22 or OAI22 and an
-inverter. A change of that size uses at most half a group, so two groups
-within reach cover a fix of a few flops' worth of logic.
+The flop has only QN and no reset, so a fix builds its reset into the data
+and works on the inverted state. A gated enable takes a NAND or NOR and an
+inverter. A counter bit takes the flop, D = NOR(reset, XOR(QN, carry in)),
+and a carry out of NOR(QN, INV(carry in)), five cells. A sticky status bit
+stores its inverse with D = AOI22(keep, QN, keep, set) and keep =
+NOR(reset, clear), three cells. A corrected condition takes an AOI22 or
+OAI22 and an inverter. Each fits in half a group. The groups of the top's
+centre column, which holds its control and status registers, take a second
+flop and XOR, so that a change of a few register bits finds its flops
+within two or three groups.
 
 Grid
 ~~~~
@@ -684,7 +690,9 @@ Grid
 Groups stand on a regular grid over each level's logic areas, at the
 centres of its cells, so that no standard cell there stands more than 15 um
 from the nearest group. A grid point that falls on a memory or its halo
-moves to the nearest side of it, 1.5 um past the halo.
+moves to the nearest side of it, 1.5 um past the halo. Memories that stand
+together, such as the partition's back-to-back pair, count as one block, so
+that a point never moves onto the next memory.
 
 ==========  =========================================  ======  ======  =========
 level       area                                       grid    groups  worst
@@ -699,8 +707,9 @@ top         corridor rows between the channel          11 x 1  11      13.7 um
 The worst distance is that of the 1.2 placement to the grid points. A 5 x 4
 grid in the partition reaches 14.1 um and 10 groups along the corridor
 14.2 um, too close to 15 um once the groups are made legal. The spares are
-312 cells in a partition (1.2% of its 26,843) and 351 at the top (1.3% of
-26,645).
+312 cells in a partition (1.2% of its 26,843) and 383 at the top (1.4% of
+26,645). The placement check measures the worst distance again on each
+routed layout, to the centre of each group's cells.
 
 The top leaves out by name the rows that hold only port buffers: the west
 port strip (x below 12 um in the corridor), the edge margins beside the end
@@ -743,15 +752,20 @@ cells, their places and the fill stay those of the base layers.
 - A gate is taken off its tie nets and wired in place. A gate left over
   keeps its ties.
 - A spare flop's clock pin moves from ``TIELO`` to the nearest leaf net of
-  the core tree, driven by the leaf buffer nearest the group, so it is
-  clocked with the registers around it.
+  the core tree whose buffer is not behind a clock gate, so it is clocked in
+  every cycle with the registers around it. Three quarters of a partition's
+  flops sit behind gates, so the nearest leaf is often gated and is then
+  passed over. A fix in the ring domain takes a ring leaf instead.
 - Its scan enable joins ``scan_en``, and it is stitched into the nearest
-  chain of its level between two neighbouring flops, on that chain's phase
-  (the partition's phase in a partition, phase 0 at the top). The flop's QN
-  inverts like every other stage, and the chain definition file grows by
-  that flop.
+  chain of its level, on that chain's phase (the partition's phase in a
+  partition, phase 0 at the top), between two consecutive flops of its own
+  leaf where the chain has them, so that no new link crosses between leaves.
+  The flop's QN inverts like every other stage, and the chain definition
+  file grows by that flop.
 - Hold at a new flop is met with the group's buffer or spare inverter pairs
   where the router's delay is not enough.
+- Once a change uses a spare, it serves the function and counts in the
+  size, SLVT and hold-buffer figures like any other cell.
 
 Power
 -----
