@@ -29,6 +29,13 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# PARTITION BENCH
+# Slots, LMS updates and partial_data between slots and across core resets
+[[extra_bench]]
+top = "meq_antenna_tb"
+files = ["tb/meq_antenna_tb.sv"]
+plusargs = ["+seed=1", "+seed=4", "+seed=6", "+seed=7"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
