@@ -144,6 +144,12 @@ core ports are registered at the partition's edge unless noted.
      - 1, 1, 1, 6, 6
      - the partition's shift phase and its six chains
 
+A read with ``phase_valid`` high in cycle c gives its slot on ``partial_data``
+with ``partial_valid`` high in cycle c + 7. The top returns the slot's error
+on ``error_data`` with ``error_valid`` high in cycle c + 10, and the
+partition's taps take the update in cycle c + 15 (design plan, LMS loop
+budget).
+
 Between slots ``partial_data`` holds the last slot's partial sums, also while
 the taps change under an update. A core reset is judged when no read is on
 its way through the partition (no ``phase_valid`` in the 16 cycles before
