@@ -43,19 +43,7 @@ set cell_files [cell_models $out $files]
 # Every memory model is filled with random words before the load, so that a capture
 # through a read port takes known data. The instances are found in each netlist by the
 # masters that tb/macros models, and under every instance of a partition at the top.
-set memory_masters [lmap macro [glob -nocomplain $root/tb/macros/*.sv] {file rootname [file tail $macro]}]
-proc memory_instances {text masters} {
-  set found {}
-  foreach {-> master name} [regexp -all -inline -line {^\s*(\w+)\s+(\\\S+|\w+)\s+\(} $text] {
-    if {$master in $masters} {
-      lappend found [string trimleft $name \\]
-    }
-  }
-  return $found
-}
-proc scope {name} {
-  return [expr {[regexp {^\w+$} $name] ? $name : "\\$name "}]
-}
+set memory_masters [memory_masters]
 
 set partition_instances {}
 set memories [lmap name [memory_instances $netlist_text $memory_masters] {string cat "dut." [scope $name]}]

@@ -115,6 +115,28 @@ proc port_bit {name} {
   return [list $port $bit]
 }
 
+# MEMORY MODELS
+proc memory_masters {} {
+  global root
+  return [lmap model [glob -nocomplain $root/tb/macros/*.sv] {file rootname [file tail $model]}]
+}
+
+# Instances of the memory models in a netlist, by their names without escapes.
+proc memory_instances {text masters} {
+  set found {}
+  foreach {-> master name} [regexp -all -inline -line {^\s*(\w+)\s+(\\\S+|\w+)\s+\(} $text] {
+    if {$master in $masters} {
+      lappend found [string trimleft $name \\]
+    }
+  }
+  return $found
+}
+
+# A name of the netlist as one step of a hierarchical path, escaped where it needs it.
+proc scope {name} {
+  return [expr {[regexp {^\w+$} $name] ? $name : "\\$name "}]
+}
+
 # CELL MODELS
 # The kit has Verilog for its regular threshold cells only. The low and super-low
 # threshold cells behave alike, so their models are renamed copies in the build folder.
