@@ -75,6 +75,23 @@ if {$definition_file ne ""} {
     lappend files $partition_netlist
   }
 }
+
+# MEMORIES
+# Every memory model is filled with random words, so that its read data and the logic
+# behind it are known in shift.
+set memory_masters [memory_masters]
+set memories [lmap name [memory_instances $netlist_text $memory_masters] {string cat "dut." [scope $name]}]
+foreach partition_netlist $files {
+  set text [read_file $partition_netlist]
+  set master [module_name $text]
+  set inner [memory_instances $text $memory_masters]
+  set instances [lmap {-> name} [regexp -all -inline -line "^\\s*$master\\s+\\\\?(\\S+)\\s+\\(" $netlist_text] {set name}]
+  foreach instance [lsort -dictionary $instances] {
+    foreach name $inner {
+      lappend memories "dut.[scope $instance].[scope $name]"
+    }
+  }
+}
 lappend files $netlist
 
 # CELL MODELS
@@ -126,6 +143,13 @@ foreach port $ports {
   }
 }
 append text "$level dut (\n[join $connections ",\n"]\n);\n"
+
+append text "\ntask automatic fill_memories();\n"
+foreach memory $memories {
+  append text "  foreach ($memory.memory\[address\]) $memory.memory\[address\] = {\$urandom, \$urandom};\n"
+}
+append text "endtask\n"
+append text "localparam int MEMORIES = [llength $memories];\n"
 write_file $out/level.svh $text
 
 # FILE LIST
@@ -133,4 +157,4 @@ set list [lmap file [concat $cell_files $files] {file normalize $file}]
 lappend list "-y [file normalize $root/tb/macros]" "+libext+.sv" "+incdir+[file normalize $out]"
 lappend list [file normalize $root/checks/scan_shift_tb.sv]
 write_file $out/files.f "[join $list \n]\n"
-puts "$level: [llength $chains] chains of [lsort -unique -integer $lengths] flops, files in $out"
+puts "$level: [llength $chains] chains of [lsort -unique -integer $lengths] flops, [llength $memories] memories, files in $out"

@@ -64,6 +64,7 @@ module scan_shift_tb;
         pattern[chain][cycle] = 1'($urandom_range(1, 0));
       end
     end
+    fill_memories();
 
     // SHIFT
     // Inputs change and outputs are read at the falling edge of phase 0, from the first
@@ -79,7 +80,15 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         response[chain][cycle] = chain_out[chain];
       end
+
+      // A write from a flop that the pattern has not reached yet stores unknown bits, so
+      // the memories are filled again once every chain is full.
+      if (cycle == LONGEST) begin
+        fill_memories();
+      end
     end
+    $display("NOTE  %0d memories filled with random words, at the start and after %0d cycles", MEMORIES,
+             LONGEST + 1);
 
     // VERDICT
     begin
