@@ -237,6 +237,7 @@ class Level:
     def __init__(self, folder, design):
         self.design = design
         self.nets = {}
+        self.names = []
         self.wire = []
         self.slew = []
         with open(readable(folder / f"{design}.nets.tsv")) as file:
@@ -244,6 +245,7 @@ class Level:
             for line in file:
                 name, wire, rise, fall = line.rstrip("\n").split("\t")
                 self.nets[name] = len(self.wire)
+                self.names.append(name)
                 self.wire.append(float(wire))
                 self.slew.append((float(rise), float(fall)))
         self.cells = []
@@ -371,6 +373,7 @@ class Template:
         self.source = [None] * count
         self.energy = [None] * count
         self.partition_pins = []
+        self.memory_outputs = []
         for instance, master, pins in level.cells:
             if master == partition_master:
                 self.partition_pins.append((instance, pins))
@@ -389,6 +392,7 @@ class Template:
                 else:
                     self.kind[net], self.source[net] = CELL, inputs
                 if memory:
+                    self.memory_outputs.append(net)
                     continue
                 energies = {}
                 for source, input_net in inputs:
@@ -419,8 +423,10 @@ class Network:
         self.port_phase = [0] * count
         self.leakage_pw = 0.0
         self.memories = 0
+        self.memory_outputs = []
         for name, level, template in self.levels:
             base = self.offset[name]
+            self.memory_outputs += [base + net for net in template.memory_outputs]
             self.kind += template.kind
             for kind, source in zip(template.kind, template.source):
                 if kind == CELL:
@@ -462,6 +468,30 @@ class Network:
         for _ in range(4):
             for net in across:
                 self.rank[net] = self.rank[self.source[net]] + 1
+
+    def name(self, net):
+        for instance, level, _ in reversed(self.levels):
+            if net >= self.offset[instance]:
+                return instance or level.design, level.names[net - self.offset[instance]]
+        raise IndexError(net)
+
+    def memory_cone(self):
+        """Nets that the memories' read data reach through logic, up to the next flop."""
+        loads = [[] for _ in range(self.count)]
+        for net in range(self.count):
+            if self.kind[net] == CELL:
+                for _, input_net in self.source[net]:
+                    loads[input_net].append(net)
+            elif self.kind[net] == ACROSS:
+                loads[self.source[net]].append(net)
+        cone = set(self.memory_outputs)
+        waiting = list(cone)
+        while waiting:
+            for net in loads[waiting.pop()]:
+                if net not in cone:
+                    cone.add(net)
+                    waiting.append(net)
+        return cone - set(self.memory_outputs)
 
 
 # VCD
@@ -588,7 +618,7 @@ def trace(network, times, indices, values):
     last_time = [-math.inf] * network.count
     last_tag = [UNKNOWN] * network.count
     first_time = float(times[order[0]]) if len(order) else 0.0
-    toggle_time, toggle_charge, toggle_width, toggle_tag = [], [], [], []
+    toggle_time, toggle_charge, toggle_width, toggle_tag, toggle_net = [], [], [], [], []
     for now, net, new in zip(times[order].tolist(), indices[order].tolist(), values[order].tolist()):
         if now == first_time:
             if new < 2:
@@ -623,9 +653,10 @@ def trace(network, times, indices, values):
             toggle_charge.append(amount)
             toggle_width.append(slew[net][0 if rising else 1])
             toggle_tag.append(tag)
+            toggle_net.append(net)
         known[net] = new
     return (np.array(toggle_time), np.array(toggle_charge), np.array(toggle_width),
-            np.array(toggle_tag, dtype=np.int64), sum(unknown))
+            np.array(toggle_tag, dtype=np.int64), np.array(toggle_net, dtype=np.int64), unknown)
 
 
 # CURRENT
@@ -803,9 +834,36 @@ def analyze(arguments):
         after = edges[phase][edges[phase] >= start]
         offsets.append(float((after[0] - start) % period) if len(after) else float("nan"))
 
-    *toggles, unknown_nets = trace(network, times, indices, values)
+    *toggles, toggled_nets, unknown = trace(network, times, indices, values)
+
+    # UNKNOWN NETS
+    # An unknown net draws no charge, so every net must be known. The memories hold random
+    # words, which makes their read data and the logic behind it known too.
+    memory_outputs = set(network.memory_outputs)
+    cone = network.memory_cone()
+    groups = {"read data": [], "read cone": [], "other": []}
+    for net in range(network.count):
+        if unknown[net]:
+            group = "read data" if net in memory_outputs else "read cone" if net in cone else "other"
+            groups[group].append(net)
+    with open(arguments.unknown, "w") as file:
+        for group, nets in groups.items():
+            for net in nets:
+                file.write("{}\t{}\t{}\n".format(group, *network.name(net)))
+    unknown_nets = [net for nets in groups.values() for net in nets]
+    verdict(not unknown_nets, f"{len(unknown_nets)} nets unknown (x) at some time in the dump: "
+            + ", ".join(f"{group} {len(nets)}" for group, nets in groups.items())
+            + f" (of {len(memory_outputs)} read data nets and {len(cone)} behind them)"
+            + (f", listed in {arguments.unknown}" if unknown_nets else ""))
     if unknown_nets:
-        notes.append(f"{unknown_nets} nets are unknown (x) at some time in the dump and draw no charge then")
+        notes.append(f"{len(unknown_nets)} nets are unknown (x) at some time in the dump and draw no charge then")
+
+    in_window = (toggles[0] >= start) & (toggles[0] < start + periods * period)
+    read_toggles = np.isin(toggled_nets[in_window], network.memory_outputs).sum()
+    if memory_outputs:
+        notes.append(f"memory read data toggles {read_toggles / len(memory_outputs) / periods:.3f} times "
+                     f"a net and shift period")
+
     density, charge = profile(toggles, start, period, periods)
     figures, mean_profile, total, peak = write_results(arguments, network, density, charge, offsets, notes)
 
@@ -876,6 +934,7 @@ def main():
     analyze_command.add_argument("--reference")
     analyze_command.add_argument("--csv", required=True)
     analyze_command.add_argument("--summary", required=True)
+    analyze_command.add_argument("--unknown", required=True)
     arguments = parser.parse_args()
     if arguments.command == "setup":
         setup(arguments)

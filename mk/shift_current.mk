@@ -11,7 +11,7 @@ CURRENT_BIN_PS ?= 10
 CURRENT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CURRENT_SPEF_meq_antenna ?= $(BUILD)/meq_antenna/12_eco.spef
 CURRENT_SPEF_meq_top ?= $(TOP_SPEF)
-CURRENT_INPUTS := checks/shift_current_views.tcl checks/shift_current.py checks/scan_shift_setup.tcl \
+CURRENT_INPUTS := checks/shift_current_views.tcl checks/shift_current.py checks/scan_shift_setup.tcl checks/scan_chains.tcl \
   checks/scan_shift_tb.sv $(BUILD)/meq_antenna/final.odb $(TOP_OUT)/final.odb \
   $(CURRENT_SPEF_meq_antenna) $(CURRENT_SPEF_meq_top) $(SCAN_ROUTED_meq_antenna) $(SCAN_ROUTED_meq_top)
 
@@ -38,7 +38,7 @@ current_simulation = $(CURRENT_PYTHON) checks/shift_current.py setup --views $(C
 current_analysis = $(CURRENT_PYTHON) checks/shift_current.py analyze --views $(CURRENT_VIEWS) \
 	--vcd $(1)/shift.vcd --sim-log $(1)/sim.log --chains $$(grep -c '^chain ' $(CHAIN_DEFINITION_meq_top)) \
 	--corner $(CURRENT_CORNER) --periods $(CURRENT_PERIODS) --bin-ps $(CURRENT_BIN_PS) --memory-mw $(IR_MEMORY_MW) \
-	--csv $(1)/current.csv --summary $(1)/summary.txt $(2) >> $(1)/run.log 2>&1
+	--csv $(1)/current.csv --summary $(1)/summary.txt --unknown $(1)/unknown.txt $(2) >> $(1)/run.log 2>&1
 
 shift-current: top-chain-definition
 	@$(MAKE) --no-print-directory $(CURRENT_OUT)/summary.txt
