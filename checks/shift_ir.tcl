@@ -67,21 +67,53 @@ set supply [sta::OperatingConditions_voltage [[lindex [get_libs *] 0] default_op
 # SHIFT ACTIVITY
 # Random scan data toggles every register output and scan input in half of the shift
 # cycles, and the logic behind them follows by propagation. The tester holds the other
-# inputs. The outputs of SRAMs and partitions are counted as random too.
-set block_masters $macro_masters
-if {$role eq "top"} {
-  lappend block_masters $partition_master
-}
-set blocks [lmap inst [get_cells *] {
-  expr {[get_property $inst ref_name] in $block_masters ? $inst : [continue]}
+# inputs. The outputs of partitions are counted as random too.
+set memory_cells [lmap inst [get_cells *] {
+  expr {[get_property $inst ref_name] in $macro_masters ? $inst : [continue]}
 }]
+set sources [lmap inst [all_registers -edge_triggered] {
+  expr {[get_property $inst ref_name] in $macro_masters ? [continue] : $inst}
+}]
+if {$role eq "top"} {
+  lappend sources {*}[get_cells -filter "ref_name==$partition_master" *]
+}
 set outputs {}
-foreach inst [lsort -unique [concat [all_registers -edge_triggered] $blocks]] {
+foreach inst $sources {
   lappend outputs {*}[get_pins -of_objects $inst -filter "direction==output"]
 }
 set_power_activity -input -activity 0
 set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -duty 0.5
 set_power_activity -pins $outputs -activity 0.5 -duty 0.5
+
+# READ DATA OF THE MEMORIES
+# The memories hold random words, as in the shift simulation, and their clocks run, since
+# each gate's test enable is scan_en. Read data takes a new word at each read and holds
+# between reads, so a bit toggles in half of the cycles with a read. The chance of a read
+# is the product of the propagated duties of the model's enables, taken as independent.
+set read_enables {
+  fakeram7_256x32    {ce_in 1 we_in 0}
+  fakeregfile_128x64 {ren_in 1}
+}
+set read_activities {}
+foreach memory $memory_cells {
+  set master [get_property $memory ref_name]
+  if {![dict exists $read_enables $master]} {
+    error "no read enables known for $master"
+  }
+  set chance 1.0
+  foreach {pin level} [dict get $read_enables $master] {
+    set duty [lindex [get_property [get_pins [get_full_name $memory]/$pin] activity] 1]
+    set chance [expr {$chance * ($level ? $duty : 1.0 - $duty)}]
+  }
+  set activity [expr {0.5 * $chance}]
+  set_power_activity -pins [get_pins -of_objects $memory -filter "direction==output"] \
+    -activity $activity -duty 0.5
+  lappend read_activities $activity
+}
+if {[llength $read_activities]} {
+  puts [format "NOTE  %s: read data of %d memories toggles %.3f to %.3f times a shift cycle" $design \
+    [llength $read_activities] [tcl::mathfunc::min {*}$read_activities] [tcl::mathfunc::max {*}$read_activities]]
+}
 
 # Propagated densities add up the toggles of every input, where a zero-delay count of
 # random data gives any net at most 0.5 a cycle, so deep arithmetic makes the power high.
