@@ -358,12 +358,17 @@ all 28 chains in a simulation timed by an SDF of each level at TT (0.7 V).
 Each net toggle over eight shift periods is turned into charge (the net's
 wire and pin capacitance times VDD on a rise, and the Liberty internal
 energy of its driver and receivers) and credited to the phase whose clock
-edge caused it. In record 15 the current peaks at 152.6 mA in a 10 ps bin at
+edge caused it. The memories are filled with random words at the start and
+again once the chains are full, so that their read data and the logic
+behind it are known, and the check fails on any net that is unknown in the
+dump. In record 15 the current peaks at 152.6 mA in a 10 ps bin at
 the top's falling clock edge, and at 96.9 mA over 100 ps after phase 0
 rises, against a mean of 28.5 mA. Each phase draws 19.5% to 20.7% of the
 charge, and each partition's burst peaks at 92 to 95 mA about 370 ps after
 its phase rises. With all five phases on one edge the peak was 579 mA on
-the layouts before record 15.
+the layouts before record 15. Filling the memories raised the mean by 0.8%
+on the layouts of release 1.2 and left both peaks within 0.1 mA (runs/,
+record 19).
 
 Sizes
 -----
@@ -795,3 +800,11 @@ The sign-off adds the limits' figures to the memory models' own Liberty
 power, so it counted 4.33 mW for each 256x32 and 8.03 mW for each 128x64 in
 ``func`` up to release 1.1, and 2.67 and 4.46 mW in release 1.2, whose
 memory clocks stop with their enables (runs/, record 18).
+
+Our shift IR check takes its activity by propagation at TT. Register
+outputs, scan inputs and partition outputs toggle in half of the shift
+cycles, and the other inputs are held. The memories hold random words and
+are clocked in every shift cycle, so a read data bit toggles in half of the
+cycles with a read. The chance of a read is the product of the propagated
+duties of the memory's enables (``ce_in`` high and ``we_in`` low for the
+SRAM, ``ren_in`` high for the register file).
