@@ -194,16 +194,17 @@ all, so the check runs above the memory power that they state and bounds
 the drop at it. The functional drop is 0.82% (VDD) and 0.88% (VSS) at the
 top and 0.20% in a partition (runs/, record 18).
 
-In shift the block draws 28.6 mA on average from VDD at TT (0.7 V), with
-random data on every chain (runs/, record 18, ``make shift-current``). The
-current comes as one burst after each phase's rising edge, up to 99.0 mA
-over 100 ps, and a spike of up to 151.2 mA in a 10 ps bin at the top's
-falling clock edge. A partition's burst peaked at 92 to 95 mA about 370 ps
-after its phase in 1.0 (record 15). The figures include 0.2 mW for each SRAM as a constant (3.4 mA). They
-leave out leakage (0.4 mA), short-circuit current beyond the Liberty
-internal energy, the logic behind the SRAMs' read data, and the package and
-decoupling capacitance, which smooth the 10 ps peaks. Delays are the
-timer's TT values without crosstalk or variation.
+In shift the block draws 28.9 mA on average from VDD at TT (0.7 V), with
+random data on every chain and random words in every memory (runs/, record
+19, ``make shift-current``). The current comes as one burst after each
+phase's rising edge, up to 99.0 mA over 100 ps, and a spike of up to
+151.1 mA in a 10 ps bin at the top's falling clock edge. A partition's
+burst peaks at 95 to 100 mA, 380 to 390 ps after its phase. The figures
+include 0.2 mW for each memory as a constant (3.4 mA). They leave out
+leakage (0.4 mA), short-circuit current beyond the Liberty internal energy,
+the memories' own switching, and the package and decoupling capacitance,
+which smooth the 10 ps peaks. Delays are the timer's TT values without
+crosstalk or variation.
 
 Hand-off views
 --------------

@@ -41,12 +41,12 @@ are from record 16.
 | STATUS clear | a read 12 ring cycles after the write shows the bits cleared | first read showing the clear at most 6 ring cycles after the write (`FIGURE status_clear_ring_cycles`) | bench, 4 runs |
 | setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.2 holds setup at +15 ps) | partition: setup +21.4 (func), +16.6 (capture), +2,122 (shift) ps at SS, hold +9.1 ps (FF); top: setup +31.9, +32.0, +106.7 ps at SS, hold +10.2 ps (FF); flat across the hierarchy (own script): least setup +28.4 ps (capture, SS), least hold +9.0 ps (FF) | 18 |
 | port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 18 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.19% VDD and 0.20% VSS (12.8 mW), shift 0.16% of 1.0% at 1.25 x; top: functional 0.82% VDD and 0.88% VSS at 75.3 mW (1.1: 1.35% and 1.43%), with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift 0.36% of 2.0% at 1.25 x, and at most 0.51% of 3% with a partition's own drop added to the drop at its pins; 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 18 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.19% VDD and 0.20% VSS (12.8 mW), shift 0.15% of 1.0% at 1.25 x; top: functional 0.82% VDD and 0.88% VSS at 75.3 mW (1.1: 1.35% and 1.43%), with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift 0.36% of 2.0% at 1.25 x, and at most 0.50% of 3% with a partition's own drop added to the drop at its pins (shift: record 19); 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 18, 19 |
 | skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 64.5 ps at SS and 35.6 ps at FF in functional mode, and 76.7 ps at SS and 43.7 ps at FF in capture mode, where `core_clk` clocks every flop (1.1: 53.7, 31.1, 68.5, 33.2); phases 41.4-51.2 ps at SS and 22.3-30.1 ps at FF; offsets 984.7-1,004.1 ps at SS and 993.4-1,006.9 ps at FF | 18 |
 | hold buffers | under 8% of cell area | partition 1.7%; top 5.5%; whole design 2.5% | 18 |
 | SLVT cells | at most 32% | partition 13.2%; top 17.5%; whole design 14.0% | 18 |
 | scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,363-1,364 (60.6% apart): missed | 18 |
-| shift supply current | (for the modem's supply budget; release 1.2 holds it within 5% of 1.1) | peak 151.2 mA in a 10 ps bin at the top's falling shift clock edge (2.82 ns after phase 0 rises), 99.0 mA over 100 ps, mean 28.6 mA at TT (0.7 V) (1.1: 151.2, 96.6 and 28.5 mA); routed netlists, own simulation, `make shift-current` | 18 |
+| shift supply current | (for the modem's supply budget; release 1.2 holds it within 5% of 1.1) | peak 151.1 mA in a 10 ps bin at the top's falling shift clock edge (2.82 ns after phase 0 rises), 99.0 mA over 100 ps, mean 28.9 mA at TT (0.7 V) with random words in the memories (1.1: 151.2, 96.6 and 28.5 mA, memories unknown); routed netlists, own simulation, `make shift-current` | 19 |
 | ports, pins, outline | equal to 1.1 (release 1.2) | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 18 |
 | partition utilization | 52% | 52.2% placed, 53.8% routed with the tree and hold buffers; outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 18 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
