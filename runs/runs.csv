@@ -34,3 +34,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 18-clock-gating-and-release-1.2,2026-12-22,meq_top,trial sign-off power (gated RTL before the reset term),,,,0,0,,26721,5453,workload failed on the final netlist: a register file's gates fed from a data net
 18-clock-gating-and-release-1.2,2026-12-22,meq_antenna,sign-off (make signoff at 5412138),+16.6,0,+9.1,0,0,3551.8,26843,3230,SIGNOFF PASS; power 12.75 mW and logic 7.41 mW
 18-clock-gating-and-release-1.2,2026-12-22,meq_top,sign-off (make signoff at 5412138),+31.9,0,+10.2,0,0,3913.5,26645,5453,SIGNOFF PASS; power 75.27 mW and own logic 6.39 mW; ir 0.82% VDD and 0.88% VSS against 1.6%
+20-power-in-the-tracking-window,2026-12-22,meq_antenna,sign-off of the 1.2 layouts with power in the tracking window (e18a7be),+16.6,0,+9.1,0,0,3551.8,26843,3230,SIGNOFF FAIL on the 1.2 logic goal and record only; power 15.28 mW and logic 9.29 mW from 8281.7 to 28349.5 ns; ir 0.21%
+20-power-in-the-tracking-window,2026-12-22,meq_top,sign-off of the 1.2 layouts with power in the tracking window (e18a7be),+31.9,0,+10.2,0,0,3913.5,26645,5453,SIGNOFF FAIL on levels and the 1.2 logic goal and record only; power 89.04 mW and own logic 7.75 mW; ir 0.93% VDD and 1.02% VSS against 1.6%
