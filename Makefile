@@ -365,7 +365,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := meq_antenna meq_top
 SIGNOFF_OWN_CHECKS := chain-definitions check-scan-shift-routed check-scan-shift-routed-top \
   check-reset-unknown check-flat-timing check-clocks check-shift-ir check-floorplan check-floorplan-top \
-  check-cell-mix check-chain-balance check-bump-sources check-capture check-capture-top shift-current
+  check-cell-mix check-chain-balance check-bump-sources check-capture check-capture-top shift-current \
+  check-spares
 SIGNOFF_BAD_CASES := project-checks-bad check-scan-shift-routed-bad check-flat-timing-bad check-clocks-bad \
   check-shift-ir-bad check-bump-sources-bad check-capture-bad check-handoff-sdc-bad
 
