@@ -368,7 +368,7 @@ SIGNOFF_OWN_CHECKS := chain-definitions check-scan-shift-routed check-scan-shift
   check-cell-mix check-chain-balance check-bump-sources check-capture check-capture-top shift-current \
   check-spares
 SIGNOFF_BAD_CASES := project-checks-bad check-scan-shift-routed-bad check-flat-timing-bad check-clocks-bad \
-  check-shift-ir-bad check-bump-sources-bad check-capture-bad check-handoff-sdc-bad
+  check-shift-ir-bad check-bump-sources-bad check-capture-bad check-handoff-sdc-bad check-spares-bad
 
 .PHONY: signoff
 signoff:

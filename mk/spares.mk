@@ -15,7 +15,7 @@ spare_settings = $(shell printf 'source flow/kit.tcl\nsource flow/%s.tcl\nset wo
 spare_check = $(SPARE_PYTHON) checks/spare_check.py --level $(1) --final $(2) --placed $(3) \
 	$(call spare_settings,$(1)) $(foreach lef,$(VIEW_LEFS_$(1)),--lef $(lef)) $(4)
 
-.PHONY: check-spares
+.PHONY: check-spares check-spares-bad
 
 # Both levels run even when the first fails.
 check-spares:
@@ -25,3 +25,14 @@ check-spares:
 	    > $(OWN)/spares_$(level).log 2>&1; status=$$?; \
 	  ( $(call verdict,$(OWN)/spares_$(level).log) ) || failed=1;) \
 	exit $$failed
+
+# The case deletes every cell of one group from a copy of the routed partition.
+SPARE_CASE := tests/cases/spare_group_removed
+SPARE_CASE_OUT := $(OWN)/spare_group_removed
+check-spares-bad:
+	@mkdir -p $(SPARE_CASE_OUT)
+	@sed -f $(SPARE_CASE)/remove_group.sed $(BUILD)/meq_antenna/final.def > $(SPARE_CASE_OUT)/final.def
+	@if cmp -s $(BUILD)/meq_antenna/final.def $(SPARE_CASE_OUT)/final.def; then \
+	  echo "$(SPARE_CASE) no longer changes $(BUILD)/meq_antenna/final.def"; exit 1; fi
+	@$(call spare_check,meq_antenna,$(SPARE_CASE_OUT)/final.def,$(BUILD)/meq_antenna/7_dplace.def) \
+	  > $(SPARE_CASE_OUT)/check.log 2>&1; status=$$?; $(call expect_failure,$(SPARE_CASE_OUT)/check.log,$(SPARE_CASE))

@@ -1,0 +1,3 @@
+/^COMPONENTS /,/^END COMPONENTS/{
+  /^ *- spare_g05_/d
+}
