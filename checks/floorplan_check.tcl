@@ -35,6 +35,11 @@ proc verdict {ok what} {
   }
 }
 
+# Spare groups are told apart by name. They count in the utilization and nowhere else.
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc area_of {inst} {
   set master [$inst getMaster]
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -49,10 +54,15 @@ set core [$block getCoreArea]
 set used 0.0
 set cells 0
 set slvt 0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [area_of $inst]}]
-  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+  if {[is_spare $inst]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + [area_of $inst]}]
+  } elseif {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
       incr slvt
@@ -66,6 +76,8 @@ if {$role eq "partition"} {
 } else {
   puts [format "NOTE  utilization %.3f, partitions counted as macros" $utilization]
 }
+puts [format "NOTE  %d spare cells of %.1f um2, in the utilization and apart from the cells below" \
+  $spare_cells $spare_area]
 set slvt_share [expr {$cells ? double($slvt) / $cells : 0}]
 verdict [expr {$slvt_share <= 0.32}] [format "SLVT share %.3f of %d cells, at most 0.32" $slvt_share $cells]
 
@@ -300,8 +312,22 @@ proc bus_bits {bus} {
   return [lmap pair [lsort -integer -index 0 $bits] {lindex $pair 1}]
 }
 
-set flops [lmap inst [$block getInsts] {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
-set plain [lmap inst [$block getInsts] {expr {[string match DFF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set flops {}
+set plain {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $master]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    incr spare_flops
+  } elseif {[string match SDF* $master]} {
+    lappend flops $inst
+  } else {
+    lappend plain $inst
+  }
+}
 verdict [expr {[llength $plain] == 0}] "[llength $plain] flops without scan"
 
 set lengths {}
@@ -344,10 +370,13 @@ foreach input $inputs output $outputs {
     lappend first_stage_ends [$last getName]
   }
 }
+# A spare flop that a change stitched in is counted in its chain's length.
+set spares_chained [llength [lmap name [dict keys $stitched] {expr {[string match spare_* $name] ? $name : [continue]}}]]
+puts "NOTE  $spare_flops spare flops counted apart from the scan flops below, $spares_chained of them on a chain"
 verdict [expr {[llength $inputs] == $scan_chains && [llength $broken] == 0}] \
   "$scan_chains chains traced from $scan_in_port to $scan_out_port; faults: $broken"
-verdict [expr {[dict size $stitched] == [llength $flops]}] \
-  "[dict size $stitched] of [llength $flops] scan flops on a chain"
+set chained [llength [lmap flop $flops {expr {[dict exists $stitched [$flop getName]] ? $flop : [continue]}}]]
+verdict [expr {$chained == [llength $flops]}] "$chained of [llength $flops] scan flops on a chain"
 set longest [tcl::mathfunc::max {*}$lengths 1]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {($longest - $shortest) <= $chain_length_window * $longest}] \
