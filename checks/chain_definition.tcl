@@ -306,7 +306,7 @@ dict for {instance entry} $instances {
   set master [lindex $entry 0]
   if {[is_scan_flop $master]} {
     dict set scan_flops $instance $master
-  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![string match spare_* $instance]} {
     lappend other_flops $instance
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     incr physical_only
@@ -400,7 +400,21 @@ foreach chain [read_stitched $stitched] {
     $label $length $in $out $clock $buffers [expr {$inverters - $length}] $polarity]
 }
 
-set unchained [lmap cell [dict keys $scan_flops] {expr {[dict exists $chained $cell] ? [continue] : $cell}}]
+# Spare flops stand off the chains until a change stitches one in, so those left off are
+# counted apart.
+set unchained {}
+set spares_apart 0
+set spares_chained 0
+foreach cell [dict keys $scan_flops] {
+  if {[string match spare_* $cell] && [dict exists $chained $cell]} {
+    incr spares_chained
+  } elseif {[string match spare_* $cell]} {
+    incr spares_apart
+  } elseif {![dict exists $chained $cell]} {
+    lappend unchained $cell
+  }
+}
+lappend notes "$spares_apart spare flops of [file tail $netlist] off the chains, counted apart, and $spares_chained on a chain"
 if {[llength $unchained]} {
   lappend failures "scan flops" [list "[llength $unchained] scan flops on no chain: [lrange $unchained 0 2]"]
 }
@@ -510,7 +524,7 @@ set lengths [lmap record $records {dict get [lindex $record 1] length}]
 if {[llength $lengths]} {
   lappend notes "[llength $records] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] cells"
   set added [lmap {family count} [lsort -stride 2 -index 1 -integer -decreasing $added_cells] {string cat "$count $family*"}]
-  set links "[dict size $scan_flops] scan flops of [file tail $netlist] on its own chains, with $link_count links"
+  set links "[dict size $chained] scan flops of [file tail $netlist] on its own chains, with $link_count links"
   if {[llength $added]} {
     append links ", $buffered_links of them through [tcl::mathop::+ {*}[dict values $added_cells]] buffers and inverters ([join $added {, }])"
   } else {

@@ -74,10 +74,38 @@ proc read_chains {chains_file netlist text} {
       fail "chain $index of $chains_file has [llength $missing] flops that are not scan flops of $netlist: [lrange $missing 0 2]"
     }
   }
-  set chained [tcl::mathop::+ {*}[lmap chain $chains {lindex $chain 1}]]
-  if {$chained != [dict size $instances]} {
-    fail "$chained flops on the chains of $chains_file, [dict size $instances] scan flops in $netlist"
+  set chained {}
+  foreach flop [concat {*}[dict values $members]] {
+    dict incr chained $flop
   }
+  set repeated {}
+  dict for {flop count} $chained {
+    if {$count > 1} {
+      lappend repeated $flop
+    }
+  }
+  if {[llength $repeated]} {
+    fail "[llength $repeated] flops on more than one chain of $chains_file: [lrange $repeated 0 2]"
+  }
+
+  # Spare flops stand off the chains until a change stitches one in, so those left off are
+  # counted apart.
+  set unchained {}
+  set spares 0
+  foreach flop [dict keys $instances] {
+    if {[dict exists $chained $flop]} {
+      continue
+    }
+    if {[string match spare_* $flop]} {
+      incr spares
+    } else {
+      lappend unchained $flop
+    }
+  }
+  if {[llength $unchained]} {
+    fail "[llength $unchained] scan flops of $netlist on no chain of $chains_file: [lrange $unchained 0 2]"
+  }
+  puts "NOTE  $spares spare flops of [file tail $netlist] off the chains, counted apart"
   return [lsort -integer -index 0 $chains]
 }
 
