@@ -53,6 +53,17 @@ proc def_design {name} {
   fail "no design name in $name"
 }
 
+# Spare flops stand off the chains and are left out of the lengths.
+proc spare_flops {name} {
+  set count 0
+  foreach line [read_lines $name] {
+    if {[regexp {^\s*-\s+spare_\S+\s+SDF} $line]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # PARTITION INSTANCES
 set master [def_design $partition_def]
 set instances {}
@@ -62,6 +73,7 @@ foreach line [read_lines $top_def] {
   }
 }
 set instances [lsort -dictionary $instances]
+puts "NOTE  [spare_flops $top_def] spare flops in the top and [spare_flops $partition_def] in each partition, counted apart"
 
 # ALL CHAINS
 set top [chain_lengths $top_chains]
