@@ -37,7 +37,8 @@ proc level_figures {def} {
   if {![file readable $def]} {
     fail "cannot read $def"
   }
-  set figures [dict create design {} cells 0 slvt 0 area 0.0 hold_area 0.0 hold_cells 0 blocks {}]
+  set figures [dict create design {} cells 0 slvt 0 area 0.0 hold_area 0.0 hold_cells 0 blocks {} \
+    spare_cells 0 spare_area 0.0]
   set file [open $def]
   set inside 0
   while {[gets $file line] >= 0} {
@@ -55,8 +56,15 @@ proc level_figures {def} {
       if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
         continue
       }
-      dict incr figures cells
       set area [dict get $sizes $master]
+
+      # Spare cells serve no function until a change wires them in, so neither share counts them.
+      if {[string match spare_* $name]} {
+        dict incr figures spare_cells
+        dict set figures spare_area [expr {[dict get $figures spare_area] + $area}]
+        continue
+      }
+      dict incr figures cells
       dict set figures area [expr {[dict get $figures area] + $area}]
       if {[string match *_ASAP7_75t_SL $master]} {
         dict incr figures slvt
@@ -88,10 +96,11 @@ foreach key {cells slvt area hold_area hold_cells} {
   set total($key) [expr {[dict get $top $key] + $copies * [dict get $partition $key]}]
 }
 foreach level [list $top $partition] {
-  puts [format "NOTE  %-12s %6d cells, %5.1f%% SLVT, %8.1f um2, %4d hold buffers of %6.1f um2" \
+  puts [format "NOTE  %-12s %6d cells, %5.1f%% SLVT, %8.1f um2, %4d hold buffers of %6.1f um2, %4d spare cells of %5.1f um2 apart" \
     [dict get $level design] [dict get $level cells] \
     [expr {100.0 * [dict get $level slvt] / [dict get $level cells]}] [dict get $level area] \
-    [dict get $level hold_cells] [dict get $level hold_area]]
+    [dict get $level hold_cells] [dict get $level hold_area] \
+    [dict get $level spare_cells] [dict get $level spare_area]]
 }
 
 set failures 0
