@@ -117,14 +117,23 @@ switch -- $mode {
   shift {
     # SHIFT PHASES
     # Phase 0 clocks the top's flops and phase k+1 those of the k-th partition.
+    # A spare flop has its clock tied low until a change wires it in, so it is counted apart
+    # from the flops that a phase must reach while no clock arrives at it.
     set owners [concat top $partitions]
     set registers {}
+    set spares {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
       set cell [$pin instance]
-      if {![is_memory $cell] && ![is_clock_gate $cell]} {
+      if {[string match spare_* [get_name $cell]] && ![sta::is_clock $pin]} {
+        dict incr spares [level_of [get_full_name $pin]]
+      } elseif {![is_memory $cell] && ![is_clock_gate $cell]} {
         dict incr registers [level_of [get_full_name $pin]]
       }
     }
+    set counts [lmap owner $owners {
+      format "%d in %s" [expr {[dict exists $spares $owner] ? [dict get $spares $owner] : 0}] $owner
+    }]
+    result NOTE [format "%-8s %-6s  spare flops counted apart: %s" $mode $corner [join $counts {, }]]
     set means {}
     foreach owner $owners phase {0 1 2 3 4} {
       set clock shift_clk_ph$phase
