@@ -35,8 +35,10 @@ $(call ir_maps,meq_antenna) &: $(BUILD)/meq_antenna/12_eco.stamp
 $(call ir_maps,meq_top) &: $(BUILD)/meq_top/12_eco.stamp | $(call ir_maps,meq_antenna)
 	@$(MAKE) --no-print-directory ir-pictures-top
 
-handoff-meq_antenna: $(BUILD)/meq_antenna/views/meq_antenna.chains.txt $(call ir_maps,meq_antenna)
-handoff-meq_top: $(BUILD)/meq_top/views/meq_top.chains.txt $(call ir_maps,meq_top)
+handoff-meq_antenna: $(BUILD)/meq_antenna/views/meq_antenna.chains.txt $(call ir_maps,meq_antenna) \
+  $(BUILD)/meq_antenna/views/meq_antenna_spares.tsv
+handoff-meq_top: $(BUILD)/meq_top/views/meq_top.chains.txt $(call ir_maps,meq_top) \
+  $(BUILD)/meq_top/views/meq_top_spares.tsv
 
 # CONSTRAINTS
 # The hand-off SDCs are plain SDC, written from the project's constraints on the routed
@@ -128,7 +130,7 @@ one_extraction = for corner in $(filter-out SS,$(HANDOFF_CORNERS)); do \
 	    exit 1; }; \
 	done
 
-handoff_views = $(1).gds $(1).lef $(1).v $(1).chains.txt $(1).pins.txt \
+handoff_views = $(1).gds $(1).lef $(1).v $(1).chains.txt $(1).pins.txt $(1)_spares.tsv \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
 
 $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(BUILD)/%/views.stamp $(BUILD)/%/pins.stamp

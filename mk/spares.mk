@@ -36,3 +36,25 @@ check-spares-bad:
 	  echo "$(SPARE_CASE) no longer changes $(BUILD)/meq_antenna/final.def"; exit 1; fi
 	@$(call spare_check,meq_antenna,$(SPARE_CASE_OUT)/final.def,$(BUILD)/meq_antenna/7_dplace.def) \
 	  > $(SPARE_CASE_OUT)/check.log 2>&1; status=$$?; $(call expect_failure,$(SPARE_CASE_OUT)/check.log,$(SPARE_CASE))
+
+# SPARE TABLES
+# Every spare cell of a level with its group and place in the routed DEF, written beside the
+# level's views for the hand-off. The table is written whatever the check finds, since a
+# hand-off can go out from a layout that misses a target, and the check's tally is shown
+# with it.
+SPARE_TABLE_meq_antenna ?= $(BUILD)/meq_antenna/views/meq_antenna_spares.tsv
+SPARE_TABLE_meq_top ?= $(TOP_OUT)/views/meq_top_spares.tsv
+
+# $(1) level, $(2) level's build folder, $(3) table
+spare_table = $(call spare_check,$(1),$(2)/final.def,$(2)/7_dplace.def,--table $(3)) > $(2)/spare_table.log 2>&1; \
+	test -s $(3) || { tail -3 $(2)/spare_table.log; echo "$(1): no spare table"; exit 1; }; \
+	echo "$(1): wrote $(3), spare check $$(tail -1 $(2)/spare_table.log)"
+
+.PHONY: spare-tables
+spare-tables: $(SPARE_TABLE_meq_antenna) $(SPARE_TABLE_meq_top)
+
+$(SPARE_TABLE_meq_antenna): $(BUILD)/meq_antenna/views.stamp FORCE
+	@$(call spare_table,meq_antenna,$(BUILD)/meq_antenna,$@)
+
+$(SPARE_TABLE_meq_top): $(BUILD)/meq_top/views.stamp FORCE
+	@$(call spare_table,meq_top,$(TOP_OUT),$@)
