@@ -288,6 +288,10 @@ partition's netlist and SPEF, since the top's netlist instantiates
      - Every signal port with its edge, its place along the edge, direction,
        layer and the centre of its shape. A partition placed MY shows its east
        ports on the west and reverses its north and south orders.
+   * - ``LEVEL_spares.tsv``
+     - ``spare-tables``
+     - the routed DEF, by checks/spare_check.py
+     - Every spare cell with its group and place (Spare cells, below).
 
 Constraints
 ~~~~~~~~~~~
@@ -497,3 +501,43 @@ in magenta, and the worst instance of each rail is marked.
   with each SRAM at 0.2 mW, solved by our own shift check.
 * At the top each partition is drawn in the colour of the drop at its own
   supply pins. The partition's own drop adds to it.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells in their base layers, so that a
+fix after the base layers are fixed can be made in metal alone. The groups,
+their cells, ties and grid are described in the design plan (Spare cells).
+The partition holds 24 groups and the top 27, each of 13 cells. Spares are
+physical cells like fill: they serve no function, stand off the clock trees
+and the scan chains, and are fixed in place from detailed placement on.
+
+A change comes as an RTL patch. Its logic is mapped onto the spares nearest
+the cells that it joins, and only the changed nets are routed again. A spare
+flop that is used joins the nearest chain of its level on that chain's
+phase, so the chain definition grows by that flop. ``make check-spares``
+holds every group to its mix, to the 15 um reach and to its fixed places.
+
+The neighbours see no change from a change in spares. A partition keeps its
+abstract, pins and outline, so the top places and routes it as before, and
+the top keeps the abstract, pins and outline that the chip places. The
+changed level's GDS, netlist, SPEF, Liberty views, spare table and, where a
+spare flop joins a chain, its chain definition are handed off again.
+
+The spare table (``LEVEL_spares.tsv``) has one line for each spare cell
+after a header line, sorted by name, with tab-separated columns:
+
+======================  =====================================================
+column                  content
+======================  =====================================================
+``instance``            cell name, ``spare_g`` with the group number and the
+                        cell's use (``spare_g07_nand1``)
+``cell``                the cell's master (``NAND2xp5_ASAP7_75t_R``)
+``group``               the group (``spare_g07``)
+``x_um``, ``y_um``      the lower left corner of the cell's placement in the
+                        routed DEF, in um from the level's origin
+======================  =====================================================
+
+The partition's table gives its cells in the partition's own coordinates.
+At the top they stand under each instance, mirrored about the partition's
+vertical axis in ``u_ant2`` and ``u_ant3``.
