@@ -71,9 +71,21 @@ set supply [sta::OperatingConditions_voltage [[lindex [get_libs *] 0] default_op
 set memory_cells [lmap inst [get_cells *] {
   expr {[get_property $inst ref_name] in $macro_masters ? $inst : [continue]}
 }]
-set sources [lmap inst [all_registers -edge_triggered] {
-  expr {[get_property $inst ref_name] in $macro_masters ? [continue] : $inst}
-}]
+
+# Spare flops have their clocks tied low and never toggle, so they are counted apart.
+set spare_flops 0
+set sources {}
+foreach inst [all_registers -edge_triggered] {
+  if {[get_property $inst ref_name] in $macro_masters} {
+    continue
+  }
+  if {[string match spare_* [get_name $inst]]} {
+    incr spare_flops
+  } else {
+    lappend sources $inst
+  }
+}
+puts "NOTE  $design: $spare_flops spare flops counted apart, held still"
 if {$role eq "top"} {
   lappend sources {*}[get_cells -filter "ref_name==$partition_master" *]
 }
