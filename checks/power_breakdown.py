@@ -19,7 +19,7 @@ FREE_RUNNING = ("DFF_P", "DFFE_PP")    # no reset, so no control state
 MEMORY_ENABLES = {"clk": "ce_in", "rclk": "ren_in", "wclk": "wen_in"}
 CLASSES = ["flops", "clock gates", "clock tree", "memories", "partitions",
            "repeaters and buffers", "hold buffers", "arithmetic",
-           "other combinational", "fill and taps"]
+           "other combinational", "spares", "fill and taps"]
 
 
 def fail(message):
@@ -247,7 +247,9 @@ class Level:
         for instance, record in self.instances.items():
             cell = record["cell"]
             base = base_cell(cell)
-            if cell in self.memory_cells:
+            if instance.startswith("spare_"):
+                kind = "spares"
+            elif cell in self.memory_cells:
                 kind = "memories"
             elif cell in macros:
                 kind = "partitions"
@@ -278,6 +280,8 @@ class Level:
                 continue
             if kind == "clock tree":
                 self.unit[instance] = "clock tree"
+            elif kind == "spares":
+                self.unit[instance] = "spare cells"
             elif kind == "partitions":
                 self.unit[instance] = "partitions"
                 frontier.append(instance)
