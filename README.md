@@ -83,8 +83,8 @@ sign-off command whole at each level and then the project's own checks on
 the routed design: the chain definitions, the scan shift and capture
 simulations on the routed netlists, flat timing across the hierarchy, the
 clock figures at the flops, the shift IR drop, the shift supply current,
-the floorplan, cell mix and chain balance checks, the check that the top's
-sign-off feed points equal its bump table, and the four-state reset
+the floorplan, cell mix, chain balance and spare placement checks, the
+check that the top's sign-off feed points equal its bump table, and the four-state reset
 simulation, each with its bad case, and the hand-off SDC reader's bad case
 (the shift current's bad case runs on
 its own, `make shift-current-bad`, for its 19 minutes). It runs outside CI,
@@ -95,6 +95,8 @@ with plain SDC read back without the sign-off command's helper;
 doc/integration.rst, Hand-off views), `make antenna-views`
 and `make top-views`, `make chain-definitions`, `make check-flat-timing`,
 `make check-clocks`, `make check-shift-ir`, `make check-capture`,
+`make check-spares`, `make spare-tables` (each level's spare cells for the
+hand-off),
 `make shift-current`, `make check-mutant-proofs` (the proofs of the two
 surviving mutants, which end without an answer), `make ir-pictures`,
 `make pictures`.
