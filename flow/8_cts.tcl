@@ -2,8 +2,20 @@ source $::env(FLOW_ROOT)/flow/common.tcl
 source $::env(FLOW_ROOT)/flow/closing.tcl
 read_corner_views
 # The top is read from its DEF, so that the partitions take their routed abstract.
+# A DEF carries no dont_touch, so the spare gates and tie nets get it again: without it the
+# repair below gave 21 inputs of every group a tie cell of its own.
 if {$role eq "top"} {
   read_def $out/7_dplace.def
+  foreach inst [[block] getInsts] {
+    if {[is_spare $inst] && ![is_register $inst]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [[block] getNets] {
+    if {[string match spare_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
 } else {
   read_db $out/7_dplace.odb
 }

@@ -28,7 +28,7 @@ set row_height [um [[[lindex [[block] getRows] 0] getSite] getHeight]]
 
 set blocked {}
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $macro_masters} {
     set box [$inst getBBox]
     set margin [expr {$memory_halo + $spare_macro_clearance}]
     lappend blocked [list [expr {[um [$box xMin]] - $margin}] [expr {[um [$box yMin]] - $margin}] \
@@ -64,12 +64,27 @@ while {$merged} {
 }
 
 proc spare_point {x y blocked} {
+  global spare_row_width
   foreach box $blocked {
     lassign $box west south east north
     if {$x > $west && $x < $east && $y > $south && $y < $north} {
       set moves [list [list [expr {$x - $west}] $west $y] [list [expr {$east - $x}] $east $y] \
         [list [expr {$y - $south}] $x $south] [list [expr {$north - $y}] $x $north]]
       lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+
+      # In a narrow gap between two memories the group stands in the middle, off the
+      # pin column of either.
+      foreach other $blocked {
+        lassign $other other_west other_south other_east other_north
+        if {$other_south >= $north || $other_north <= $south} {
+          continue
+        }
+        if {$x == $west && $other_east <= $west && $west - $other_east < $spare_row_width * 2} {
+          set x [expr {($west + $other_east) / 2.0}]
+        } elseif {$x == $east && $other_west >= $east && $other_west - $east < $spare_row_width * 2} {
+          set x [expr {($east + $other_west) / 2.0}]
+        }
+      }
     }
   }
   return [list $x $y]
