@@ -319,20 +319,22 @@ picture = FLOW_ROOT=$(CURDIR) FLOW_LEVEL=$(1) FLOW_OUT=$(CURDIR)/$(BUILD)/$(1) F
 	FLOW_PICTURE_FILE=$(abspath $(3)) $(if $(4),FLOW_PICTURE_PIXELS=$(4)) \
 	FLOW_VIEW_LEFS="$(VIEW_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -threads $(THREADS) -no_splash -no_init -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
-	&& test -s $(3) && echo "wrote $(3)" \
+	&& test -s $(3) && python3 flow/mark_spares.py --def $(BUILD)/$(1)/$(2).def --picture $(3) \
+	&& echo "wrote $(3)" \
 	|| { tail $(BUILD)/$(1)/picture.log; echo "no picture of $(1)"; exit 1; }
 
 pictures: top-place
 	@$(call picture,meq_antenna,7_dplace,$(BUILD)/meq_antenna/meq_antenna.png)
 	@$(call picture,meq_top,7_dplace,$(BUILD)/meq_top/meq_top.png)
 
-# The README's picture of the routed partition, small enough to commit.
-doc/images/meq_antenna_routed.png: antenna-route flow/picture.tcl
+# The README's picture of the routed partition, small enough to commit, with a frame around
+# each spare group.
+doc/images/meq_antenna_routed.png: antenna-route flow/picture.tcl flow/mark_spares.py
 	@mkdir -p $(dir $@)
 	@$(call picture,meq_antenna,final,$@,500)
 
 # The README's picture of the routed top, its partitions drawn as their abstracts.
-doc/images/meq_top_routed.png: top-route flow/picture.tcl
+doc/images/meq_top_routed.png: top-route flow/picture.tcl flow/mark_spares.py
 	@mkdir -p $(dir $@)
 	@$(call picture,meq_top,final,$@,1000)
 

@@ -22,5 +22,6 @@ if {[info exists ::env(FLOW_PICTURE_FILE)]} {
 }
 set die [[block] getDieArea]
 set width [um [$die dx]]
-save_image -resolution [expr {$width / double($pixels)}] \
+save_image -area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] \
+  -resolution [expr {$width / double($pixels)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $file
