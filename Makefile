@@ -146,7 +146,7 @@ antenna-route: $(BUILD)/meq_antenna/12_eco.stamp
 antenna-views: $(BUILD)/meq_antenna/views.stamp
 top-route: $(BUILD)/meq_top/12_eco.stamp
 top-views: $(BUILD)/meq_top/views.stamp
-layout: antenna-views top-views
+layout: antenna-views top-views eco
 
 # EQUIVALENCE
 # The last netlist of the partition flow, scan held off, against the RTL.
