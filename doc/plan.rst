@@ -772,6 +772,35 @@ cells, their places and the fill stay those of the base layers.
 - Once a change uses a spare, it serves the function and counts in the
   size, SLVT and hold-buffer figures like any other cell.
 
+``make eco`` carries out each patch in ``eco/`` in this way on the routed
+partition (``12_eco``), and leaves the partition's own build untouched:
+
+- The patched copy of the RTL is synthesized with the partition's script and
+  settings. Its netlist is the reference of the change's equivalence check.
+- A register has changed when its next state differs from that of the
+  partition's first synthesis on 4,096 random states and inputs, or, where
+  it now reads other inputs, over a full truth table of up to 20 inputs
+  (beyond that it is taken as changed). A change that reads the same inputs
+  and shows in fewer than about one pattern in 4,096 is missed, and the
+  equivalence check of the change then fails. A register that is new in the
+  patched netlist is always wired in.
+- Each changed cone is cut at register outputs, ports and routed nets whose
+  function it repeats. A cut at a routed net is taken only when a full truth
+  table over at most 16 inputs proves it equal. The rest is mapped by ABC
+  onto NAND2, NOR2, inverter, AOI22, OAI22 and XOR2 gates, by depth.
+- Each gate takes the free spare of its kind in the group nearest the
+  logic that it joins. A NAND or NOR gate with joined inputs stands in for
+  an inverter where a group has none left.
+- The touched nets are routed again by the incremental global router and
+  the detailed router. Fill stays in place.
+
+The change's DEF, GDS, SPEF, chain definition and views are written to
+``build/meq_antenna/eco/NAME/``, with the spare cells used, the nets routed
+again and the worst slacks of each mode and corner in ``eco.figures``. The
+stage stops on a changed output port, a changed register that is not a plain
+D flop in the new netlist, and a gate that no spare covers. It does not see
+a register that only changes clock, and it adds no hold buffer.
+
 Power
 -----
 
