@@ -152,12 +152,12 @@ foreach target $eco_targets {
     error "$name is a changed output; only registers are wired from spares"
   }
   set members [cone_members $source]
-  set register_places [lmap member $members {expr {[dict exists $places $member] ? [dict get $places $member] : [continue]}}]
+  set cone_places [lmap member $members {expr {[dict exists $places $member] ? [dict get $places $member] : [continue]}}]
   set register [[block] findInst $name]
   if {$register ne "NULL"} {
-    lappend register_places [$register getLocation]
+    lappend cone_places [$register getLocation]
   }
-  set anchor [mean_place $register_places]
+  set anchor [mean_place $cone_places]
   foreach member $members {
     dict lappend anchors $member $anchor
   }
