@@ -757,16 +757,18 @@ cells, their places and the fill stay those of the base layers.
 - A gate is taken off its tie nets and wired in place. A gate left over
   keeps its ties.
 - A spare flop's clock pin moves from ``TIELO`` to the nearest leaf net of
-  the core tree whose buffer is not behind a clock gate, so it is clocked in
-  every cycle with the registers around it. Three quarters of a partition's
-  flops sit behind gates, so the nearest leaf is often gated and is then
-  passed over. A fix in the ring domain takes a ring leaf instead.
+  the tree that clocks the new register (the core tree for a core register,
+  the ring tree for a ring register), driven by the leaf buffer nearest the
+  group, so it is clocked with the registers around it. The leaf must not
+  lie behind a clock gate, since three quarters of a partition's flops do
+  and a flop there loads only with that gate's enable. The stage does not
+  check this yet, so each change is read for it.
 - Its scan enable joins ``scan_en``, and it is stitched into the nearest
   chain of its level, on that chain's phase (the partition's phase in a
   partition, phase 0 at the top), between two consecutive flops of its own
-  leaf where the chain has them, so that no new link crosses between leaves.
-  The flop's QN inverts like every other stage, and the chain definition
-  file grows by that flop.
+  tree where one link allows it, because a link into the other domain is
+  timed as a crossing in the functional mode. The flop's QN inverts like
+  every other stage, and the chain definition file grows by that flop.
 - Hold at a new flop is met with the group's buffer or spare inverter pairs
   where the router's delay is not enough.
 - Once a change uses a spare, it serves the function and counts in the
