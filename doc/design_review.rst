@@ -693,7 +693,7 @@ outline that the plan does not give, the routed layouts of 1.3 decide it.
        top) would use most of the top's spare flops, with one flop and one
        XOR in each group.
      - high
-     - The top's centre column groups hold two flops and two XORs (48 spare
+     - The top's centre column groups hold two flops and two XORs (51 spare
        flops at the top). A change larger than that is a base-layer change,
        as in 1.1.
      - placement check (spare count by cell)
@@ -702,9 +702,10 @@ outline that the plan does not give, the routed layouts of 1.3 decide it.
        estimated at 15.4 to 17.6 um in the centre column and 15.35 um below
        the partition's memory pair, on assumed outlines.
      - medium
-     - Not met on the real outlines: the placement check measures every
-       routed layout, and the 1.3 layouts read 13.1 um (partition) and 13.9
-       um (top).
+     - Not met in the partition (13.0 um on the routed layout). At the top
+       the 4 x 4 grid read 15.3 um at a routed cell below the last register
+       file, so the column takes a fifth grid row. The placement check
+       measures every routed layout (runs/, record 21).
      - placement check (``make check-spares``)
    * - SP4
      - The move rule took a point off one memory of the back-to-back pair
@@ -761,7 +762,7 @@ outline that the plan does not give, the routed layouts of 1.3 decide it.
        ``spare_*`` flops apart by name.
      - placement check; chain definition and floorplan checks
    * - SP0
-     - Held: 312 and 383 cells (1.2% and 1.4% of each level), 0.4 points of
+     - Held: 312 and 443 cells (1.2% and 1.7% of each level), 0.4 points of
        utilization, static outputs of every tied gate, one added flop
        lengthening a chain by 0.2%, the chain's level and phase, and the
        routing layers of a change.

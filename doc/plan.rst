@@ -703,7 +703,7 @@ that a point never moves onto the next memory.
 level       area                                       grid    groups  worst
 ==========  =========================================  ======  ======  =========
 partition   core, 98.496 x 81.0 um                     6 x 4   24      13.0 um
-top         centre column, x 205.632-274.368,          4 x 4   16
+top         centre column, x 205.632-274.368,          4 x 5   20
             y 12.96-93.96
 top         corridor rows between the channel          11 x 1  11      13.7 um
             mouths, x 113.136-366.864, y 0-12.96                       (both)
@@ -711,10 +711,13 @@ top         corridor rows between the channel          11 x 1  11      13.7 um
 
 The worst distance is that of the 1.2 placement to the grid points. A 5 x 4
 grid in the partition reaches 14.1 um and 10 groups along the corridor
-14.2 um, too close to 15 um once the groups are made legal. The spares are
-312 cells in a partition (1.2% of its 26,843) and 383 at the top (1.4% of
-26,645). The placement check measures the worst distance again on each
-routed layout, to the centre of each group's cells.
+14.2 um, too close to 15 um once the groups are made legal. In the centre
+column, a 4 x 4 grid put two of its rows among the register files, whose
+groups move into the gaps between them, and a routed cell below the last
+file stood 15.3 um from a group. The fifth row puts a grid row just below
+the files. The spares are 312 cells in a partition (1.2% of its 26,843) and
+443 at the top (1.7% of 26,645). The placement check measures the worst
+distance again on each routed layout, to the centre of each group's cells.
 
 The top leaves out by name the rows that hold only port buffers: the west
 port strip (x below 12 um in the corridor), the edge margins beside the end

@@ -93,12 +93,12 @@ set place_density 0.60
 set place_routability 1             ;# the corridor's mouth at the centre column congests
 
 # SPARE CELLS
-# Groups on a grid of 4 x 4 over the centre column and a row of 11 along the corridor
+# Groups on a grid of 4 x 5 over the centre column and a row of 11 along the corridor
 # between the channel mouths, each area {west south east north columns rows}. The west
 # port strip, the edge margins and the rows above the partitions hold only port buffers
 # and take no group (plan, Spare cells).
 set spare_areas {
-  column   {205.632 12.96 274.368 93.96 4 4}
+  column   {205.632 12.96 274.368 93.96 4 5}
   corridor {113.136 0.0 366.864 12.96 11 1}
 }
 # The column's groups hold most of the top's control and status logic, so each takes a
