@@ -36,3 +36,8 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 18-clock-gating-and-release-1.2,2026-12-22,meq_top,sign-off (make signoff at 5412138),+31.9,0,+10.2,0,0,3913.5,26645,5453,SIGNOFF PASS; power 75.27 mW and own logic 6.39 mW; ir 0.82% VDD and 0.88% VSS against 1.6%
 20-power-in-the-tracking-window,2026-12-22,meq_antenna,sign-off of the 1.2 layouts with power in the tracking window (e18a7be),+16.6,0,+9.1,0,0,3551.8,26843,3230,SIGNOFF FAIL on the 1.2 logic goal and record only; power 15.28 mW and logic 9.29 mW from 8281.7 to 28349.5 ns; ir 0.21%
 20-power-in-the-tracking-window,2026-12-22,meq_top,sign-off of the 1.2 layouts with power in the tracking window (e18a7be),+31.9,0,+10.2,0,0,3913.5,26645,5453,SIGNOFF FAIL on levels and the 1.2 logic goal and record only; power 89.04 mW and own logic 7.75 mW; ir 0.93% VDD and 1.02% VSS against 1.6%
+21-spares-metal-eco-and-release-1.3,2026-12-22,meq_top,global route with the first spare grid (flow before 4e8940c),,,,1,,,,,one gcell over by one track at x 247 y 84 beside a register file's pin column; stopped before detailed route
+21-spares-metal-eco-and-release-1.3,2026-12-22,meq_antenna,trial metal-only change: sticky freeze bit (scratch copy; signoff --only),+26.8,0,+9.1,0,0,,,,5 spares used; 13 nets rerouted; frozen with base_layers passed; SIGNOFF PARTIAL 13 passed
+21-spares-metal-eco-and-release-1.3,2026-12-22,meq_antenna,trial metal-only change: ring read-back bit (scratch copy; signoff --only),-128.8,,+8.2,0,0,,,,9 spares used; 24 nets rerouted; frozen passed; setup in capture at SS missed
+21-spares-metal-eco-and-release-1.3,2026-12-22,meq_antenna,sign-off (make signoff at 51ccb63),+28.0,0,+9.1,0,0,3554.1,26868,3230,SIGNOFF PASS; power 15.25 mW and logic 9.27 mW in the tracking window; 312 spare cells
+21-spares-metal-eco-and-release-1.3,2026-12-22,meq_top,sign-off (make signoff at 51ccb63),+38.1,0,+10.9,0,0,3789.8,25531,5453,SIGNOFF PASS; power 88.50 mW and own logic 7.30 mW in the tracking window; ir 0.92% VDD and 1.01% VSS against 1.6%; 443 spare cells

@@ -2,35 +2,37 @@ name,figure,value
 meq_antenna,bench_sustained_from_ns,6677.5
 meq_antenna,bench_sustained_to_ns,28349.5
 meq_antenna,bench_symbol_cycles,2
-meq_antenna,cell_area_um2,3551.79
+meq_antenna,bench_tracking_from_ns,8281.7
+meq_antenna,cell_area_um2,3582.79
 meq_antenna,core_area_um2,7978.18
 meq_antenna,die_area_um2,7978.18
 meq_antenna,excepted_endpoints,42
 meq_antenna,exceptions,17
-meq_antenna,hold_slack_ns,0.009067
-meq_antenna,logic_power_mw,7.41421
+meq_antenna,hold_slack_ns,0.009134
+meq_antenna,logic_power_mw,9.26525
 meq_antenna,max_delays_ns,1
 meq_antenna,period_ns,1
-meq_antenna,power_mw,12.753
-meq_antenna,setup_slack_ns,0.016598
+meq_antenna,power_mw,15.2528
+meq_antenna,setup_slack_ns,0.028044
 meq_antenna,synth_cells,23988
 meq_antenna,timed_endpoints,20136
-meq_antenna,wire_length_um,143297
+meq_antenna,wire_length_um,143679
 meq_top,bench_status_clear_ring_cycles,6
 meq_top,bench_sustained_from_ns,6677.5
 meq_top,bench_sustained_to_ns,28349.5
 meq_top,bench_symbol_cycles,2
-meq_top,cell_area_um2,3913.49
+meq_top,bench_tracking_from_ns,8281.7
+meq_top,cell_area_um2,3836.77
 meq_top,core_area_um2,46003.4
 meq_top,die_area_um2,46080
-meq_top,excepted_endpoints,4476
+meq_top,excepted_endpoints,4548
 meq_top,exceptions,38
-meq_top,hold_slack_ns,0.010168
-meq_top,logic_power_mw,6.39317
+meq_top,hold_slack_ns,0.010858
+meq_top,logic_power_mw,7.30086
 meq_top,max_delays_ns,3
 meq_top,period_ns,1
-meq_top,power_mw,75.2676
-meq_top,setup_slack_ns,0.031943
-meq_top,synth_cells,17493
+meq_top,power_mw,88.4964
+meq_top,setup_slack_ns,0.03813
+meq_top,synth_cells,17383
 meq_top,timed_endpoints,36393
-meq_top,wire_length_um,288199
+meq_top,wire_length_um,280245
