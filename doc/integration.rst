@@ -509,9 +509,9 @@ Both levels carry groups of spare cells in their base layers, so that a
 fix after the base layers are fixed can be made in metal alone. The groups,
 their cells, ties and grid are described in the design plan (Spare cells).
 The partition holds 24 groups of 13 cells and the top 31, of which the 20
-in the centre column hold 15. Spares are
-physical cells like fill: they serve no function, stand off the clock trees
-and the scan chains, and are fixed in place from detailed placement on.
+in the centre column hold 15. Spares are physical cells like fill: they
+serve no function, stand off the clock trees and the scan chains, and are
+fixed in place from detailed placement on.
 
 A change comes as an RTL patch. Its logic is mapped onto the spares nearest
 the cells that it joins, and only the changed nets are routed again. A spare

@@ -1,10 +1,104 @@
 Devonport-MEQ releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 is not made yet. Its build carries spare cell groups in the
+base layers of both levels and a stage that makes an RTL change in metal
+only from them, with the same function, ports, pins, pin order, outline and
+scan chains as 1.2 (runs/, record 21). ``make signoff`` at commit 51ccb63
+built both levels from a checkout whose build folder began empty, and the
+sign-off command passed at both levels, but the shift supply current's
+10 ps peak is 27% above that of 1.2, against the 5% that the release holds.
+The notes below describe that build.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare groups: 24 in a partition (312 cells) and 31 at the top (443
+  cells), each with a scan flop, two NAND2, two NOR2, two inverters, an
+  AOI22, an OAI22, an XOR2, a buffer and its own tie cells (the top's centre
+  column groups a second flop and XOR). They are inserted at detailed
+  placement, held in place, off the trees and chains, and no standard cell
+  of the logic areas stands more than 13.0 um from a group.
+- ``make eco`` carries out each patch in eco/ on the routed partition from
+  the spares, reroutes only the changed nets and writes the changed views.
+  With no patch it does nothing.
+- Functional power and IR are taken in the LMS tracking window of the
+  workload run (``tracking_from_ns`` to ``sustained_to_ns``), which the
+  workload now prints.
+- The shift current and shift IR checks run with random words in the
+  memories, and the shift current check fails on any unknown net.
+- A partition testbench checks ``partial_data`` in every cycle, between
+  slots and after core resets, as an extra bench of the partition's
+  sign-off. The interface specification now states ``partial_data`` after a
+  core reset of one to three cycles and the partition's read latencies.
+- The own placement check of the spares, a spare table in each level's
+  hand-off, and spare groups framed in the layout pictures.
+
+Signed off
+~~~~~~~~~~
+
+=============================  =====================  =======================
+figure                         ``meq_antenna``        ``meq_top``
+=============================  =====================  =======================
+verdict                        SIGNOFF PASS, 28       SIGNOFF PASS, 29
+                               checks                 checks
+power, tracking window         15.25 mW (goal 15.58)  88.50 mW (goal 90.82)
+logic power, tracking window   9.27 mW (goal 9.66)    7.30 mW (goal 8.05)
+setup slack at SS              +28.0 ps (capture)     +38.1 ps (func)
+hold slack (least corner)      +9.1 ps (FF)           +10.9 ps (FF)
+static IR drop, functional     0.22% (limit 0.8%)     1.01% (limit 1.6%)
+cells, routed                  26,868 and 312 spares  25,531 and 443 spares
+frozen against 1.1             ports, pins, pin       ports, pins, pin
+                               order, outline equal   order, outline equal
+=============================  =====================  =======================
+
+Its release runs (``signoff run --release``), on the build of that run,
+gave::
+
+    SIGNOFF PASS meq_antenna: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS meq_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+At ``--release`` the partition's extra bench does not count, so mutant 26
+survives there, within the bars (survivors 26 and 93 at the partition, 16
+at the top).
+
+The design is not signed off as a whole, because the chain balance target
+is still missed, and the project's own chain balance check fails on it.
+Every other own check in ``make signoff`` passes.
+
+Open items
+~~~~~~~~~~
+
+- Shift supply current: 192.2 mA in a 10 ps bin at the top's falling
+  phase-0 clock edge, against 151.1 mA in 1.2 measured the same way (bar
+  +5%). The 100 ps figure and the mean hold. Not yet broken down by cell.
+- Scan chain balance: 538 to 1,364 flops, 60.6% apart against 10%. Not
+  chased further.
+- Mutant proofs: the top's mutant 14 of 1.0 (16 in the draws of 1.2 and
+  1.3) and partition mutant 93 were not decided (runs/, record 14).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Partition mutant 26 is killed by the partition testbench, which the
+  sign-off does not count at a release, so it survives within the bars at
+  ``--release``.
+- The metal-only stage maps without regard to timing: a trial change fed
+  from the ring inputs missed setup in capture mode by 129 ps. It does not
+  check that a spare flop's leaf is free of clock gates, and it adds no hold
+  buffers.
+- The core clock skew at FF rose to 50.7 ps (35.6 ps in 1.2), against 100
+  ps; the cause was not traced.
+- The power figures come from a workload run without cell delays, and the
+  memories' power is their Liberty figures and the requirements' additions.
+
 Release 1.2
 -----------
 
-Devonport-MEQ 1.2, tagged v1.2, draws 12.75 mW per partition and 75.27 mW
+Devonport-MEQ 1.2, tagged v1.2 at commit 7635a43, draws 12.75 mW per partition and 75.27 mW
 for the whole block in the functional workload, against 18.27 and 112.87 mW
 in 1.1, with the same function, ports, pins, outline and scan chains
 (runs/, record 18). ``make signoff`` at commit 5412138 built both levels

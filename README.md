@@ -11,49 +11,57 @@ between the front end and the decoder.
 
 ![Routed top: the four partitions drawn as their abstracts, the centre column and the corridor](doc/images/meq_top_routed.png)
 
-Release 1.2 cuts the functional power by 30% in the partition and 33% for
-the whole block, with the same function, ports, pins, outline and scan
-chains: the datapath stages
-and the memory clocks are gated (doc/plan.rst, Clock gating and memory
-clocks; runs/, record 18). It is built by the full flow from rtl/, which now
-holds the change of 1.1.
+Release 1.3 puts spare cell groups into the base layers of both levels, for
+a change made in metal only after the base layers are fixed, with a stage
+that carries out such a change from an RTL patch in eco/ (doc/plan.rst,
+Spare cells). Functional power and IR are now taken in the LMS tracking
+window of the workload, and the shift checks run with random words in the
+memories. Function, ports, pins, pin order, outline and the 28 scan chains
+are those of 1.2.
 
 The sign-off command gives SIGNOFF PASS at the partition and at the top of
-1.2, with its power goals, but the design is not signed off: the scan chain
-balance target is missed, and the project's own check of it fails (see
+1.3, with its power goals, but the design is not signed off: the scan chain
+balance target is missed, and the project's own check of it fails. Release
+1.3 is not made yet either, because the shift supply current's 10 ps peak
+rose 27% above that of 1.2, against the 5% that the release holds (see
 Status below).
 
 ## Targets and results
 
-The figures are from `make signoff` at commit 5412138 in a clone whose build
-folder began empty (runs/, record 18): the sign-off command's whole runs at
+The figures are from `make signoff` at commit 51ccb63 in a clone whose build
+folder began empty (runs/, record 21): the sign-off command's whole runs at
 the partition and at the top, and the project's own checks on the same
-layouts. Clock figures are given at SS and FF. The 1.1 figures in brackets
-are from record 16.
+layouts. Clock figures are given at SS and FF. Functional power is taken in
+the LMS tracking window of the workload run, from `tracking_from_ns`
+(8,281.7 ns, the first block after acquisition) to `sustained_to_ns`
+(28,349.5 ns); the figures of 1.2 in that window are from record 20.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +16.6 ps at SS (capture); top: +31.9 ps at SS (func); SIGNOFF PASS at both levels | 18 |
-| functional power | (release 1.2 goals: partition at most 15.5 mW and 8.65 mW of logic, top at most 95.9 mW and 6.9 mW of its own logic) | partition 12.75 mW, logic 7.41 mW (1.1: 18.27 and 9.61); top with its partitions 75.27 mW, own logic 6.39 mW (1.1: 112.87 and 7.66); by class in the power table below | 18 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +28.0 ps at SS (capture); top: +38.1 ps at SS (func); SIGNOFF PASS at both levels | 21 |
+| functional power, LMS tracking window | (release 1.3 goals: at most 2% above 1.2 in the window, and the logic at most 4% above) | partition 15.25 mW, logic 9.27 mW (1.2 in the window: 15.28 and 9.29; goals 15.58 and 9.66); top with its partitions 88.50 mW, own logic 7.30 mW (1.2: 89.04 and 7.75; goals 90.82 and 8.05) | 21, 20 |
+| functional power, whole workload run (1.1 to 1.2) | (release 1.2 goals) | 1.2: partition 12.75 mW, logic 7.41 mW (1.1: 18.27 and 9.61); top 75.27 mW, own logic 6.39 mW (1.1: 112.87 and 7.66); by class in the power table below | 18 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
 | STATUS clear | a read 12 ring cycles after the write shows the bits cleared | first read showing the clear at most 6 ring cycles after the write (`FIGURE status_clear_ring_cycles`) | bench, 4 runs |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.2 holds setup at +15 ps) | partition: setup +21.4 (func), +16.6 (capture), +2,122 (shift) ps at SS, hold +9.1 ps (FF); top: setup +31.9, +32.0, +106.7 ps at SS, hold +10.2 ps (FF); flat across the hierarchy (own script): least setup +28.4 ps (capture, SS), least hold +9.0 ps (FF) | 18 |
-| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 18 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | partition: functional 0.19% VDD and 0.20% VSS (12.8 mW), shift 0.15% of 1.0% at 1.25 x; top: functional 0.82% VDD and 0.88% VSS at 75.3 mW (1.1: 1.35% and 1.43%), with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift 0.36% of 2.0% at 1.25 x, and at most 0.50% of 3% with a partition's own drop added to the drop at its pins (shift: record 19); 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 18, 19 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 64.5 ps at SS and 35.6 ps at FF in functional mode, and 76.7 ps at SS and 43.7 ps at FF in capture mode, where `core_clk` clocks every flop (1.1: 53.7, 31.1, 68.5, 33.2); phases 41.4-51.2 ps at SS and 22.3-30.1 ps at FF; offsets 984.7-1,004.1 ps at SS and 993.4-1,006.9 ps at FF | 18 |
-| hold buffers | under 8% of cell area | partition 1.7%; top 5.5%; whole design 2.5% | 18 |
-| SLVT cells | at most 32% | partition 13.2%; top 17.5%; whole design 14.0% | 18 |
-| scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,363-1,364 (60.6% apart): missed | 18 |
-| shift supply current | (for the modem's supply budget; release 1.2 holds it within 5% of 1.1) | peak 151.1 mA in a 10 ps bin at the top's falling shift clock edge (2.82 ns after phase 0 rises), 99.0 mA over 100 ps, mean 28.9 mA at TT (0.7 V) with random words in the memories (1.1: 151.2, 96.6 and 28.5 mA, memories unknown); routed netlists, own simulation, `make shift-current` | 19 |
-| ports, pins, outline | equal to 1.1 (release 1.2) | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 18 |
-| partition utilization | 52% | 52.2% placed, 53.8% routed with the tree and hold buffers; outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 18 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.3 holds setup at +15 ps) | partition: setup +29.2 (func), +28.0 (capture), +2,135 (shift) ps at SS, hold +9.1 ps (FF); top: setup +38.1, +38.7, +158.5 ps at SS, hold +10.9 ps (FF); flat across the hierarchy (own script): least setup +35.5 ps (func and capture, SS), least hold +9.5 ps (FF) | 21 |
+| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 21 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | functional, in the tracking window: partition 0.22% VDD and 0.22% VSS (15.25 mW); top 0.92% VDD and 1.01% VSS at 88.5 mW, with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift, with random words in the memories: partition 0.16% of 1.0% at 1.25 x; top 0.35% VDD and 0.34% VSS of 2.0% at 1.25 x, and at most 0.51% of 3% with a partition's own drop added to the drop at its pins (1.2 re-measured the same way: 0.36%, 0.35% and 0.50%, record 19); 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 21 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 65.4 ps at SS and 50.7 ps at FF in functional and in capture mode; phases 40.0-55.0 ps at SS and 26.0-34.4 ps at FF; offsets 986.8-1,002.4 ps at SS and 994.1-1,006.3 ps at FF | 21 |
+| hold buffers | under 8% of cell area | partition 1.6%; top 4.2%; whole design 2.1% (spares counted apart) | 21 |
+| SLVT cells | at most 32% | partition 15.2%; top 11.6%; whole design 14.5% (spares counted apart) | 21 |
+| scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,363-1,364 (60.6% apart): missed; the spare flops stay off the chains | 21 |
+| shift supply current | (for the modem's supply budget; release 1.3 holds it within 5% of 1.2 re-measured) | peak 192.2 mA in a 10 ps bin at the top's falling shift clock edge (2.80 ns after phase 0 rises), 98.2 mA over 100 ps, mean 28.6 mA at TT (0.7 V), with random words in the memories and no unknown net; against 1.2 re-measured the same way, 151.1, 99.0 and 28.9 mA: the 10 ps peak is 27% above, a listed miss; routed netlists, own simulation, `make shift-current` | 21, 19 |
+| ports, pins, outline | equal to 1.1 | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 21 |
+| partition utilization | 52% | 52.2% at the floorplan check (stitched placement, before the spares), 52.5% with the spares after detailed placement, 54.2% routed with the tree and hold buffers; outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 21 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| size | about 124,000 cells, 12 SRAMs | 134,017: partition 26,843 routed cells x 4, top 26,645 routed; 12 SRAMs | 18 |
+| spare cells | groups within 15 um of every standard cell of the logic areas, about 1% of each level | partition 24 groups, 312 cells (1.2%), worst distance 13.0 um; top 31 groups, 443 cells (1.7%), worst distance 13.0 um; none moved, resized or removed after detailed placement (own placement check) | 21 |
+| size | about 124,000 cells, 12 SRAMs | 133,003: partition 26,868 routed cells x 4, top 25,531 routed, with 1,691 spare cells apart; 12 SRAMs | 21 |
 
-Functional power by class, on the sign-off's power check (workload run,
-28.7 us, mode func, TT), in mW:
+Functional power of release 1.2 by class, on the sign-off's power check
+over the whole workload run (28.7 us, mode func, TT), in mW. The classes in
+the tracking window are in runs/, record 20.
 
 | class | partition 1.1 | partition 1.2 | top's own 1.1 | top's own 1.2 |
 |---|---|---|---|---|
@@ -78,17 +86,18 @@ RTL, the sign-off command's early checks at both levels, the floorplan check
 and the own scan and reset checks with their bad cases. `.ci/run` installs
 what it needs and calls it.
 
-`make signoff` builds both levels from the sources to GDS and views, runs the
-sign-off command whole at each level and then the project's own checks on
-the routed design: the chain definitions, the scan shift and capture
-simulations on the routed netlists, flat timing across the hierarchy, the
-clock figures at the flops, the shift IR drop, the shift supply current,
-the floorplan, cell mix, chain balance and spare placement checks, the
-check that the top's sign-off feed points equal its bump table, and the four-state reset
-simulation, each with its bad case, and the hand-off SDC reader's bad case
-(the shift current's bad case runs on
-its own, `make shift-current-bad`, for its 19 minutes). It runs outside CI,
-and `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv.
+`make signoff` builds both levels from the sources to GDS and views, with
+any metal-only change in eco/, runs the sign-off command whole at each level
+and then the project's own checks on the routed design: the chain
+definitions, the scan shift and capture simulations on the routed netlists,
+flat timing across the hierarchy, the clock figures at the flops, the shift
+IR drop, the shift supply current, the floorplan, cell mix, chain balance
+and spare placement checks, the check that the top's sign-off feed points
+equal its bump table, and the four-state reset simulation, each with its
+bad case, and the hand-off SDC reader's bad case (the shift current's bad
+case runs on its own, `make shift-current-bad`, for its 20 minutes). It runs
+outside CI, and `SIGNOFF_FLAGS=--record` writes the figures to
+runs/signoff.csv.
 
 Other targets: `make handoff` (every level's hand-off views in build/handoff,
 with plain SDC read back without the sign-off command's helper;
@@ -96,8 +105,8 @@ doc/integration.rst, Hand-off views), `make antenna-views`
 and `make top-views`, `make chain-definitions`, `make check-flat-timing`,
 `make check-clocks`, `make check-shift-ir`, `make check-capture`,
 `make check-spares`, `make spare-tables` (each level's spare cells for the
-hand-off),
-`make shift-current`, `make check-mutant-proofs` (the proofs of the two
+hand-off), `make eco` (each patch in eco/ made in metal only on the routed
+partition; eco/README.rst), `make shift-current`, `make check-mutant-proofs` (the proofs of the two
 surviving mutants, which end without an answer), `make ir-pictures`,
 `make pictures`.
 
@@ -133,12 +142,14 @@ Tools that the project needs:
 |---|---|---|---|
 | 1.0 | 204b8a5 | 74bdc36 | the first full design, signed off by the sign-off command at both levels; chain balance missed (runs/, record 15) |
 | 1.1 | 59e9536 | 4334e58 | `STATUS` bits 1 to 3 cleared by a ring write, made as an ECO on the routed 1.0 top; hand-off SDCs in plain SDC, read without the sign-off command's helper (runs/, record 16) |
-| 1.2 | 5412138 | the commit that tags v1.2 | functional power down by 30% in the partition and 33% at the top, from clock gates on the datapath stages and on every memory clock; ports, pins, outline and chains unchanged; built by the full flow with the 1.1 change in rtl/ (runs/, record 18) |
+| 1.2 | 5412138 | 7635a43 | functional power down by 30% in the partition and 33% at the top, from clock gates on the datapath stages and on every memory clock; ports, pins, outline and chains unchanged; built by the full flow with the 1.1 change in rtl/ (runs/, record 18) |
+| 1.3 | 51ccb63 | not released: the shift current's 10 ps peak | spare cell groups in both levels and a metal-only change stage from them; power and IR in the LMS tracking window; shift checks with random words in the memories; a partition testbench of `partial_data` (runs/, records 19 to 21) |
 
 Between the commit that `make signoff` ran at and the release commit, only
-documents and records change, so either builds the release. Release commits
-are tagged v1.0, v1.1 and v1.2 where they were made, but the repository as
-delivered holds no tags, so the table names the commits.
+documents, records and the layout pictures change, so either builds the
+release. Release commits are tagged v1.0 to v1.2 where they were made, but
+a repository may be delivered without its tags, so the table names the
+commits.
 
 The release notes are in doc/release.rst.
 
@@ -156,24 +167,35 @@ from a report, a review or a failing test. Two came after the freeze:
   workarounds stood in for (runs/, record 15).
 
 Release 1.1 made its change as patches that an ECO applied to a copy. Both
-patches now stand in rtl/ and tb/, and the bench and test cases are locked.
-Release 1.2 changes the RTL for power, from the record of where the power
-went (runs/, record 17), after the design review of its plan
-(doc/design_review.rst, Clock gating for functional power).
+patches now stand in rtl/ and tb/. Release 1.2 changes the RTL for power,
+after the design review of its plan (doc/design_review.rst, Clock gating for
+functional power). Release 1.3 leaves the RTL as it is. It adds the spare
+groups to the layouts after the review of their plan (doc/design_review.rst,
+Spare cells), and a partition testbench that checks `partial_data` in every
+cycle, which now kills the partition's mutant 26.
 
 The design is not signed off, because one target is missed. `make signoff`
-at commit 5412138, in a clone whose build folder began empty, built both
+at commit 51ccb63, in a clone whose build folder began empty, built both
 levels to GDS, and the sign-off command gave SIGNOFF PASS at the partition
-and at the top, with the frozen check against 1.1 and the four power goals.
-Every own check and its bad case passed except the chain balance check and
-the chain part of the top's floorplan check (runs/, record 18). The release
-runs of the sign-off command gave SIGNOFF PASS at the partition (30 checks)
-and at the top (31 checks). The release
-bars judge only the sign-off command's own checks, and the chain balance is
-one of the project's own, so the release verdict does not show the miss.
-The figures of both levels are in runs/signoff.csv.
+(28 checks) and at the top (29 checks), with the frozen check against 1.1
+and the four power goals. Every own check and its bad case passed except
+the chain balance check and the chain part of the top's floorplan check
+(runs/, record 21). The release runs of the sign-off command on that build
+gave SIGNOFF PASS at the partition (30 checks) and at the top (31 checks),
+with the partition's mutant 26 surviving within the bars there. The release bars judge only the sign-off
+command's own checks, and the chain balance is one of the project's own, so
+the release verdict does not show the miss. The figures of both levels are
+in runs/signoff.csv.
 
 Open items stand in tb/pending with their figures:
+
+* The shift supply current's peak in a 10 ps bin is 192.2 mA, 27% above the
+  151.1 mA of 1.2 measured the same way, against the 5% that release 1.3
+  holds. Its 100 ps figure (98.2 mA) and mean (28.6 mA) are those of 1.2.
+  The peak lies at the top's falling phase-0 clock edge, where 98% of the
+  bin is phase 0's charge and the burst lasts about 30 ps (2.79 to 2.82
+  ns). Which cells draw it was not broken down, and no attempt to spread it
+  has been made yet.
 
 * The top's chains are 2.5 times as long as the partitions' chains (1,363
   to 1,364 flops against 538 to 539). The top holds 1.69 times a
@@ -182,18 +204,26 @@ Open items stand in tb/pending with their figures:
   the top's placement fell by 243 ps), and the least that the top's
   function needs is 5,244 registers (doc/plan.rst, Sizes). It is not chased
   further.
-* The proofs that the top's mutant 14 (16 in the draw of 1.2) and the
-  partition's mutant 93 equal the RTL end without an answer (runs/, record
-  14), and no test can kill either.
+* The proofs that the top's mutant 14 (16 in the draws of 1.2 and 1.3) and
+  the partition's mutant 93 equal the RTL end without an answer (runs/,
+  record 14), and no test can kill either.
 
 Weaknesses found and not closed:
 
-* The partition's mutant 26 (the column's stream 0 product gate with its
-  enable stuck at 1) survives within the sign-off's bars. It shows only in
-  `partial_data` with `partial_valid` low after a one-cycle core reset,
-  which no bench run checks, and the bench is locked.
-* The core clock's skew rose by about 10 ps at SS with the gated branches
-  (64.5 ps in func and 76.7 ps in capture, against 100 ps).
+* The partition testbench is an extra bench of the partition's sign-off,
+  which the sign-off does not count at a release. At `--release` the
+  partition's mutant 26 (the column's stream 0 product gate with its enable
+  stuck at 1) therefore still survives, within the bars, since the top's
+  bench reads `partial_data` only with `partial_valid`.
+* The metal-only stage maps a changed cone without regard to timing. A
+  trial change fed from the ring inputs missed setup in capture mode at SS
+  by 129 ps (runs/, record 21), and the stage neither checks that a spare
+  flop's leaf is free of clock gates nor adds hold buffers.
+* The core clock's skew at FF rose to 50.7 ps in 1.3 (35.6
+  ps in 1.2), against 100 ps. The cause was not traced.
+* The shift IR check takes a memory's chance of a read from its enables'
+  propagated duties as if they were independent, an estimate that is
+  neither exact nor a bound (runs/, record 19).
 
 The design review and its coverage are in doc/design_review.rst. The tools
 and the step that each runs are in tools/README.rst.
