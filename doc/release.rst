@@ -74,7 +74,8 @@ Open items
 
 - Shift supply current: 192.2 mA in a 10 ps bin at the top's falling
   phase-0 clock edge, against 151.1 mA in 1.2 measured the same way (bar
-  +5%). The 100 ps figure and the mean hold. Not yet broken down by cell.
+  +5%). The 100 ps figure and the mean hold. The burst is the fall of 340
+  of the top's clock leaf nets within 30 ps (215 within 40 ps in 1.2).
 - Scan chain balance: 538 to 1,364 flops, 60.6% apart against 10%. Not
   chased further.
 - Mutant proofs: the top's mutant 14 of 1.0 (16 in the draws of 1.2 and

@@ -223,8 +223,12 @@ Own checks on the same layouts:
       2810,96.7772,93.3212,...
 
   The 100 ps figure and the charge a period (125.6 pC against 127.2 pC)
-  are those of 1.2, so the same charge arrives in fewer bins. Which cells
-  draw it was not broken down, and no attempt to spread it was made in
+  are those of 1.2, so the same charge arrives in fewer bins. Sorting the
+  burst's toggles by net (a one-off script on both runs' dumps, not
+  committed) shows the top's clock leaf nets falling: 340 leaf nets within
+  30 ps carry 94% of its 4.13 pC in 1.3, where 215 leaf nets within 40 ps
+  carried 86% of 4.11 pC in 1.2. The re-placed top's tree has more, smaller
+  leaves with a tighter falling edge. No attempt to spread them was made in
   this run. It stands in tb/pending as ``shift-current-peak``.
 
 Release runs

@@ -192,10 +192,10 @@ Open items stand in tb/pending with their figures:
 * The shift supply current's peak in a 10 ps bin is 192.2 mA, 27% above the
   151.1 mA of 1.2 measured the same way, against the 5% that release 1.3
   holds. Its 100 ps figure (98.2 mA) and mean (28.6 mA) are those of 1.2.
-  The peak lies at the top's falling phase-0 clock edge, where 98% of the
-  bin is phase 0's charge and the burst lasts about 30 ps (2.79 to 2.82
-  ns). Which cells draw it was not broken down, and no attempt to spread it
-  has been made yet.
+  The peak lies at the top's falling phase-0 clock edge, where 340 of the
+  top's clock leaf nets fall within 30 ps and carry 94% of the burst,
+  against 215 leaves within 40 ps in 1.2. No attempt to spread them has
+  been made yet.
 
 * The top's chains are 2.5 times as long as the partitions' chains (1,363
   to 1,364 flops against 538 to 539). The top holds 1.69 times a
