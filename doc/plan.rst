@@ -370,6 +370,13 @@ the layouts before record 15. Filling the memories raised the mean by 0.8%
 on the layouts of release 1.2 and left both peaks within 0.1 mA (runs/,
 record 19).
 
+The 10 ps peak follows the edges of the top's clock leaves, which all fall
+within a few tens of picoseconds. With the spare groups in place the tree
+builder made 370 smaller leaves in place of 226, with faster edges, and the
+peak rose to 192.2 mA. The top's leaves therefore aim at a slew of 56.7 ps
+at SS, 1.5 times the libraries' default, which gave 150.2 mA; the partition
+keeps the default (runs/, record 22).
+
 Sizes
 -----
 

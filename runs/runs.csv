@@ -41,3 +41,10 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 21-spares-metal-eco-and-release-1.3,2026-12-22,meq_antenna,trial metal-only change: ring read-back bit (scratch copy; signoff --only),-128.8,,+8.2,0,0,,,,9 spares used; 24 nets rerouted; frozen passed; setup in capture at SS missed
 21-spares-metal-eco-and-release-1.3,2026-12-22,meq_antenna,sign-off (make signoff at 51ccb63),+28.0,0,+9.1,0,0,3554.1,26868,3230,SIGNOFF PASS; power 15.25 mW and logic 9.27 mW in the tracking window; 312 spare cells
 21-spares-metal-eco-and-release-1.3,2026-12-22,meq_top,sign-off (make signoff at 51ccb63),+38.1,0,+10.9,0,0,3789.8,25531,5453,SIGNOFF PASS; power 88.50 mW and own logic 7.30 mW in the tracking window; ir 0.92% VDD and 1.01% VSS against 1.6%; 443 spare cells
+22-shift-current-and-release-1.3,2026-12-23,meq_top,tree stage without the spare groups (scratch copy; diagnosis),,,,,,,,5453,249 leaf buffers against 370 with the groups; not routed
+22-shift-current-and-release-1.3,2026-12-23,meq_top,global route; leaves driven by BUFx12f (scratch copy),+17.6,0,+10.1,2,,3851.5,26213,5453,301 leaf buffers; two gcells over by one track at the corridor's mouth (x 216.6 y 9.7-11.4); stopped
+22-shift-current-and-release-1.3,2026-12-23,meq_top,views; leaf slew aim 0.8 on five threads (scratch copy),+28.2,0,+7.2,0,0,,26167,5453,317 leaf buffers; shift current peak 163.65 mA in 10 ps
+22-shift-current-and-release-1.3,2026-12-23,meq_top,global route; leaf slew aim 1.0 (scratch copy),+35.4,0,+8.9,1,,3876.1,26998,5453,one gcell over by one track at the corridor's mouth; stopped
+22-shift-current-and-release-1.3,2026-12-23,meq_top,views; leaf slew aim 0.9 (scratch copy),+32.0,0,+10.0,0,0,,25986,5453,333 leaf buffers; shift current peak 150.22 mA in 10 ps; final DEF equal to the release build's
+22-shift-current-and-release-1.3,2026-12-23,meq_antenna,sign-off (make signoff at 68cef85),+28.0,0,+9.1,0,0,3554.1,26868,3230,SIGNOFF PASS; final DEF equal to record 21's; power 15.25 mW and logic 9.27 mW in the tracking window
+22-shift-current-and-release-1.3,2026-12-23,meq_top,sign-off (make signoff at 68cef85),+30.9,0,+10.0,0,0,3799.4,25986,5453,SIGNOFF PASS; power 88.37 mW and own logic 7.18 mW in the tracking window; ir 0.93% VDD and 0.96% VSS against 1.6%; shift current peak 150.22 mA; 443 spare cells

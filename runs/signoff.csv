@@ -22,17 +22,17 @@ meq_top,bench_sustained_from_ns,6677.5
 meq_top,bench_sustained_to_ns,28349.5
 meq_top,bench_symbol_cycles,2
 meq_top,bench_tracking_from_ns,8281.7
-meq_top,cell_area_um2,3836.77
+meq_top,cell_area_um2,3846.41
 meq_top,core_area_um2,46003.4
 meq_top,die_area_um2,46080
-meq_top,excepted_endpoints,4548
+meq_top,excepted_endpoints,4500
 meq_top,exceptions,38
-meq_top,hold_slack_ns,0.010858
-meq_top,logic_power_mw,7.30086
+meq_top,hold_slack_ns,0.010023
+meq_top,logic_power_mw,7.17595
 meq_top,max_delays_ns,3
 meq_top,period_ns,1
-meq_top,power_mw,88.4964
-meq_top,setup_slack_ns,0.03813
+meq_top,power_mw,88.3713
+meq_top,setup_slack_ns,0.030859
 meq_top,synth_cells,17383
 meq_top,timed_endpoints,36393
-meq_top,wire_length_um,280245
+meq_top,wire_length_um,284652
