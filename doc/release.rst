@@ -4,14 +4,13 @@ Devonport-MEQ releases
 Release 1.3
 -----------
 
-Release 1.3 is not made yet. Its build carries spare cell groups in the
-base layers of both levels and a stage that makes an RTL change in metal
-only from them, with the same function, ports, pins, pin order, outline and
-scan chains as 1.2 (runs/, record 21). ``make signoff`` at commit 51ccb63
-built both levels from a checkout whose build folder began empty, and the
-sign-off command passed at both levels, but the shift supply current's
-10 ps peak is 27% above that of 1.2, against the 5% that the release holds.
-The notes below describe that build.
+Release 1.3 carries spare cell groups in the base layers of both levels and
+a stage that makes an RTL change in metal only from them, with the same
+function, ports, pins, pin order, outline and scan chains as 1.2 (runs/,
+records 21 and 22). ``make signoff`` at commit 68cef85 built both levels
+from a checkout whose build folder began empty, and the notes below
+describe that build. Between it and the release commit only documents,
+records and pictures change.
 
 What changed
 ~~~~~~~~~~~~
@@ -34,6 +33,10 @@ What changed
   slots and after core resets, as an extra bench of the partition's
   sign-off. The interface specification now states ``partial_data`` after a
   core reset of one to three cycles and the partition's read latencies.
+- The top's clock tree aims its leaves at a slew of 56.7 ps at SS in place
+  of the tool's 37.8 ps. With the spare groups in place, the default gave
+  more and sharper leaves, and the shift current's 10 ps peak rose to
+  192.2 mA; it is now 150.2 mA, against 151.1 mA in 1.2.
 - The own placement check of the spares, a spare table in each level's
   hand-off, and spare groups framed in the layout pictures.
 
@@ -43,14 +46,15 @@ Signed off
 =============================  =====================  =======================
 figure                         ``meq_antenna``        ``meq_top``
 =============================  =====================  =======================
-verdict                        SIGNOFF PASS, 28       SIGNOFF PASS, 29
+verdict                        SIGNOFF PASS, 29       SIGNOFF PASS, 30
                                checks                 checks
-power, tracking window         15.25 mW (goal 15.58)  88.50 mW (goal 90.82)
-logic power, tracking window   9.27 mW (goal 9.66)    7.30 mW (goal 8.05)
-setup slack at SS              +28.0 ps (capture)     +38.1 ps (func)
-hold slack (least corner)      +9.1 ps (FF)           +10.9 ps (FF)
-static IR drop, functional     0.22% (limit 0.8%)     1.01% (limit 1.6%)
-cells, routed                  26,868 and 312 spares  25,531 and 443 spares
+power, tracking window         15.25 mW (goal 15.58)  88.37 mW (goal 90.82)
+logic power, tracking window   9.27 mW (goal 9.66)    7.18 mW (goal 8.05)
+setup slack at SS              +28.0 ps (capture)     +30.9 ps (capture)
+hold slack (least corner)      +9.1 ps (FF)           +10.0 ps (FF)
+static IR drop, functional     0.22% (limit 0.8%)     0.96% (limit 1.6%)
+shift supply current, 10 ps    (whole chip)           150.2 mA (1.2: 151.1)
+cells, routed                  26,868 and 312 spares  25,986 and 443 spares
 frozen against 1.1             ports, pins, pin       ports, pins, pin
                                order, outline equal   order, outline equal
 =============================  =====================  =======================
@@ -62,8 +66,7 @@ gave::
     SIGNOFF PASS meq_top: 31 passed; not applicable: antenna, rebuilt, faults
 
 At ``--release`` the partition's extra bench does not count, so mutant 26
-survives there, within the bars (survivors 26 and 93 at the partition, 16
-at the top).
+survives there, within the bars (survivors 26 and 93 at the partition, 16 at the top).
 
 The design is not signed off as a whole, because the chain balance target
 is still missed, and the project's own chain balance check fails on it.
@@ -72,10 +75,6 @@ Every other own check in ``make signoff`` passes.
 Open items
 ~~~~~~~~~~
 
-- Shift supply current: 192.2 mA in a 10 ps bin at the top's falling
-  phase-0 clock edge, against 151.1 mA in 1.2 measured the same way (bar
-  +5%). The 100 ps figure and the mean hold. The burst is the fall of 340
-  of the top's clock leaf nets within 30 ps (215 within 40 ps in 1.2).
 - Scan chain balance: 538 to 1,364 flops, 60.6% apart against 10%. Not
   chased further.
 - Mutant proofs: the top's mutant 14 of 1.0 (16 in the draws of 1.2 and
@@ -91,8 +90,12 @@ Known weaknesses
   from the ring inputs missed setup in capture mode by 129 ps. It does not
   check that a spare flop's leaf is free of clock gates, and it adds no hold
   buffers.
-- The core clock skew at FF rose to 50.7 ps (35.6 ps in 1.2), against 100
-  ps; the cause was not traced.
+- The core clock skew at FF is 44.8 ps (35.6 ps in 1.2), against 100 ps;
+  the cause was not traced.
+- Why the spare groups changed the tree builder's leaves at the top was not
+  traced; the leaf slew aim is set instead. The corridor's mouth under the
+  centre column stays at global-route capacity, and two other tree settings
+  overflowed there by one track.
 - The power figures come from a workload run without cell delays, and the
   memories' power is their Liberty figures and the requirements' additions.
 

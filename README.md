@@ -21,15 +21,15 @@ are those of 1.2.
 
 The sign-off command gives SIGNOFF PASS at the partition and at the top of
 1.3, with its power goals, but the design is not signed off: the scan chain
-balance target is missed, and the project's own check of it fails. Release
-1.3 is not made yet either, because the shift supply current's 10 ps peak
-rose 27% above that of 1.2, against the 5% that the release holds (see
-Status below).
+balance target is missed, and the project's own check of it fails (see
+Status below). The top's clock tree aims its leaves at a slower edge than
+the tool's default, which brought the shift supply current's 10 ps peak
+back below that of 1.2 after the spare groups had raised it by 27%.
 
 ## Targets and results
 
-The figures are from `make signoff` at commit 51ccb63 in a clone whose build
-folder began empty (runs/, record 21): the sign-off command's whole runs at
+The figures are from `make signoff` at commit 68cef85 in a clone whose build
+folder began empty (runs/, record 22): the sign-off command's whole runs at
 the partition and at the top, and the project's own checks on the same
 layouts. Clock figures are given at SS and FF. Functional power is taken in
 the LMS tracking window of the workload run, from `tracking_from_ns`
@@ -38,26 +38,26 @@ the LMS tracking window of the workload run, from `tracking_from_ns`
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +28.0 ps at SS (capture); top: +38.1 ps at SS (func); SIGNOFF PASS at both levels | 21 |
-| functional power, LMS tracking window | (release 1.3 goals: at most 2% above 1.2 in the window, and the logic at most 4% above) | partition 15.25 mW, logic 9.27 mW (1.2 in the window: 15.28 and 9.29; goals 15.58 and 9.66); top with its partitions 88.50 mW, own logic 7.30 mW (1.2: 89.04 and 7.75; goals 90.82 and 8.05) | 21, 20 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +28.0 ps at SS (capture); top: +30.9 ps at SS (capture); SIGNOFF PASS at both levels | 22 |
+| functional power, LMS tracking window | (release 1.3 goals: at most 2% above 1.2 in the window, and the logic at most 4% above) | partition 15.25 mW, logic 9.27 mW (1.2 in the window: 15.28 and 9.29; goals 15.58 and 9.66); top with its partitions 88.37 mW, own logic 7.18 mW (1.2: 89.04 and 7.75; goals 90.82 and 8.05) | 22, 20 |
 | functional power, whole workload run (1.1 to 1.2) | (release 1.2 goals) | 1.2: partition 12.75 mW, logic 7.41 mW (1.1: 18.27 and 9.61); top 75.27 mW, own logic 6.39 mW (1.1: 112.87 and 7.66); by class in the power table below | 18 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
 | STATUS clear | a read 12 ring cycles after the write shows the bits cleared | first read showing the clear at most 6 ring cycles after the write (`FIGURE status_clear_ring_cycles`) | bench, 4 runs |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.3 holds setup at +15 ps) | partition: setup +29.2 (func), +28.0 (capture), +2,135 (shift) ps at SS, hold +9.1 ps (FF); top: setup +38.1, +38.7, +158.5 ps at SS, hold +10.9 ps (FF); flat across the hierarchy (own script): least setup +35.5 ps (func and capture, SS), least hold +9.5 ps (FF) | 21 |
-| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 21 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | functional, in the tracking window: partition 0.22% VDD and 0.22% VSS (15.25 mW); top 0.92% VDD and 1.01% VSS at 88.5 mW, with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift, with random words in the memories: partition 0.16% of 1.0% at 1.25 x; top 0.35% VDD and 0.34% VSS of 2.0% at 1.25 x, and at most 0.51% of 3% with a partition's own drop added to the drop at its pins (1.2 re-measured the same way: 0.36%, 0.35% and 0.50%, record 19); 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 21 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 65.4 ps at SS and 50.7 ps at FF in functional and in capture mode; phases 40.0-55.0 ps at SS and 26.0-34.4 ps at FF; offsets 986.8-1,002.4 ps at SS and 994.1-1,006.3 ps at FF | 21 |
-| hold buffers | under 8% of cell area | partition 1.6%; top 4.2%; whole design 2.1% (spares counted apart) | 21 |
-| SLVT cells | at most 32% | partition 15.2%; top 11.6%; whole design 14.5% (spares counted apart) | 21 |
-| scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,363-1,364 (60.6% apart): missed; the spare flops stay off the chains | 21 |
-| shift supply current | (for the modem's supply budget; release 1.3 holds it within 5% of 1.2 re-measured) | peak 192.2 mA in a 10 ps bin at the top's falling shift clock edge (2.80 ns after phase 0 rises), 98.2 mA over 100 ps, mean 28.6 mA at TT (0.7 V), with random words in the memories and no unknown net; against 1.2 re-measured the same way, 151.1, 99.0 and 28.9 mA: the 10 ps peak is 27% above, a listed miss; routed netlists, own simulation, `make shift-current` | 21, 19 |
-| ports, pins, outline | equal to 1.1 | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 21 |
-| partition utilization | 52% | 52.2% at the floorplan check (stitched placement, before the spares), 52.5% with the spares after detailed placement, 54.2% routed with the tree and hold buffers; outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 21 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.3 holds setup at +15 ps) | partition: setup +29.2 (func), +28.0 (capture), +2,135 (shift) ps at SS, hold +9.1 ps (FF); top: setup +34.2, +30.9, +121.5 ps at SS, hold +10.0 ps (FF); flat across the hierarchy (own script): least setup +34.1 ps (capture, SS), least hold +9.5 ps (FF) | 22 |
+| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 22 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | functional, in the tracking window: partition 0.22% VDD and 0.22% VSS (15.25 mW); top 0.93% VDD and 0.96% VSS at 88.4 mW, with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift, with random words in the memories: partition 0.16% of 1.0% at 1.25 x; top 0.35% VDD and 0.34% VSS of 2.0% at 1.25 x, and at most 0.51% of 3% with a partition's own drop added to the drop at its pins (1.2 re-measured the same way: 0.36%, 0.35% and 0.50%, record 19); 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 22 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 67.5 ps at SS and 44.8 ps at FF in functional and in capture mode; phases 39.3-51.2 ps at SS and 25.8-31.4 ps at FF; offsets 986.4-993.0 ps at SS and 990.5-999.9 ps at FF | 22 |
+| hold buffers | under 8% of cell area | partition 1.6%; top 5.0%; whole design 2.3% (spares counted apart) | 22 |
+| SLVT cells | at most 32% | partition 15.2%; top 14.4%; whole design 15.1% (spares counted apart) | 22 |
+| scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,363-1,364 (60.6% apart): missed; the spare flops stay off the chains | 22 |
+| shift supply current | (for the modem's supply budget; release 1.3 holds it within 5% of 1.2 re-measured) | peak 150.2 mA in a 10 ps bin at the top's rising shift clock edge (0.32 ns after phase 0 rises; 150.0 mA at the falling edge), 97.8 mA over 100 ps, mean 28.6 mA at TT (0.7 V), with random words in the memories and no unknown net; against 1.2 re-measured the same way, 151.1, 99.0 and 28.9 mA (the 1.3 layout before the tree setting: 192.2 mA); routed netlists, own simulation, `make shift-current` | 22, 19 |
+| ports, pins, outline | equal to 1.1 | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 22 |
+| partition utilization | 52% | 52.2% at the floorplan check (stitched placement, before the spares), 52.5% with the spares after detailed placement, 54.2% routed with the tree and hold buffers; outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 22 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| spare cells | groups within 15 um of every standard cell of the logic areas, about 1% of each level | partition 24 groups, 312 cells (1.2%), worst distance 13.0 um; top 31 groups, 443 cells (1.7%), worst distance 13.0 um; none moved, resized or removed after detailed placement (own placement check) | 21 |
-| size | about 124,000 cells, 12 SRAMs | 133,003: partition 26,868 routed cells x 4, top 25,531 routed, with 1,691 spare cells apart; 12 SRAMs | 21 |
+| spare cells | groups within 15 um of every standard cell of the logic areas, about 1% of each level | partition 24 groups, 312 cells (1.2%), worst distance 13.0 um; top 31 groups, 443 cells (1.7%), worst distance 13.0 um; none moved, resized or removed after detailed placement (own placement check) | 22 |
+| size | about 124,000 cells, 12 SRAMs | 133,458: partition 26,868 routed cells x 4, top 25,986 routed, with 1,691 spare cells apart; 12 SRAMs | 22 |
 
 Functional power of release 1.2 by class, on the sign-off's power check
 over the whole workload run (28.7 us, mode func, TT), in mW. The classes in
@@ -143,11 +143,11 @@ Tools that the project needs:
 | 1.0 | 204b8a5 | 74bdc36 | the first full design, signed off by the sign-off command at both levels; chain balance missed (runs/, record 15) |
 | 1.1 | 59e9536 | 4334e58 | `STATUS` bits 1 to 3 cleared by a ring write, made as an ECO on the routed 1.0 top; hand-off SDCs in plain SDC, read without the sign-off command's helper (runs/, record 16) |
 | 1.2 | 5412138 | 7635a43 | functional power down by 30% in the partition and 33% at the top, from clock gates on the datapath stages and on every memory clock; ports, pins, outline and chains unchanged; built by the full flow with the 1.1 change in rtl/ (runs/, record 18) |
-| 1.3 | 51ccb63 | not released: the shift current's 10 ps peak | spare cell groups in both levels and a metal-only change stage from them; power and IR in the LMS tracking window; shift checks with random words in the memories; a partition testbench of `partial_data` (runs/, records 19 to 21) |
+| 1.3 | 68cef85 | the commit that adds this row (tagged v1.3; its hash follows in the next commit) | spare cell groups in both levels and a metal-only change stage from them; power and IR in the LMS tracking window; shift checks with random words in the memories; a partition testbench of `partial_data`; the top's clock leaves aimed at a slower edge for the shift current (runs/, records 19 to 22) |
 
 Between the commit that `make signoff` ran at and the release commit, only
 documents, records and the layout pictures change, so either builds the
-release. Release commits are tagged v1.0 to v1.2 where they were made, but
+release. Release commits are tagged v1.0 to v1.3 where they were made, but
 a repository may be delivered without its tags, so the table names the
 commits.
 
@@ -175,27 +175,19 @@ Spare cells), and a partition testbench that checks `partial_data` in every
 cycle, which now kills the partition's mutant 26.
 
 The design is not signed off, because one target is missed. `make signoff`
-at commit 51ccb63, in a clone whose build folder began empty, built both
+at commit 68cef85, in a clone whose build folder began empty, built both
 levels to GDS, and the sign-off command gave SIGNOFF PASS at the partition
-(28 checks) and at the top (29 checks), with the frozen check against 1.1
-and the four power goals. Every own check and its bad case passed except
-the chain balance check and the chain part of the top's floorplan check
-(runs/, record 21). The release runs of the sign-off command on that build
-gave SIGNOFF PASS at the partition (30 checks) and at the top (31 checks),
-with the partition's mutant 26 surviving within the bars there. The release bars judge only the sign-off
+(29 checks) and at the top (30 checks), with the lock check, the frozen
+check against 1.1 and the four power goals. Every own check and its bad
+case passed except the chain balance check and the chain part of the top's
+floorplan check (runs/, record 22). The release runs of the sign-off
+command on that build gave SIGNOFF PASS at the partition (30 checks) and at the top (31 checks), with the partition's mutant 26
+surviving within the bars there. The release bars judge only the sign-off
 command's own checks, and the chain balance is one of the project's own, so
 the release verdict does not show the miss. The figures of both levels are
 in runs/signoff.csv.
 
 Open items stand in tb/pending with their figures:
-
-* The shift supply current's peak in a 10 ps bin is 192.2 mA, 27% above the
-  151.1 mA of 1.2 measured the same way, against the 5% that release 1.3
-  holds. Its 100 ps figure (98.2 mA) and mean (28.6 mA) are those of 1.2.
-  The peak lies at the top's falling phase-0 clock edge, where 340 of the
-  top's clock leaf nets fall within 30 ps and carry 94% of the burst,
-  against 215 leaves within 40 ps in 1.2. No attempt to spread them has
-  been made yet.
 
 * The top's chains are 2.5 times as long as the partitions' chains (1,363
   to 1,364 flops against 538 to 539). The top holds 1.69 times a
@@ -219,8 +211,13 @@ Weaknesses found and not closed:
   trial change fed from the ring inputs missed setup in capture mode at SS
   by 129 ps (runs/, record 21), and the stage neither checks that a spare
   flop's leaf is free of clock gates nor adds hold buffers.
-* The core clock's skew at FF rose to 50.7 ps in 1.3 (35.6
-  ps in 1.2), against 100 ps. The cause was not traced.
+* The core clock's skew at FF is 44.8 ps in 1.3 (35.6 ps in 1.2, 50.7 ps
+  in the first 1.3 layout), against 100 ps. The cause was not traced.
+* The spare groups changed the tree builder's leaves at the top (370
+  against 226 before them) by a choice of its own that was not traced; the
+  flow now sets the top's leaf slew aim instead (runs/, record 22). Two
+  other tree settings tried there overflowed global routing by one track at
+  the corridor's mouth under the centre column, which stays at capacity.
 * The shift IR check takes a memory's chance of a read from its enables'
   propagated duties as if they were independent, an estimate that is
   neither exact nor a bound (runs/, record 19).
