@@ -9,8 +9,10 @@ a stage that makes an RTL change in metal only from them, with the same
 function, ports, pins, pin order, outline and scan chains as 1.2 (runs/,
 records 21 and 22). ``make signoff`` at commit 68cef85 built both levels
 from a checkout whose build folder began empty, and the notes below
-describe that build. Between it and the release commit only documents,
-records and pictures change.
+describe that build. Between it and the release commit, a957478 (tag
+v1.3), only documents, records and pictures change, and ``make signoff``
+at the release commit from an empty build folder gave the same layouts and
+figures.
 
 What changed
 ~~~~~~~~~~~~

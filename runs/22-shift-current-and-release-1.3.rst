@@ -179,16 +179,31 @@ again; the partition's layout and maps are those of record 21, since its
 layout is the same.
 
 Every README figure of release 1.3 is taken from this build. Between
-commit 68cef85 and the release commit only documents, records and pictures
-change, and no stage or check reads them.
+commit 68cef85 and the release commit, a957478, only documents, records and
+pictures change.
+
+Release check
+-------------
+
+``make signoff`` ran again at the release commit a957478, in a fresh clone
+whose build folder began empty, with ``SIGNOFF_FLAGS=--record``. It gave
+the same verdicts, SIGNOFF PASS meq_antenna (29 passed) and SIGNOFF PASS
+meq_top (30 passed), and the same figures: its runs/signoff.csv equals that
+of the 68cef85 build line for line, both final DEFs have the same SHA-256
+(partition ``eb4eafaa...``, top ``3fbef23e...``), and the PASS and FAIL
+lines of the flat timing, clock, shift IR, cell mix and spare checks and
+the shift current summary are the same. Every own check and bad case
+passed but the listed chain balance and the chain part of the top's
+floorplan check, as before. So every README figure stands for the release
+commit. Tag v1.3 is set on a957478.
 
 Not checked
 -----------
 
 - The whole-run power of 1.3.
-- ``make signoff`` was not run a second time at the release commit itself;
-  the stage hashes of the two commits are the same, since they differ only
-  in documents, records and pictures.
+- The release runs (``--release``) and the hand-off ran on the 68cef85
+  build only, not again on the release commit's build, whose layouts are
+  the same.
 - Why the spare groups changed the tree builder's leaves was not traced
   inside the tool; the cause is shown only by the two tree stages above.
 - The trial layouts' sign-off was not run: each was judged by the flow's

@@ -48,3 +48,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 22-shift-current-and-release-1.3,2026-12-23,meq_top,views; leaf slew aim 0.9 (scratch copy),+32.0,0,+10.0,0,0,,25986,5453,333 leaf buffers; shift current peak 150.22 mA in 10 ps; final DEF equal to the release build's
 22-shift-current-and-release-1.3,2026-12-23,meq_antenna,sign-off (make signoff at 68cef85),+28.0,0,+9.1,0,0,3554.1,26868,3230,SIGNOFF PASS; final DEF equal to record 21's; power 15.25 mW and logic 9.27 mW in the tracking window
 22-shift-current-and-release-1.3,2026-12-23,meq_top,sign-off (make signoff at 68cef85),+30.9,0,+10.0,0,0,3799.4,25986,5453,SIGNOFF PASS; power 88.37 mW and own logic 7.18 mW in the tracking window; ir 0.93% VDD and 0.96% VSS against 1.6%; shift current peak 150.22 mA; 443 spare cells
+22-shift-current-and-release-1.3,2026-12-23,meq_antenna,sign-off (make signoff at the release commit a957478),+28.0,0,+9.1,0,0,3554.1,26868,3230,SIGNOFF PASS; final DEF and sign-off figures equal to the 68cef85 build's
+22-shift-current-and-release-1.3,2026-12-23,meq_top,sign-off (make signoff at the release commit a957478),+30.9,0,+10.0,0,0,3799.4,25986,5453,SIGNOFF PASS; final DEF and sign-off figures equal to the 68cef85 build's; shift current peak 150.22 mA

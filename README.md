@@ -143,11 +143,12 @@ Tools that the project needs:
 | 1.0 | 204b8a5 | 74bdc36 | the first full design, signed off by the sign-off command at both levels; chain balance missed (runs/, record 15) |
 | 1.1 | 59e9536 | 4334e58 | `STATUS` bits 1 to 3 cleared by a ring write, made as an ECO on the routed 1.0 top; hand-off SDCs in plain SDC, read without the sign-off command's helper (runs/, record 16) |
 | 1.2 | 5412138 | 7635a43 | functional power down by 30% in the partition and 33% at the top, from clock gates on the datapath stages and on every memory clock; ports, pins, outline and chains unchanged; built by the full flow with the 1.1 change in rtl/ (runs/, record 18) |
-| 1.3 | 68cef85 | the commit that adds this row (tagged v1.3; its hash follows in the next commit) | spare cell groups in both levels and a metal-only change stage from them; power and IR in the LMS tracking window; shift checks with random words in the memories; a partition testbench of `partial_data`; the top's clock leaves aimed at a slower edge for the shift current (runs/, records 19 to 22) |
+| 1.3 | 68cef85 and a957478 | a957478 | spare cell groups in both levels and a metal-only change stage from them; power and IR in the LMS tracking window; shift checks with random words in the memories; a partition testbench of `partial_data`; the top's clock leaves aimed at a slower edge for the shift current (runs/, records 19 to 22) |
 
 Between the commit that `make signoff` ran at and the release commit, only
 documents, records and the layout pictures change, so either builds the
-release. Release commits are tagged v1.0 to v1.3 where they were made, but
+release; for 1.3 `make signoff` ran at both and gave the same layouts and
+figures (runs/, record 22). Release commits are tagged v1.0 to v1.3 where they were made, but
 a repository may be delivered without its tags, so the table names the
 commits.
 
