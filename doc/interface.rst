@@ -163,6 +163,9 @@ it):
 * after a reset of two or three cycles its value is not specified until the
   first slot after the reset.
 
+A reset of one cycle that follows a longer reset with no slot between them
+leaves ``partial_data`` to the rule of the longer one.
+
 Only the cycles with ``partial_valid`` high carry a slot.
 
 Timing seen at the ports
@@ -227,7 +230,8 @@ byte   contents
 =====  ======================================================
 
 cmd 0 is a write, 1 a read, 2 a response and 3 is reserved. Header bits 5:3
-are ignored and passed on. The top's node is
+are ignored, and passed on except in a response that a node makes, whose
+header is exactly 0x87. The top's node is
 hop 0 and ``u_antk``'s node is hop k + 1. Every node delays every byte by one
 ``ring_clk`` cycle, and the top registers ``ring_out`` once more near its
 west-edge port, so a packet leaves ``ring_out`` six cycles after it enters. A node changes packets as follows:
@@ -238,7 +242,8 @@ west-edge port, so a packet leaves ``ring_out`` six cycles after it enters. A no
 * a write or read with another hop goes on with the hop reduced by one;
 * a response or a reserved packet goes on unchanged.
 
-An unused address reads 0 and ignores writes. A read-only register ignores
+An unused address reads 0 and ignores writes. Bits that a table does not
+name are not stored and read 0. A read-only register ignores
 writes and returns its value.
 
 Top node registers (hop 0)
@@ -424,7 +429,8 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` pass two flops of their own clock in the
 top, so a reset takes effect, and ends, on the second rising edge of that
-clock after the port changes. The clock must run during a reset. The partition
+clock after the port changes. Registered outputs show the reset from the
+edge after that. The clock must run during a reset. The partition
 receives both resets from the top, already synchronous.
 
 A commit made during a core reset is loaded after the resend of the

@@ -94,8 +94,9 @@ specification for the outcome).
 
 Block j closes with its fourth pilot symbol, or with the data symbol that
 follows a shorter block. After a core reset the position count starts only
-once a data symbol has been seen, so a reset that ends inside a pilot block
-never takes its later pilots for positions 0 and 1.
+once a data symbol has passed the cadence and ``config_valid`` conditions, so
+a reset that ends inside a pilot block never takes its later pilots for
+positions 0 and 1.
 
 The estimator takes a block closing every fourth cycle (the shortest that
 the input allows: one pilot, one data symbol), so its CORDIC is pipelined.
