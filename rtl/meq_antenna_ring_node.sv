@@ -105,13 +105,22 @@ module meq_antenna_ring_node (
     .busy       (transfer_busy)
   );
 
+  logic ring_reset_seen_n;
+
+  meq_sync u_ring_reset_sync (
+    .clk(core_clock),
+    .d  (ring_rst_n),
+    .q  (ring_reset_seen_n)
+  );
+
   meq_handshake_sink u_sink (
-    .clk        (core_clock),
-    .rst_n      (core_rst_n),
-    .request    (request),
-    .allow      (1'b1),
-    .load       (settings_load),
-    .acknowledge(acknowledge)
+    .clk         (core_clock),
+    .rst_n       (core_rst_n),
+    .source_ready(ring_reset_seen_n),
+    .request     (request),
+    .allow       (1'b1),
+    .load        (settings_load),
+    .acknowledge (acknowledge)
   );
 
   // LIVE SETTINGS

@@ -96,11 +96,30 @@ module meq_top (
   );
 
   // RESET SYNCHRONIZERS
+  // A core reset that overlaps a ring reset is held until ring_rst_n has risen, because the ring
+  // domain shows its power-up state until its own reset arrives, and the core must not take that
+  // for a transfer.
+  logic core_reset_synced_n;
+  logic ring_reset_seen_n;   // ring_rst_n seen in the core domain
+  logic core_reset_hold;
+
   meq_sync u_core_reset_sync (
     .clk(core_domain_clk),
     .d  (core_rst_n),
-    .q  (core_reset_n)
+    .q  (core_reset_synced_n)
   );
+
+  meq_sync u_ring_reset_core_sync (
+    .clk(core_domain_clk),
+    .d  (ring_rst_n),
+    .q  (ring_reset_seen_n)
+  );
+
+  always_ff @(posedge core_domain_clk) begin
+    core_reset_hold <= !ring_reset_seen_n && (core_reset_hold || !core_reset_synced_n);
+  end
+
+  assign core_reset_n = core_reset_synced_n && !core_reset_hold;
 
   meq_sync u_ring_reset_sync (
     .clk(ring_domain_clk),
@@ -358,21 +377,23 @@ module meq_top (
   );
 
   meq_handshake_sink u_set_sink (
-    .clk        (core_domain_clk),
-    .rst_n      (core_reset_n),
-    .request    (transfer_request),
-    .allow      (set_allow),
-    .load       (set_load),
-    .acknowledge(transfer_acknowledge)
+    .clk         (core_domain_clk),
+    .rst_n       (core_reset_n),
+    .source_ready(1'b1),
+    .request     (transfer_request),
+    .allow       (set_allow),
+    .load        (set_load),
+    .acknowledge (transfer_acknowledge)
   );
 
   meq_handshake_sink u_clear_sink (
-    .clk        (core_domain_clk),
-    .rst_n      (core_reset_n),
-    .request    (clear_request),
-    .allow      (1'b1),
-    .load       (clear_load),
-    .acknowledge(clear_acknowledge)
+    .clk         (core_domain_clk),
+    .rst_n       (core_reset_n),
+    .source_ready(1'b1),
+    .request     (clear_request),
+    .allow       (1'b1),
+    .load        (clear_load),
+    .acknowledge (clear_acknowledge)
   );
 
 endmodule
