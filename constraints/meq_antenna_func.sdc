@@ -43,15 +43,19 @@ set_input_delay {*}$core_outside -min 0 $centre_inputs
 set_output_delay {*}$core_outside -max 700 $centre_outputs
 set_output_delay {*}$core_outside -min 0 $centre_outputs
 
-# CORE RESET
-# Synchronous from the top's synchronizer in the centre column. 600 ps leaves the partition
-# 370 ps for its reset tree.
+# RESETS
+# Synchronous from the top's synchronizers in the centre column. 600 ps leaves the partition
+# 370 ps for its core reset tree. The ring reset takes the same budget on its own clock,
+# because it also enters a first stage of the core domain, which the crossing bound below
+# holds to one core cycle.
 set_input_delay {*}$core_outside -max 600 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside -max 600 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 
 # REGISTER RING
 # Half of the 10 ns ring cycle per node, plus up to 500 ps of flight to the next node.
-set ring_inputs [get_ports {ring_in_data[*] ring_in_valid ring_rst_n}]
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid}]
 set_input_delay {*}$ring_outside -max 5500 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5500 [get_ports {ring_out_data[*] ring_out_valid}]

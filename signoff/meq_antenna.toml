@@ -73,6 +73,11 @@ from = ["u_ring_node.live_step_shift*", "u_ring_node.live_freeze*", "u_ring_node
 reason = "quasi-static live settings read back through the LIVE register"
 
 [[crossing]]
+scheme = "synchronizer"
+from = ["ring_rst_n"]
+reason = "the ring domain's reset, seen in the core domain, holds off the settings transfer while the ring side is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_source.held_data*"]
 reason = "transfer register, held through the handshake and loaded on the synchronized request"
@@ -118,9 +123,14 @@ modes = ["func", "capture"]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = ["ring_in_*", "ring_rst_n"]
+name = ["ring_in_*"]
 modes = ["func"]
 input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["ring_out_*"]

@@ -415,7 +415,7 @@ reason = "the chains are stitched by location after the first global placement"
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain, and ring_rst_n also into one of the core domain, which holds a core reset that overlaps a ring reset"
 
 [[crossing]]
 scheme = "reset"
