@@ -37,6 +37,31 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
+# POWER-UP BENCH
+# Power-up in each order of the two resets' release, from all ones or from the simulator's
+# random register state of a seed. The design's bench already holds the twelve runs that a
+# bench may have, so these runs stand in a bench of their own.
+[[extra_bench]]
+top = "meq_tb"
+files = ["tb/meq_tb.sv"]
+plusargs = [
+  "+test=power_up +release=core_first +verilator+rand+reset+1",
+  "+test=power_up +release=core_first +verilator+rand+reset+2 +verilator+seed+1",
+  "+test=power_up +release=core_first +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=power_up +release=core_first +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=power_up +release=core_first +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=power_up +release=core_first +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=power_up +release=core_first +verilator+rand+reset+2 +verilator+seed+6",
+  "+test=power_up +release=core_first +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=power_up +release=core_first +verilator+rand+reset+2 +verilator+seed+8",
+  "+test=power_up +release=ring_first +verilator+rand+reset+1",
+  "+test=power_up +release=ring_first +verilator+rand+reset+2 +verilator+seed+9",
+  "+test=power_up +release=ring_first +verilator+rand+reset+2 +verilator+seed+10",
+  "+test=power_up +release=together +verilator+rand+reset+1",
+  "+test=power_up +release=together +verilator+rand+reset+2 +verilator+seed+11",
+  "+test=power_up +release=together +verilator+rand+reset+2 +verilator+seed+12",
+]
+
 # POWER
 # Power and IR are taken in the LMS tracking window of the workload run, from the first
 # block after acquisition to the end of the sustained interval at the FEC link.

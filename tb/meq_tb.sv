@@ -445,20 +445,28 @@ module meq_tb;
   endtask
 
   // Live registers pass per-bit synchronizers, so they are read until two reads agree.
-  task automatic expect_settled(input int hop, input logic [7:0] address, input logic [7:0] value,
-                                input string label);
+  task automatic read_settled(input int hop, input logic [7:0] address, output logic [7:0] data,
+                              output bit settled);
     logic [7:0] previous;
-    logic [7:0] data;
+    settled = 1'b0;
     ring_read(hop, address, previous);
     for (int i = 0; i < 8; i++) begin
       ring_read(hop, address, data);
       if (data === previous) begin
-        if (data !== value) fail($sformatf("%s: hop %0d address %h reads %h, not %h", label, hop, address, data, value));
+        settled = 1'b1;
         return;
       end
       previous = data;
     end
-    fail($sformatf("%s: hop %0d address %h never reads the same twice", label, hop, address));
+  endtask
+
+  task automatic expect_settled(input int hop, input logic [7:0] address, input logic [7:0] value,
+                                input string label);
+    logic [7:0] data;
+    bit         settled;
+    read_settled(hop, address, data, settled);
+    if (!settled) fail($sformatf("%s: hop %0d address %h never reads the same twice", label, hop, address));
+    else if (data !== value) fail($sformatf("%s: hop %0d address %h reads %h, not %h", label, hop, address, data, value));
   endtask
 
   task automatic expect_silence(input int cycles, input string label);
@@ -2260,6 +2268,73 @@ module meq_tb;
     $display("FIGURE status_clear_ring_cycles %0d", clear_worst);
   endtask
 
+  // POWER-UP
+  // Both resets are low from time zero, before the first edge of either clock, and each is held for
+  // four cycles of its own clock. +release picks the order: core_first (the default) releases
+  // core_rst_n after four core cycles and ring_rst_n after four ring cycles, ring_first holds
+  // core_rst_n four ring cycles past ring_rst_n, and together releases both at once. Run with the
+  // simulator's random register start, the resend of the nodes' reset values must then set every
+  // core setting, since no register is written.
+  localparam int PowerUpCycles = 4;   // cycles of each reset's own clock
+  localparam int PowerUpWait   = 20;  // ring cycles from the last release to the first read
+
+  task automatic power_up_run();
+    string      order;
+    logic [7:0] live [4];
+    logic [7:0] spacing;
+    bit         settled;
+    realtime    core_release;
+    realtime    ring_release;
+    watchdog_limit = 20000;
+    if (!$value$plusargs("release=%s", order)) order = "core_first";
+
+    // Resets
+    case (order)
+      "core_first": begin
+        repeat (PowerUpCycles) core_step();
+        core_rst_n   = 1'b1;
+        core_release = $realtime;
+        repeat (PowerUpCycles) ring_step();
+        ring_rst_n   = 1'b1;
+        ring_release = $realtime;
+      end
+      "ring_first": begin
+        repeat (PowerUpCycles) ring_step();
+        ring_rst_n   = 1'b1;
+        ring_release = $realtime;
+        repeat (PowerUpCycles) ring_step();
+        core_rst_n   = 1'b1;
+        core_release = $realtime;
+      end
+      "together": begin
+        repeat (PowerUpCycles) ring_step();
+        ring_rst_n   = 1'b1;
+        core_rst_n   = 1'b1;
+        ring_release = $realtime;
+        core_release = $realtime;
+      end
+      default: begin
+        fail($sformatf("no reset order named %s", order));
+        return;
+      end
+    endcase
+    repeat (PowerUpWait) @(posedge ring_clk);
+
+    // Settings in the core
+    for (int k = 0; k < 4; k++) begin
+      read_settled(k + 1, Live, live[k], settled);
+      if (!settled) fail($sformatf("power-up, %s: LIVE of hop %0d never reads the same twice", order, k + 1));
+      else if (live[k] !== live_value(MuShiftReset, 1'b0))
+        fail($sformatf("power-up, %s: LIVE of hop %0d reads %h, not %h", order, k + 1, live[k],
+                       live_value(MuShiftReset, 1'b0)));
+    end
+    read_settled(0, LiveSpacing, spacing, settled);
+    if (!settled) fail($sformatf("power-up, %s: LIVE_SPACING never reads the same twice", order));
+    else if (spacing !== 8'h02) fail($sformatf("power-up, %s: LIVE_SPACING reads %h, not 02", order, spacing));
+    $display("POWER %s, core_rst_n released at %0.1f ns and ring_rst_n at %0.1f ns: LIVE %h %h %h %h, LIVE_SPACING %h",
+             order, core_release, ring_release, live[0], live[1], live[2], live[3], spacing);
+  endtask
+
   // WATCHDOG
   always @(posedge core_clk)
     if (core_cycle > watchdog_limit) begin
@@ -2279,6 +2354,8 @@ module meq_tb;
     cases = 0;
     if (test_name == "ring") begin
       ring_run();
+    end else if (test_name == "power_up") begin
+      power_up_run();
     end else if (test_name == "ring_capture") begin
       test_mode = 1'b1;
       capture_run();
