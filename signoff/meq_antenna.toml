@@ -30,11 +30,30 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # PARTITION BENCH
-# Slots, LMS updates and partial_data between slots and across core resets
+# Slots, LMS updates and partial_data between slots and across core resets, and power-up in
+# each order of the two resets' release. A power-up run starts from all ones or from the
+# simulator's random register state of its seed.
 [[extra_bench]]
 top = "meq_antenna_tb"
 files = ["tb/meq_antenna_tb.sv"]
-plusargs = ["+seed=1", "+seed=4", "+seed=6", "+seed=7"]
+plusargs = [
+  "+seed=1",
+  "+seed=4",
+  "+seed=6",
+  "+seed=7",
+  "+test=power_up +release=core_first +seed=5 +verilator+rand+reset+1",
+  "+test=power_up +release=core_first +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=power_up +release=core_first +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+  "+test=power_up +release=core_first +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+  "+test=power_up +release=core_first +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+  "+test=power_up +release=core_first +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
+  "+test=power_up +release=core_first +seed=15 +verilator+rand+reset+2 +verilator+seed+15",
+  "+test=power_up +release=core_first +seed=16 +verilator+rand+reset+2 +verilator+seed+16",
+  "+test=power_up +release=ring_first +seed=5 +verilator+rand+reset+1",
+  "+test=power_up +release=ring_first +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+  "+test=power_up +release=together +seed=5 +verilator+rand+reset+1",
+  "+test=power_up +release=together +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+]
 
 # SCAN
 [[inserted]]

@@ -855,6 +855,89 @@ module meq_antenna_tb;
     end
   endtask
 
+  // POWER-UP
+  // Both resets are low from time zero, before the first edge of either clock, and each is held for
+  // four cycles of its own clock. +release picks the order: core_first (the default) releases
+  // core_rst_n after four core cycles and ring_rst_n after four ring cycles, ring_first holds
+  // core_rst_n four ring cycles past ring_rst_n, and together releases both at once. Run with the
+  // simulator's random register start, the node's resend must then set LIVE to the reset step
+  // size, and the traffic after it must match a model on that step size.
+  localparam int PowerUpCycles = 4;   // cycles of each reset's own clock
+  localparam int PowerUpWait   = 20;  // ring cycles from the last release to the first read
+
+  task automatic power_up();
+    string      order;
+    logic [7:0] previous;
+    logic [7:0] data;
+    bit         settled;
+    if (!$value$plusargs("release=%s", order)) order = "core_first";
+
+    step_choice = MuShiftReset;
+
+    // The taps of the last slot are only counted, but they must not start random.
+    slot_tap_i = tap_i;
+    slot_tap_q = tap_q;
+
+    // Resets
+    // core_rst_n is low from time zero, so the driver holds it for three more cycles to make four
+    // edges. For the later core release the driver gets a long reset and then one last cycle.
+    case (order)
+      "core_first": begin
+        reset_request = PowerUpCycles - 1;
+        repeat (PowerUpCycles) ring_step();
+        ring_rst_n = 1'b1;
+      end
+      "ring_first": begin
+        reset_request = 1 << 20;
+        repeat (PowerUpCycles) ring_step();
+        ring_rst_n = 1'b1;
+        repeat (PowerUpCycles) ring_step();
+        @(negedge core_clk);
+        reset_request = 1;
+      end
+      "together": begin
+        reset_request = 1 << 20;
+        repeat (PowerUpCycles) @(posedge ring_clk);
+        @(negedge core_clk);
+        reset_request = 1;
+        wait (reset_request == 0);
+        core_step();
+        ring_rst_n = 1'b1;
+      end
+      default: begin
+        fail($sformatf("no reset order named %s", order));
+        return;
+      end
+    endcase
+    wait (reset_request == 0);
+    repeat (PowerUpWait) @(posedge ring_clk);
+
+    // LIVE until two reads agree
+    settled = 1'b0;
+    ring_read(Live, previous);
+    for (int i = 0; i < 8 && !settled; i++) begin
+      ring_read(Live, data);
+      settled = (data === previous);
+      previous = data;
+    end
+    $display("POWER %s: LIVE %h", order, data);
+    if (!settled) fail($sformatf("power-up, %s: LIVE never reads the same twice", order));
+    else if (data !== live_value(MuShiftReset, 1'b0))
+      fail($sformatf("power-up, %s: LIVE reads %h, expected %h", order, data, live_value(MuShiftReset, 1'b0)));
+
+    // Traffic on the reset step size
+    model_mu     = MuShiftReset;
+    model_freeze = 1'b0;
+    writes_on    = 1'b1;
+    errors_zero  = 1'b0;
+    traffic(600, 2, 4);
+    pilots_on = 1'b0;
+    core_wait(16);
+    reads_on = 1'b0;
+    core_wait(40);
+    if (pilot_expected.size() > 0) fail($sformatf("%0d written pilot symbols never reached pilot_data", pilot_expected.size()));
+  endtask
+
   // RUN
   int seed        = 1;
   int step_choice = 0;
@@ -871,6 +954,11 @@ module meq_antenna_tb;
     write_percent = random_range(75, 100);
     reset_plan[7] = random_range(6, 20);
     reset_model();
+
+    if ($test$plusargs("test=power_up")) begin
+      power_up();
+      finish_run();
+    end
 
     // Power-up
     reset_request = 12;
