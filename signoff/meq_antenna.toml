@@ -94,6 +94,8 @@ reason = "quasi-static live settings read back through the LIVE register"
 [[crossing]]
 scheme = "synchronizer"
 from = ["ring_rst_n"]
+to = ["u_ring_node.u_ring_reset_sync.first_stage*"]
+modes = ["func"]
 reason = "the ring domain's reset, seen in the core domain, holds off the settings transfer while the ring side is in reset"
 
 [[crossing]]
