@@ -193,16 +193,40 @@ For a data slot the decision on each axis is
 each axis.
 
 The pilot error is always sent. The data error is sent as zero until the link
-has acquired. Each pilot block counts its pilot errors, over all four streams
-and both axes, that lie outside -15 .. 15 (a decision that would be wrong).
+has acquired. The pilots alone train the taps from the identity start,
+because the streams' pilots are orthogonal. Decisions on data symbols are
+used only once they are reliable, and acquisition checks the pilots and the
+data separately:
+
+* Each pilot block counts its pilot errors, over all four streams and both
+  axes, that lie outside -15 .. 15 (a decision that would be wrong).
+* The data slots are cut into windows of 64 slots, counted from the core
+  reset. In each window every stream counts its data errors, over both axes,
+  that lie outside -14 .. 14. These are the sums beyond the outer cells or
+  within one unit of a cell edge. A window is clear when no stream counted
+  more than 8 (of 128).
+
 A block is judged at its fourth pilot slot, or at the data slot after a
-shorter block, and acquisition is declared there when that block and the
-three before it counted 8 or fewer together (of 128). It applies to every
-slot sliced after the judging slot. It holds until the next core
-reset. The count tolerates the noise of a link at 33 dB, where a rule that
-asked every error to be small would almost never fire. The pilots alone train the taps
-from the identity start, because the streams' pilots are orthogonal; decisions
-on data symbols are used only once they are reliable.
+shorter block. Acquisition is declared there when that block and the three
+before it counted 8 or fewer pilot errors together (of 128) and the last
+window that closed before the judging slot is clear. Acquisition needs four
+blocks judged and one window closed since the core reset. It applies to
+every slot sliced after the judging slot and holds until the next core
+reset.
+
+The pilot count alone is not enough on a channel with a post-cursor. Within
+a block each stream's pilots repeat or alternate, so at positions 1 to 3 the
+post-cursor is a fixed multiple of the pilot itself. Tap 0 absorbs it as a
+gain and crosstalk error that the pilots cannot see, while the delayed taps
+learn only from the pilot at position 0. The data carry that error. In the
+model, with a post-cursor of 0.05 and phase noise of 0.002 rad per symbol,
+the pilot count alone let the data errors of a stream reach 48% of its axes
+in the 20 blocks after acquisition, and decision-directed updates from there
+could hold a stream at a high error rate for 100 blocks. The data count
+does not catch a rotation by a multiple of 90 degrees, a swap of streams or
+a gain that maps the grid onto itself, which is why the pilot count stays.
+Both counts tolerate the noise of a link at 33 dB, where a rule that asked
+every error to be small would almost never fire.
 
 The soft symbol of stream s is ``sat_12(y_I)`` and ``sat_12(y_Q)``.
 

@@ -16,6 +16,24 @@ def los_matrix(gain=0.5):
     return gain * np.exp(-1j * np.pi * (rows - columns) ** 2 / 4)
 
 
+def spread_los_matrix(seed, gain_spread=0.03, phase_spread=0.05):
+    """The line-of-sight matrix with a random gain and phase error on every entry."""
+    rng = np.random.default_rng(seed)
+    gains = 1 + gain_spread * rng.standard_normal((ANTENNAS, STREAMS))
+    phases = phase_spread * rng.standard_normal((ANTENNAS, STREAMS))
+    return los_matrix() * gains * np.exp(1j * phases)
+
+
+def near_diagonal_matrix(seed, coupling=0.08, gain_spread=0.05, phase_spread=0.3):
+    """Unit diagonal with gain and phase errors, weak couplings of random phase elsewhere."""
+    rng = np.random.default_rng(seed)
+    gains = 1 + gain_spread * rng.standard_normal((ANTENNAS, STREAMS))
+    phases = rng.uniform(-np.pi, np.pi, (ANTENNAS, STREAMS))
+    diagonal = np.eye(ANTENNAS, STREAMS, dtype=bool)
+    phases[diagonal] = phase_spread * rng.standard_normal(ANTENNAS)
+    return np.where(diagonal, 1.0, coupling) * gains * np.exp(1j * phases)
+
+
 def pilot_levels(position):
     return [PILOT_LEVEL * HADAMARD[stream][position] * (1 + 1j) for stream in range(STREAMS)]
 
@@ -24,10 +42,12 @@ class Channel:
     """Line-of-sight 4x4 channel with receive-chain ISI, phase noise and noise."""
 
     def __init__(self, seed, matrix=None, isi=0.04, snr_db=40.0, phase_step=0.002,
-                 static_offset=True):
+                 static_offset=True, isi_angle=None):
         self.rng = np.random.default_rng(seed)
         self.matrix = los_matrix() if matrix is None else np.asarray(matrix, dtype=complex)
         angles = self.rng.uniform(-np.pi, np.pi, ANTENNAS)
+        if isi_angle is not None:
+            angles[:] = isi_angle
         self.post_cursor = isi * np.exp(1j * angles)
         signal_power = np.mean(np.sum(np.abs(self.matrix) ** 2, axis=1)) * LEVEL_POWER
         self.noise_sigma = math.sqrt(signal_power / 2 / 10 ** (snr_db / 10))

@@ -29,6 +29,9 @@ MAX_INTERVALS = 16
 ACQUIRE_LIMIT = 15          # a pilot error outside -15 .. 15 is counted
 ACQUIRE_COUNT = 8           # counted errors allowed over the last four blocks
 ACQUIRE_BLOCKS = 4
+DATA_LIMIT = 14             # a data error outside -14 .. 14 is counted
+DATA_WINDOW = 64            # data slots per window, 128 axes of each stream
+DATA_COUNT = 8              # counted errors allowed per stream in the last window
 
 # ring packet fields
 CMD_WRITE = 0
@@ -309,6 +312,9 @@ class MeqModel:
 
         self.block_count = 0
         self.counts_before = deque(maxlen=ACQUIRE_BLOCKS - 1)
+        self.window_slots = 0
+        self.window_counts = [0] * STREAMS
+        self.data_clear = False
         self.acquired = False
 
     # TRANSFERS INTO THE CORE
@@ -582,25 +588,9 @@ class MeqModel:
             levels.append((level_i, level_q))
 
         # ACQUISITION
-        # A block is judged at its fourth pilot slot, or at the data slot after a shorter block,
-        # and the verdict applies from the next slot sliced.
         acquired = self.acquired
-        if pilot:
-            if m == 0:
-                self.block_count = 0
-            self.block_count += sum(1 for pair in errors for e in pair if abs(e) > ACQUIRE_LIMIT)
-            sent = errors
-        else:
-            sent = errors if self.acquired else [(0, 0)] * STREAMS
-        judged = (pilot and m == 3) or (not pilot and m == interval.block_length < 4)
-        if judged:
-            total = self.block_count + sum(self.counts_before)
-            if (not self.acquired and len(self.counts_before) == ACQUIRE_BLOCKS - 1
-                    and total <= ACQUIRE_COUNT):
-                self.acquired = True
-                self.acquisitions.append((self.epoch, interval.number, cycle))
-            self.counts_before.append(self.block_count)
-            self.block_counts.append((self.epoch, interval.number, self.block_count))
+        sent = errors if pilot or acquired else [(0, 0)] * STREAMS
+        self._acquisition(interval, m, pilot, errors, cycle)
 
         # LMS UPDATE
         # The update is in the taps for reads UPDATE_DISTANCE or more cycles later. Step size and
@@ -633,6 +623,35 @@ class MeqModel:
         if interval.length_final and self.read_slot >= len(interval.slots):
             self._finish_interval(interval, cycle)
 
+    # A block is judged at its fourth pilot slot, or at the data slot after a shorter block,
+    # and the verdict applies from the next slot sliced. The judge takes the data window that
+    # closed before its own slot.
+    def _acquisition(self, interval, m, pilot, errors, cycle):
+        if pilot:
+            if m == 0:
+                self.block_count = 0
+            self.block_count += sum(1 for pair in errors for e in pair if abs(e) > ACQUIRE_LIMIT)
+        judged = (pilot and m == 3) or (not pilot and m == interval.block_length < 4)
+        if judged:
+            total = self.block_count + sum(self.counts_before)
+            if (not self.acquired and len(self.counts_before) == ACQUIRE_BLOCKS - 1
+                    and total <= ACQUIRE_COUNT and self.data_clear):
+                self.acquired = True
+                self.acquisitions.append((self.epoch, interval.number, cycle))
+            self.counts_before.append(self.block_count)
+            self.block_counts.append((self.epoch, interval.number, self.block_count))
+
+        # data windows
+        if not pilot:
+            for stream, pair in enumerate(errors):
+                self.window_counts[stream] += sum(1 for e in pair if abs(e) > DATA_LIMIT)
+            self.window_slots += 1
+            if self.window_slots == DATA_WINDOW:
+                self.data_clear = max(self.window_counts) <= DATA_COUNT
+                self.window_history.append((self.epoch, cycle, list(self.window_counts)))
+                self.window_slots = 0
+                self.window_counts = [0] * STREAMS
+
     def _finish_interval(self, interval, cycle):
         interval.read_done = True
         interval.finish_cycle = cycle
@@ -657,6 +676,7 @@ class MeqModel:
         self.cap_drops = []
         self.acquisitions = []
         self.block_counts = []
+        self.window_history = []
         self.hold_drops = []
         self.refused_starts = []
         self.dropped_transfers = []

@@ -4,10 +4,12 @@ import sys
 
 import numpy as np
 
-from channel import Channel, los_matrix, pilot_levels, wiener_coefficients
-from meq_model import (ACQUIRE_BLOCKS, ACQUIRE_COUNT, ACQUIRE_LIMIT, ANTENNAS, MAX_INTERVALS,
-                       PART_MU_SHIFT, SINE_TABLE, MeqModel, cordic_angle, decision, derotate,
-                       lms_step, pack_lanes, pilot_phase, sin_cos)
+from channel import (Channel, los_matrix, near_diagonal_matrix, pilot_levels, spread_los_matrix,
+                     wiener_coefficients)
+from meq_model import (ACQUIRE_BLOCKS, ACQUIRE_COUNT, ACQUIRE_LIMIT, ANTENNAS, DATA_COUNT,
+                       DATA_LIMIT, DATA_WINDOW, MAX_INTERVALS, PART_MU_SHIFT, SINE_TABLE, STREAMS,
+                       TOP_C0, TOP_C1, TOP_C2, MeqModel, cordic_angle, decision, derotate, lms_step,
+                       pack_lanes, pilot_phase, sin_cos)
 
 TURN = 4096
 
@@ -95,10 +97,12 @@ def check_wiener():
 
 # STIMULUS
 
-def stream(channel, blocks, spacing, pilots=4, lead_pilots=0, lead_data=0):
+def stream(channel, blocks, spacing, pilots=4, lead_pilots=0, lead_data=0, sent=None):
     lines = []
 
     def send(pilot, levels):
+        if sent is not None and not pilot:
+            sent[len(lines)] = levels
         lines.append((1, int(pilot), pack_lanes(channel.transmit(levels)), 1))
         lines.append((0, 0, 0, 1))
 
@@ -114,8 +118,12 @@ def stream(channel, blocks, spacing, pilots=4, lead_pilots=0, lead_data=0):
     return lines
 
 
-def run_stream(lines, mu=None, taps=2):
+def run_stream(lines, mu=None, taps=2, coefficients=None):
     events = [(0, 0x000000), (0, 0x000101)]
+    if coefficients is not None:
+        events[1:1] = [(0, ((base + bin_index) << 8) | (value & 0xFF))
+                       for base, values in zip((TOP_C0, TOP_C1, TOP_C2), coefficients)
+                       for bin_index, value in enumerate(values)]
     if mu is not None:
         events += [(0, ((antenna + 1) << 16) | (PART_MU_SHIFT << 8) | mu)
                    for antenna in range(ANTENNAS)]
@@ -180,25 +188,92 @@ def check_pilot_training():
 
 def check_acquisition():
     channel = Channel(3, matrix=los_matrix(0.5), isi=0.02, snr_db=40.0, phase_step=0.0003)
-    model = run_stream(stream(channel, 40, 32, lead_data=2), mu=4)
+    model = run_stream(stream(channel, 80, 32, lead_data=2), mu=4)
     assert model.acquisitions, 'no acquisition'
 
-    # recount the blocks from the slot records
+    # Recount the blocks and the data windows from the slot records. A block is judged at its
+    # fourth pilot with the window that closed before that slot.
     counts = {}
+    windows = []
+    clear_at = {}
+    window = [0] * STREAMS
+    data_slots = 0
     for record in model.slots:
         if record.pilot:
             wrong = sum(1 for pair in record.errors for e in pair if abs(e) > ACQUIRE_LIMIT)
             counts[record.interval] = counts.get(record.interval, 0) + wrong
+            if record.slot == 3:
+                clear_at[record.interval] = bool(windows) and windows[-1] <= DATA_COUNT
+            continue
+        for index, (level_i, level_q) in enumerate(record.levels):
+            y_i, y_q = record.soft[index]
+            window[index] += int(abs(16 * level_i - y_i) > DATA_LIMIT) + int(abs(16 * level_q - y_q) > DATA_LIMIT)
+        data_slots += 1
+        if data_slots % DATA_WINDOW == 0:
+            windows.append(max(window))
+            window = [0] * STREAMS
+    assert [max(counts) for _, _, counts in model.window_history][:len(windows)] == windows
     judged = [counts[number] for number in sorted(counts)]
     first = next(block for block in range(ACQUIRE_BLOCKS - 1, len(judged))
-                 if sum(judged[block - ACQUIRE_BLOCKS + 1:block + 1]) <= ACQUIRE_COUNT)
+                 if sum(judged[block - ACQUIRE_BLOCKS + 1:block + 1]) <= ACQUIRE_COUNT
+                 and clear_at[block])
     assert model.acquisitions[0][1] == first, (model.acquisitions, judged)
+
+    # the pilot count alone would have let the link acquire earlier
+    pilot_first = next(block for block in range(ACQUIRE_BLOCKS - 1, len(judged))
+                       if sum(judged[block - ACQUIRE_BLOCKS + 1:block + 1]) <= ACQUIRE_COUNT)
+    assert pilot_first < first, (pilot_first, first)
 
     # the data slot right after the judging pilot is the first one that sends its error
     flags = [(record.interval, record.slot, record.acquired) for record in model.slots]
     first_on = next(index for index, (_, _, on) in enumerate(flags) if on)
     assert flags[first_on][:2] == (first, 4), flags[first_on]
-    return first, judged[first - ACQUIRE_BLOCKS + 1:first + 1]
+    return first, pilot_first, judged[first - ACQUIRE_BLOCKS + 1:first + 1]
+
+
+# DECISIONS AFTER ACQUISITION
+
+AFTER_BLOCKS = 20
+WRONG_AXES = 16             # of every 128 data axes of a stream
+
+
+def check_post_cursor():
+    """On links with a post-cursor of 0.05, the data decisions of every stream in the 20 intervals
+    from the acquiring one, counted from the first slot sliced after the verdict, are wrong on at
+    most 16 of every 128 axes."""
+    links = [('line of sight', seed, spread_los_matrix(seed), 220) for seed in range(1, 5)]
+    links += [('near diagonal', seed, near_diagonal_matrix(seed), 160) for seed in range(1, 5)]
+    worst = (0.0, None)
+    failed = []
+    for name, seed, matrix, blocks in links:
+        channel = Channel(1000 + seed, matrix=matrix, isi=0.05, snr_db=40.0, phase_step=0.002,
+                          isi_angle=0.0)
+        sent = {}
+        lines = stream(channel, blocks, 32, lead_data=3, sent=sent)
+        model = run_stream(lines, coefficients=channel.wiener_set(0))
+        assert model.acquisitions, '%s %d: no acquisition in %d blocks' % (name, seed, blocks)
+        block = model.acquisitions[0][1]
+        assert block + AFTER_BLOCKS <= model.slots[-1].interval, \
+            '%s %d: acquired at block %d, too late to count' % (name, seed, block)
+        wrong = [0] * STREAMS
+        axes = 0
+        for record in model.slots:
+            if record.pilot or not record.acquired or record.interval >= block + AFTER_BLOCKS:
+                continue
+            levels = sent[record.line]
+            axes += 2
+            for index, (level_i, level_q) in enumerate(record.levels):
+                wrong[index] += int(level_i != levels[index].real) + int(level_q != levels[index].imag)
+        rate = max(wrong) / axes
+        print('post-cursor: %s %d acquired at block %d; wrong data axes per stream %s of %d'
+              % (name, seed, block, wrong, axes))
+        if rate > worst[0]:
+            worst = (rate, '%s %d' % (name, seed))
+        if max(wrong) * 128 > WRONG_AXES * axes:
+            failed.append('%s %d' % (name, seed))
+    assert not failed, 'more than %d of 128 data axes wrong after acquisition: %s' \
+        % (WRONG_AXES, ', '.join(failed))
+    return 128 * worst[0], worst[1]
 
 
 # INTERVAL HOLD LIMIT
@@ -225,7 +300,9 @@ def main():
     check_wiener()
     print('read schedule: %d reads checked' % check_schedule())
     check_pilot_training()
-    print('acquisition: block %d, counts of the last four blocks %s' % check_acquisition())
+    print('acquisition: block %d (block %d on the pilot count alone), counts of the last four '
+          'blocks %s' % check_acquisition())
+    print('post-cursor: worst stream %.1f of 128 data axes wrong (%s)' % check_post_cursor())
     print('hold limit: %d block starts refused, %d symbols dropped' % check_hold_limit())
     print('selftest passed')
     return 0
