@@ -10,7 +10,8 @@ module meq_stream_slicer (
   input  logic         data_error_enable,
   output logic [23:0]  error_data,         // I above Q
   output logic [23:0]  soft_data,          // I above Q, from the sum register
-  output logic [1:0]   pilot_miss          // for a pilot slot in the sum register, I and Q errors outside -15..15
+  output logic [1:0]   pilot_miss,         // for a pilot slot in the sum register, I and Q errors outside -15..15
+  output logic [1:0]   data_miss           // for a data slot in the sum register, I and Q errors outside -14..14
 );
 
   localparam int ANTENNAS = 4;
@@ -73,6 +74,17 @@ module meq_stream_slicer (
     return (value < 18'sd481) || (value > 18'sd511);
   endfunction
 
+  // A data error lies outside -14..14 when the sum is beyond the outer cells or within one
+  // unit of a cell edge (low five bits 31, 0 or 1), so this check also runs beside the error path.
+  function automatic logic data_outside(input logic signed [17:0] value);
+    logic signed [12:0] coarse;
+    coarse = value[17:5];
+    if ((coarse > 13'sd15) || (coarse < -13'sd16)) begin
+      return 1'b1;
+    end
+    return (value[4:0] <= 5'd1) || (value[4:0] == 5'd31);
+  endfunction
+
   // INPUT REGISTER
   // The input and sum registers are clocked only when a slot reaches them, and through a
   // core reset, and hold the slot until the next one. The error register and the soft data
@@ -128,6 +140,7 @@ module meq_stream_slicer (
 
   assign soft_data = {saturate(19'(sum_i)), saturate(19'(sum_q))};
   assign pilot_miss = {pilot_outside(sum_i, pilot_negative), pilot_outside(sum_q, pilot_negative)};
+  assign data_miss = {data_outside(sum_i), data_outside(sum_q)};
 
   always_ff @(posedge clk) begin
     error_data <= {error_next_i, error_next_q};

@@ -51,6 +51,7 @@ module meq_top (
   logic               sum_pilot;
   logic [STREAMS-1:0] pilot_negative;
   logic [7:0]         pilot_miss;
+  logic [7:0]         data_miss;
   logic               sum_data_valid;
   logic [95:0]        soft_data;
   logic               acquired;
@@ -289,6 +290,7 @@ module meq_top (
     .partial_valid (partial_valid[0]),
     .partial_pilot (partial_pilot[0]),
     .pilot_miss    (pilot_miss),
+    .data_miss     (data_miss),
     .sum_pilot     (sum_pilot),
     .pilot_negative(pilot_negative),
     .sum_data_valid(sum_data_valid),
@@ -308,7 +310,8 @@ module meq_top (
       .data_error_enable(acquired),
       .error_data       (error_data[24*s +: 24]),
       .soft_data        (soft_data[24*s +: 24]),
-      .pilot_miss       (pilot_miss[2*s +: 2])
+      .pilot_miss       (pilot_miss[2*s +: 2]),
+      .data_miss        (data_miss[2*s +: 2])
     );
   end
 
