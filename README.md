@@ -43,7 +43,7 @@ the LMS tracking window of the workload run, from `tracking_from_ns`
 | functional power, whole workload run (1.1 to 1.2) | (release 1.2 goals) | 1.2: partition 12.75 mW, logic 7.41 mW (1.1: 18.27 and 9.61); top 75.27 mW, own logic 6.39 mW (1.1: 112.87 and 7.66); by class in the power table below | 18 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
-| acquisition on a 4x4 LoS channel | (specification) | acquires at block 25, SER 7.6e-4 from block 45 (40 dB, post-cursor 0.05) | model, workload case |
+| acquisition on a 4x4 LoS channel | (specification) | acquires at block 46, SER 7.3e-4 from block 66 (40 dB, post-cursor 0.05) | model, workload case |
 | STATUS clear | a read 12 ring cycles after the write shows the bits cleared | first read showing the clear at most 6 ring cycles after the write (`FIGURE status_clear_ring_cycles`) | bench, 4 runs |
 | setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.3 holds setup at +15 ps) | partition: setup +29.2 (func), +28.0 (capture), +2,135 (shift) ps at SS, hold +9.1 ps (FF); top: setup +34.2, +30.9, +121.5 ps at SS, hold +10.0 ps (FF); flat across the hierarchy (own script): least setup +34.1 ps (capture, SS), least hold +9.5 ps (FF) | 22 |
 | port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 22 |
