@@ -136,7 +136,9 @@ the chain balance are missed (design plan, Sizes).
        128 almost never are, and data decisions never train the taps.
      - high
      - Count pilot errors outside -15 .. 15; acquire when four consecutive
-       blocks count 8 or fewer together.
+       blocks count 8 or fewer together, and every stream's last window of
+       64 data slots counted 8 or fewer data errors outside -14 .. 14
+       (plan, Sum, slicer and error).
      - bench run ``workload`` (acquisition at the model's noise level)
    * - S2
      - If a ring reset cleared the synchronizer of ``config_valid``, every

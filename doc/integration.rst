@@ -82,7 +82,9 @@ Bring-up sequence
 1. Run ``core_clk`` and ``ring_clk``. Hold ``scan_en`` and ``test_mode`` low.
 2. Assert ``core_rst_n`` and ``ring_rst_n`` for at least four cycles of
    their own clocks. Both resets are asynchronous at the ports and take
-   effect, and end, two rising edges after the port changes.
+   effect, and end, two rising edges after the port changes. A core reset
+   that overlaps the ring reset ends three core edges after ``ring_rst_n``
+   rises, if that is later.
 3. Release ``ring_rst_n``, then ``core_rst_n``. The order does not matter
    for correctness. The ring nodes see the core's ``config_valid`` low and
    send their current values, which loads the default pilot set and step
@@ -382,7 +384,7 @@ ports                               func             shift     capture
 ``sym_data``                        in 450           in 2500   in 450
 centre-facing inputs and outputs    700              2500      700
 ``core_rst_n``                      in 600           in 2500   in 600
-``ring_rst_n``                      in 5500, ring    in 2500   in 600
+``ring_rst_n``                      in 600, ring     in 2500   in 600
 ``ring_in_*``, ``ring_out_*``       5500, ring       2500      700
 ``scan_in``, ``scan_out``           450              2500      450
 ==================================  ===============  ========  ========

@@ -324,8 +324,11 @@ Ring registers reach the core domain by a four-phase handshake. The node
 holds the data in a transfer register, raises its request, and waits for the
 acknowledge. The core loads the data when it sees the synchronized request
 high after having seen it low (or for the first time since a core reset),
-raises the acknowledge, and drops it when the request has dropped. Each side passes the other's signal through two
-synchronizing flops. A transfer takes about four ring cycles.
+raises the acknowledge, and drops it when the request has dropped. Each side
+passes the other's signal through two synchronizing flops. A transfer takes
+about four ring cycles. A partition's core also passes its ``ring_rst_n``
+through two flops of ``core_clk``, and while that copy is low it loads
+nothing and waits for the request to be low again.
 
 * A partition node starts a transfer of ``MU_SHIFT`` and ``FREEZE`` after each
   write to either. A write during a transfer starts one more transfer when the
@@ -432,6 +435,12 @@ top, so a reset takes effect, and ends, on the second rising edge of that
 clock after the port changes. Registered outputs show the reset from the
 edge after that. The clock must run during a reset. The partition
 receives both resets from the top, already synchronous.
+
+When the two resets overlap, as at power-up, the core's reset ends only
+after ``ring_rst_n`` has risen too: on the third rising edge of ``core_clk``
+after ``ring_rst_n`` rises, if ``core_rst_n`` rose before that. Until its own
+reset reaches it, the ring domain shows its power-up state, and the core
+must not take that for a transfer. So either reset may be released first.
 
 A commit made during a core reset is loaded after the resend of the
 previous committed set, a few hundred ns after the reset ends, so intervals
