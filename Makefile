@@ -415,6 +415,7 @@ ci-rtl-meq_top:
 	@$(call ci_rtl,meq_top)
 
 ci-layout:
+	@$(call ci_step,model-selftest,python3 model/selftest.py)
 	@$(call ci_step,antenna-gplace,$(MAKE) antenna-gplace)
 	@$(call ci_step,antenna-equivalence,$(MAKE) antenna-equivalence)
 	@$(call ci_step,signoff-early-meq_antenna,signoff run signoff/meq_antenna.toml \

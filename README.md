@@ -80,7 +80,9 @@ files. The rest is logic: 2.19 mW per partition and 1.27 mW at the top.
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design
-and bench checks with mutants and coverage at both levels, the flow through
+and bench checks with mutants and coverage at both levels, the reference
+model's selftest (its arithmetic and rules, and the data decisions after
+acquisition on channels with a post-cursor), the flow through
 global placement of the partition, the equivalence of that netlist with the
 RTL, the sign-off command's early checks at both levels, the floorplan check
 and the own scan and reset checks with their bad cases. `.ci/run` installs
