@@ -117,8 +117,8 @@ Scan protocol
   lists each chain's ports, phase, clock, length, polarity at ``scan_out``
   and cells in order. At the top the chains are regrouped by clock leaf
   after the tree, so the file, not the stitch order, gives the order.
-* The top's chains hold 1,363 to 1,364 flops and the partitions' chains 538
-  or 539, so a full load takes 1,364 shift cycles.
+* The top's chains hold 1,371 to 1,372 flops and the partitions' chains 538
+  or 539, so a full load takes 1,372 shift cycles.
 
 Pin orders
 ----------

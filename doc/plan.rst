@@ -423,8 +423,10 @@ that the strip leaves it, so the gradient is formed at 8 bits.
 
 The top synthesizes to about 18,000 cells and 5,436 registers, 1.68 times a
 partition's registers (5,449 and 1.69 times in release 1.1, whose ECO adds
-the 13 flops of the ``STATUS`` clear, and 5,453 in release 1.2, with a valid
-register in each slicer). Equal chains need 0.60 to 0.73 (see Scan), and no
+the 13 flops of the ``STATUS`` clear, 5,453 in release 1.2, with a valid
+register in each slicer, and 5,487 against 3,232 after release 1.3, with the
+data windows of acquisition and the hold of a core reset that overlaps a
+ring reset, 1.70 times). Equal chains need 0.60 to 0.73 (see Scan), and no
 legal ``TAPS`` reaches it: at three taps the ratio is still 1.17 and the
 partition no longer fits. We counted the top's registers by unit in the
 synthesized netlist and set each against the least that its function needs:

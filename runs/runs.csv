@@ -50,3 +50,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 22-shift-current-and-release-1.3,2026-12-23,meq_top,sign-off (make signoff at 68cef85),+30.9,0,+10.0,0,0,3799.4,25986,5453,SIGNOFF PASS; power 88.37 mW and own logic 7.18 mW in the tracking window; ir 0.93% VDD and 0.96% VSS against 1.6%; shift current peak 150.22 mA; 443 spare cells
 22-shift-current-and-release-1.3,2026-12-23,meq_antenna,sign-off (make signoff at the release commit a957478),+28.0,0,+9.1,0,0,3554.1,26868,3230,SIGNOFF PASS; final DEF and sign-off figures equal to the 68cef85 build's
 22-shift-current-and-release-1.3,2026-12-23,meq_top,sign-off (make signoff at the release commit a957478),+30.9,0,+10.0,0,0,3799.4,25986,5453,SIGNOFF PASS; final DEF and sign-off figures equal to the 68cef85 build's; shift current peak 150.22 mA
+23-power-up-and-acquisition,2026-12-23,meq_antenna,sign-off (make signoff at a469875),+22.7,0,+5.4,0,0,3610.7,26937,3232,SIGNOFF PASS; power 15.42 mW and logic 9.43 mW in the tracking window from 9793.7 ns; ring reset synchronizer of the core domain
+23-power-up-and-acquisition,2026-12-23,meq_top,sign-off (make signoff at a469875),+12.4,0,+10.5,0,0,3814.1,25210,5487,SIGNOFF PASS; power 89.05 mW and own logic 7.19 mW in the tracking window; ir 0.94% VDD and 0.96% VSS; shift current peak 164.57 mA; acquisition data windows and core reset hold

@@ -19,45 +19,56 @@ window of the workload, and the shift checks run with random words in the
 memories. Function, ports, pins, pin order, outline and the 28 scan chains
 are those of 1.2.
 
+After release 1.3 the RTL mends two faults. From power-up, with the core
+reset released before the ring reset, the core took the ring side's
+power-up state for a transfer and held settings that nobody wrote; a core
+reset that overlaps a ring reset now ends only after the ring reset, and a
+partition's core loads nothing while its ring reset is seen low. The link
+also acquired while the data decisions were still often wrong on a channel
+with a post-cursor; acquisition now also needs every stream's data
+decisions to be reliable (doc/plan.rst, Sum, slicer and error). Ports, pins,
+pin order and outline are those of 1.1, and the top's chains hold 34 more
+flops.
+
 The sign-off command gives SIGNOFF PASS at the partition and at the top of
-1.3, with its power goals, but the design is not signed off: the scan chain
-balance target is missed, and the project's own check of it fails (see
-Status below). The top's clock tree aims its leaves at a slower edge than
-the tool's default, which brought the shift supply current's 10 ps peak
-back below that of 1.2 after the spare groups had raised it by 27%.
+this build, with the power goals of 1.3, but the design is not signed off:
+the scan chain balance target is missed, and the project's own check of it
+fails (see Status below). The shift supply current's 10 ps peak is again
+above the 5% over 1.2 that release 1.3 held.
 
 ## Targets and results
 
-The figures are from `make signoff` at commit 68cef85 in a clone whose build
-folder began empty (runs/, record 22): the sign-off command's whole runs at
+The figures are from `make signoff` at commit a469875 in a clone whose build
+folder began empty (runs/, record 23): the sign-off command's whole runs at
 the partition and at the top, and the project's own checks on the same
-layouts. Clock figures are given at SS and FF. Functional power is taken in
-the LMS tracking window of the workload run, from `tracking_from_ns`
-(8,281.7 ns, the first block after acquisition) to `sustained_to_ns`
-(28,349.5 ns); the figures of 1.2 in that window are from record 20.
+layouts. Later commits change only CI, documents, records and pictures.
+Clock figures are given at SS and FF. Functional power is taken in the LMS
+tracking window of the workload run, from `tracking_from_ns` (9,793.7 ns,
+the first block after acquisition) to `sustained_to_ns` (28,349.5 ns); the
+figures of 1.2 in its own window (from 8,281.7 ns) are from record 20.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +28.0 ps at SS (capture); top: +30.9 ps at SS (capture); SIGNOFF PASS at both levels | 22 |
-| functional power, LMS tracking window | (release 1.3 goals: at most 2% above 1.2 in the window, and the logic at most 4% above) | partition 15.25 mW, logic 9.27 mW (1.2 in the window: 15.28 and 9.29; goals 15.58 and 9.66); top with its partitions 88.37 mW, own logic 7.18 mW (1.2: 89.04 and 7.75; goals 90.82 and 8.05) | 22, 20 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +22.7 ps at SS (capture); top: +12.4 ps at SS (capture); SIGNOFF PASS at both levels | 23 |
+| functional power, LMS tracking window | (release 1.3 goals: at most 2% above 1.2 in the window, and the logic at most 4% above) | partition 15.42 mW, logic 9.43 mW (1.2 in its window: 15.28 and 9.29; goals 15.58 and 9.66); top with its partitions 89.05 mW, own logic 7.19 mW (1.2: 89.04 and 7.75; goals 90.82 and 8.05) | 23, 20 |
 | functional power, whole workload run (1.1 to 1.2) | (release 1.2 goals) | 1.2: partition 12.75 mW, logic 7.41 mW (1.1: 18.27 and 9.61); top 75.27 mW, own logic 6.39 mW (1.1: 112.87 and 7.66); by class in the power table below | 18 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 46, SER 7.3e-4 from block 66 (40 dB, post-cursor 0.05) | model, workload case |
 | STATUS clear | a read 12 ring cycles after the write shows the bits cleared | first read showing the clear at most 6 ring cycles after the write (`FIGURE status_clear_ring_cycles`) | bench, 4 runs |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.3 holds setup at +15 ps) | partition: setup +29.2 (func), +28.0 (capture), +2,135 (shift) ps at SS, hold +9.1 ps (FF); top: setup +34.2, +30.9, +121.5 ps at SS, hold +10.0 ps (FF); flat across the hierarchy (own script): least setup +34.1 ps (capture, SS), least hold +9.5 ps (FF) | 22 |
-| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 22 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | functional, in the tracking window: partition 0.22% VDD and 0.22% VSS (15.25 mW); top 0.93% VDD and 0.96% VSS at 88.4 mW, with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift, with random words in the memories: partition 0.16% of 1.0% at 1.25 x; top 0.35% VDD and 0.34% VSS of 2.0% at 1.25 x, and at most 0.51% of 3% with a partition's own drop added to the drop at its pins (1.2 re-measured the same way: 0.36%, 0.35% and 0.50%, record 19); 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 22 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 67.5 ps at SS and 44.8 ps at FF in functional and in capture mode; phases 39.3-51.2 ps at SS and 25.8-31.4 ps at FF; offsets 986.4-993.0 ps at SS and 990.5-999.9 ps at FF | 22 |
-| hold buffers | under 8% of cell area | partition 1.6%; top 5.0%; whole design 2.3% (spares counted apart) | 22 |
-| SLVT cells | at most 32% | partition 15.2%; top 14.4%; whole design 15.1% (spares counted apart) | 22 |
-| scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,363-1,364 (60.6% apart): missed; the spare flops stay off the chains | 22 |
-| shift supply current | (for the modem's supply budget; release 1.3 holds it within 5% of 1.2 re-measured) | peak 150.2 mA in a 10 ps bin at the top's rising shift clock edge (0.32 ns after phase 0 rises; 150.0 mA at the falling edge), 97.8 mA over 100 ps, mean 28.6 mA at TT (0.7 V), with random words in the memories and no unknown net; against 1.2 re-measured the same way, 151.1, 99.0 and 28.9 mA (the 1.3 layout before the tree setting: 192.2 mA); routed netlists, own simulation, `make shift-current` | 22, 19 |
-| ports, pins, outline | equal to 1.1 | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 22 |
-| partition utilization | 52% | 52.2% at the floorplan check (stitched placement, before the spares), 52.5% with the spares after detailed placement, 54.2% routed with the tree and hold buffers; outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 22 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.3 held setup at +15 ps) | partition: setup +24.0 (func), +22.7 (capture), +2,124 (shift) ps at SS, hold +5.4 ps (FF); top: setup +19.4, +12.4, +114.1 ps at SS, hold +10.5 ps (FF); flat across the hierarchy (own script): least setup +28.4 ps (func and capture, SS), least hold +1.9 ps (FF); the top's +12.4 ps is below the +15 ps of 1.3 | 23 |
+| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 23 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | functional, in the tracking window: partition 0.20% VDD and 0.24% VSS (15.42 mW); top 0.94% VDD and 0.96% VSS at 89.0 mW, with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift, with random words in the memories: partition 0.15% of 1.0% at 1.25 x; top 0.36% VDD and 0.35% VSS of 2.0% at 1.25 x, and at most 0.51% of 3% with a partition's own drop added to the drop at its pins (1.2 re-measured the same way: 0.36%, 0.35% and 0.50%, record 19); 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 23 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 80.3 ps (functional) and 83.1 ps (capture) at SS and 62.1 ps at FF; phases 37.8-56.1 ps at SS and 25.7-34.3 ps at FF; offsets 984.1-1,032.9 ps at SS and 996.8-1,011.4 ps at FF | 23 |
+| hold buffers | under 8% of cell area | partition 1.3%; top 4.1%; whole design 1.9% (spares counted apart) | 23 |
+| SLVT cells | at most 32% | partition 17.1%; top 12.8%; whole design 16.3% (spares counted apart) | 23 |
+| scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,371-1,372 (60.8% apart): missed; the spare flops stay off the chains | 23 |
+| shift supply current | (for the modem's supply budget; release 1.3 held it within 5% of 1.2 re-measured) | peak 164.6 mA in a 10 ps bin at the top's falling shift clock edge (2.80 ns after phase 0 rises), 100.2 mA over 100 ps, mean 28.9 mA at TT (0.7 V), with random words in the memories and no unknown net: 8.9% above 1.2 re-measured the same way (151.1, 99.0 and 28.9 mA), outside the 5% (1.3: 150.2 mA); routed netlists, own simulation, `make shift-current` | 23, 22, 19 |
+| ports, pins, outline | equal to 1.1 | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 23 |
+| partition utilization | 52% | 52.3% at the floorplan check (stitched placement, before the spares); outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 23 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| spare cells | groups within 15 um of every standard cell of the logic areas, about 1% of each level | partition 24 groups, 312 cells (1.2%), worst distance 13.0 um; top 31 groups, 443 cells (1.7%), worst distance 13.0 um; none moved, resized or removed after detailed placement (own placement check) | 22 |
-| size | about 124,000 cells, 12 SRAMs | 133,458: partition 26,868 routed cells x 4, top 25,986 routed, with 1,691 spare cells apart; 12 SRAMs | 22 |
+| spare cells | groups within 15 um of every standard cell of the logic areas, about 1% of each level | partition 24 groups, 312 cells (1.2%), worst distance 13.0 um; top 31 groups, 443 cells (1.7%), worst distance 13.3 um; none moved, resized or removed after detailed placement (own placement check) | 23 |
+| size | about 124,000 cells, 12 SRAMs | 132,958: partition 26,937 routed cells x 4, top 25,210 routed, with 1,691 spare cells apart; 12 SRAMs | 23 |
 
 Functional power of release 1.2 by class, on the sign-off's power check
 over the whole workload run (28.7 us, mode func, TT), in mW. The classes in
@@ -177,33 +188,65 @@ groups to the layouts after the review of their plan (doc/design_review.rst,
 Spare cells), and a partition testbench that checks `partial_data` in every
 cycle, which now kills the partition's mutant 26.
 
+Two RTL changes came after release 1.3, each with a bench or model test
+that failed before it (runs/, record 23):
+
+* commit aed10e1 holds a core reset that overlaps a ring reset until the
+  ring reset has risen, and keeps a partition's core from loading while its
+  ring reset is seen low, because from power-up with the core reset
+  released first the core took the ring side's power-up state for a
+  transfer (bench runs `+test=power_up` at both levels);
+* commit 56a8287 adds per-stream data windows to the acquisition rule,
+  because on a channel with a post-cursor the pilot count let the link
+  acquire while data decisions were still often wrong (the model's
+  selftest).
+
 The design is not signed off, because one target is missed. `make signoff`
-at commit 68cef85, in a clone whose build folder began empty, built both
+at commit a469875, in a clone whose build folder began empty, built both
 levels to GDS, and the sign-off command gave SIGNOFF PASS at the partition
 (29 checks) and at the top (30 checks), with the lock check, the frozen
 check against 1.1 and the four power goals. Every own check and its bad
 case passed except the chain balance check and the chain part of the top's
-floorplan check (runs/, record 22). The release runs of the sign-off
-command on that build gave SIGNOFF PASS at the partition (30 checks) and at the top (31 checks), with the partition's mutant 26
-surviving within the bars there. The release bars judge only the sign-off
-command's own checks, and the chain balance is one of the project's own, so
-the release verdict does not show the miss. The figures of both levels are
-in runs/signoff.csv.
+floorplan check (runs/, record 23). The release runs of the sign-off
+command were not run on this build, which is not a release; on the 1.3
+build they gave SIGNOFF PASS at both levels (record 22). The release bars
+judge only the sign-off command's own checks, and the chain balance is one
+of the project's own, so a release verdict does not show the miss. The
+figures of both levels are in runs/signoff.csv.
 
 Open items stand in tb/pending with their figures:
 
-* The top's chains are 2.5 times as long as the partitions' chains (1,363
-  to 1,364 flops against 538 to 539). The top holds 1.69 times a
+* The top's chains are 2.5 times as long as the partitions' chains (1,371
+  to 1,372 flops against 538 to 539). The top holds 1.70 times a
   partition's registers, where equal chains need 0.60 to 0.73. Three
   attempts missed, the last with fewer top registers (1.55, but setup at
   the top's placement fell by 243 ps), and the least that the top's
   function needs is 5,244 registers (doc/plan.rst, Sizes). It is not chased
   further.
-* The proofs that the top's mutant 14 (16 in the draws of 1.2 and 1.3) and
-  the partition's mutant 93 equal the RTL end without an answer (runs/,
-  record 14), and no test can kill either.
+* The proofs that the top's mutant 14 (16 in the draws of 1.2, 1.3 and
+  now) and the partition's mutant 93 (94 in the draw now) equal the RTL end
+  without an answer (runs/, record 14), and no test can kill either.
+* The shift supply current's 10 ps peak is 164.6 mA, 8.9% above 1.2's
+  151.1 mA and outside the 5% that release 1.3 held (record 23). The tree
+  setting of record 22 stands, and no tree trial was run on this layout.
 
 Weaknesses found and not closed:
+
+* The top's power-up runs stand in an extra bench of the top's sign-off,
+  because the design's bench holds the twelve runs that the sign-off
+  command allows. An extra bench does not count at a release and is not
+  run on the netlists.
+* The top's least setup slack is +12.4 ps (capture, SS, on `fec_ready` to
+  the output buffer's occupancy, with two hold buffers on the data pin),
+  below the +15 ps that release 1.3 held, and the flat hold slack at FF is
+  +1.9 ps on `fec_ready` to an output buffer memory (1.3: +9.5 ps). Both
+  are met; neither path is touched by the RTL changes.
+* The core clock's skew rose to 83.1 ps at SS and 62.1 ps at FF (1.3: 67.5
+  and 44.8) against 100 ps; the cause was not traced.
+* The model's post-cursor check counts wrong data axes per stream over the
+  20 blocks after acquisition. Over any 128 consecutive axes, bursts reach
+  40 wrong with the data windows, as 33 did with the pilot count alone on a
+  channel without post-cursor.
 
 * The partition testbench is an extra bench of the partition's sign-off,
   which the sign-off does not count at a release. At `--release` the
@@ -214,8 +257,6 @@ Weaknesses found and not closed:
   trial change fed from the ring inputs missed setup in capture mode at SS
   by 129 ps (runs/, record 21), and the stage neither checks that a spare
   flop's leaf is free of clock gates nor adds hold buffers.
-* The core clock's skew at FF is 44.8 ps in 1.3 (35.6 ps in 1.2, 50.7 ps
-  in the first 1.3 layout), against 100 ps. The cause was not traced.
 * The spare groups changed the tree builder's leaves at the top (370
   against 226 before them) by a choice of its own that was not traced; the
   flow now sets the top's leaf slew aim instead (runs/, record 22). Two
