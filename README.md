@@ -21,11 +21,11 @@ are those of 1.2.
 
 After release 1.3 the RTL mends two faults. From power-up, with the core
 reset released before the ring reset, the core took the ring side's
-power-up state for a transfer and held settings that nobody wrote; a core
+power-up state for a transfer and held settings that nobody wrote. A core
 reset that overlaps a ring reset now ends only after the ring reset, and a
 partition's core loads nothing while its ring reset is seen low. The link
 also acquired while the data decisions were still often wrong on a channel
-with a post-cursor; acquisition now also needs every stream's data
+with a post-cursor, so acquisition now also needs every stream's data
 decisions to be reliable (doc/plan.rst, Sum, slicer and error). Ports, pins,
 pin order and outline are those of 1.1, and the top's chains hold 34 more
 flops.
