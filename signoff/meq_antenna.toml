@@ -32,7 +32,8 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 # PARTITION BENCH
 # Slots, LMS updates and partial_data between slots and across core resets, and power-up in
 # each order of the two resets' release. A power-up run starts from all ones or from the
-# simulator's random register state of its seed.
+# simulator's random register state of its seed. The capture run holds test_mode high, so the
+# ring domain runs on core_clk, and times a settings transfer that a core reset cuts.
 [[extra_bench]]
 top = "meq_antenna_tb"
 files = ["tb/meq_antenna_tb.sv"]
@@ -53,6 +54,7 @@ plusargs = [
   "+test=power_up +release=ring_first +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
   "+test=power_up +release=together +seed=5 +verilator+rand+reset+1",
   "+test=power_up +release=together +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=capture +seed=1",
 ]
 
 # SCAN

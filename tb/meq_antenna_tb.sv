@@ -938,6 +938,159 @@ module meq_antenna_tb;
     if (pilot_expected.size() > 0) fail($sformatf("%0d written pilot symbols never reached pilot_data", pilot_expected.size()));
   endtask
 
+  // CAPTURE MODE
+  // With test_mode high the ring domain runs on core_clk, and a transfer into the core is exact to
+  // the cycle. Edges count from the one that takes the MU_SHIFT header. The MU_SHIFT write starts a
+  // transfer at edge 3, and the FREEZE write right behind it waits for that transfer to end. The core
+  // loads MU_SHIFT at edge 6, and a core reset on edges 7 and 8 drops its acknowledge. The node sees
+  // the acknowledge high and then low, drops its request at edge 9 and raises it for FREEZE at edge 10.
+  // The core leaves its reset at edge 9 and takes MU_SHIFT once more from the old request, which it
+  // still sees high. It must then see the request low (edge 11) and high again (edge 12) before it
+  // loads FREEZE at edge 13, and LIVE shows that two flops later. So a read whose header comes fewer
+  // than CaptureHeld cycles after the writes must find FREEZE clear. A core that loads from the old
+  // request shows FREEZE two cycles early.
+  localparam int CaptureMu     = 3;
+  localparam int CaptureReset  = 7;   // core cycles from the MU_SHIFT header to the core reset
+  localparam int CaptureLength = 2;
+  localparam int CaptureDelays = 12;
+  localparam int CaptureHeld   = 8;
+  localparam int CaptureWait   = 40;  // core cycles for a response or a transfer
+
+  task automatic capture_byte(input bit valid, input logic [7:0] data);
+    ring_in_valid = valid;
+    ring_in_data  = valid ? data : 8'(random_word());
+  endtask
+
+  // Ring bytes in capture mode, on core_clk
+  logic [23:0] capture_packets [$];
+  int          capture_bytes = 0;
+  logic [23:0] capture_word  = '0;
+
+  always @(posedge core_clk)
+    if (test_mode === 1'b1) begin
+      if (ring_out_valid === 1'b1) begin
+        capture_word = {capture_word[15:0], ring_out_data};
+        capture_bytes++;
+        if (capture_bytes % 3 == 0) capture_packets.push_back(capture_word);
+      end else begin
+        capture_bytes = 0;
+      end
+    end
+
+  task automatic capture_response(input logic [23:0] packet, output logic [7:0] data);
+    logic [23:0] response;
+    int          waited;
+    capture_byte(1'b0, 8'h00);
+    waited = 0;
+    while (capture_packets.size() == 0 && waited < CaptureWait) begin
+      core_step();
+      waited++;
+    end
+    if (capture_packets.size() == 0) begin
+      fail($sformatf("capture mode: no response to ring packet %h", packet));
+      data = 'x;
+      return;
+    end
+    response = capture_packets.pop_front();
+    data     = response[7:0];
+    if (response[23:8] !== {Response, packet[15:8]})
+      fail($sformatf("capture mode: ring packet %h came back as %h", packet, response));
+  endtask
+
+  task automatic capture_read(input logic [7:0] address, output logic [7:0] data);
+    logic [23:0] packet;
+    packet = {8'h40, address, 8'(random_word())};
+    capture_packets.delete();
+    for (int i = 0; i < 3; i++) begin
+      capture_byte(1'b1, packet[23 - 8 * i -: 8]);
+      core_step();
+    end
+    capture_response(packet, data);
+  endtask
+
+  task automatic capture_settled(output logic [7:0] data);
+    logic [7:0] previous;
+    capture_read(Live, previous);
+    for (int i = 0; i < 8; i++) begin
+      capture_read(Live, data);
+      if (data === previous) return;
+      previous = data;
+    end
+    fail("capture mode: LIVE never reads the same twice");
+  endtask
+
+  // Both resets and the resend of the reset values, then the two writes, the core reset and a LIVE
+  // read whose header comes delay cycles after the writes
+  task automatic capture_case(input int delay, output logic [7:0] early, output logic [7:0] live);
+    logic [47:0] writes;
+    logic [23:0] packet;
+    ring_rst_n = 1'b0;
+    @(negedge core_clk);
+    reset_request = 4;
+    wait (reset_request == 0);
+    core_step();
+    ring_rst_n = 1'b1;
+    repeat (CaptureWait) core_step();
+    capture_settled(live);
+    if (live !== live_value(MuShiftReset, 1'b0))
+      fail($sformatf("capture mode, delay %0d: LIVE %h after both resets, expected %h", delay, live,
+                     live_value(MuShiftReset, 1'b0)));
+
+    writes = {8'h00, MuShift, 8'(CaptureMu), 8'h00, Freeze, 8'h01};
+    packet = {8'h40, Live, 8'(random_word())};
+    capture_packets.delete();
+    for (int c = 0; c < 9 + delay; c++) begin
+      if (c < 6) capture_byte(1'b1, writes[47 - 8 * c -: 8]);
+      else if (c >= 6 + delay) capture_byte(1'b1, packet[23 - 8 * (c - 6 - delay) -: 8]);
+      else capture_byte(1'b0, 8'h00);
+      // The driver starts a requested reset one edge late, so the request goes in a cycle ahead.
+      if (c == CaptureReset - 1) begin
+        @(negedge core_clk);
+        reset_request = CaptureLength;
+      end
+      core_step();
+    end
+    capture_byte(1'b0, 8'h00);
+    repeat (CaptureWait) core_step();
+    if (capture_packets.size() != 3) begin
+      fail($sformatf("capture mode, delay %0d: %0d ring packets for two writes and a read", delay, capture_packets.size()));
+      early = 'x;
+    end else begin
+      early = capture_packets[2][7:0];
+      if (capture_packets[2][23:8] !== {Response, Live})
+        fail($sformatf("capture mode, delay %0d: LIVE read came back as %h", delay, capture_packets[2]));
+    end
+
+    capture_settled(live);
+  endtask
+
+  task automatic capture();
+    logic [7:0] early;
+    logic [7:0] live;
+    string      pattern;
+    int         set_from;
+    watchdog_limit = 2 * CaptureDelays * (8 * CaptureWait);
+    pattern  = "";
+    set_from = -1;
+    for (int delay = 0; delay < CaptureDelays; delay++) begin
+      capture_case(delay, early, live);
+      pattern = {pattern, $sformatf(" %h", early)};
+      if (live !== live_value(CaptureMu, 1'b1))
+        fail($sformatf("capture mode, delay %0d: LIVE settles at %h, expected %h", delay, live,
+                       live_value(CaptureMu, 1'b1)));
+      if (early[4] === 1'b1) begin
+        if (set_from < 0) set_from = delay;
+        if (delay < CaptureHeld)
+          fail($sformatf("capture mode, delay %0d: LIVE %h shows FREEZE before the core has seen the request low", delay,
+                         early));
+      end else if (set_from >= 0) begin
+        fail($sformatf("capture mode, delay %0d: LIVE %h clears FREEZE again after delay %0d", delay, early, set_from));
+      end
+    end
+    $display("CAPTURE LIVE by read delay:%s", pattern);
+    if (set_from < 0) fail("capture mode: no read delay shows FREEZE set");
+  endtask
+
   // RUN
   int seed        = 1;
   int step_choice = 0;
@@ -957,6 +1110,13 @@ module meq_antenna_tb;
 
     if ($test$plusargs("test=power_up")) begin
       power_up();
+      finish_run();
+    end
+
+    if ($test$plusargs("test=capture")) begin
+      test_mode     = 1'b1;
+      reset_request = 4;
+      capture();
       finish_run();
     end
 
