@@ -165,6 +165,26 @@ chain part of the top's floorplan check, the listed miss:
 
 CI (``.ci/run`` in a clean clone, empty HOME) passed 11 of 11 at a469875.
 
+Mutants
+-------
+
+The changed sink gave the partition's draw two new survivors in this
+build's mutant check, 11 (``armed`` inverted in the branch that holds it)
+and 90 (``armed`` stuck at 1 in the load term), beside the old 94. Both
+load again on a request that is still seen high. In func, with
+``ring_rst_n`` synchronous to a ring clock of two core cycles or more,
+neither changes a port: a formal comparison of the ring node with each
+mutant, on a scratch copy outside the repository, proved them equal under
+those assumptions, and a mutant that never loads failed it at step 109.
+With ``test_mode`` high the transfer is exact to the cycle, and a new run
+of the partition bench (``+test=capture``) cuts a transfer with a
+two-cycle core reset just after its acknowledge and then writes
+``FREEZE``. The RTL shows ``FREEZE`` from the eighth read delay, both
+mutants two delays earlier. With it ``signoff run --only mutants`` at the
+partition caught 11 and 90 and left 94. The run stands in the partition's
+extra bench, which does not count at a release, so there 11 and 90 still
+survive within the bars.
+
 Not checked
 -----------
 

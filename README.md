@@ -252,7 +252,9 @@ Weaknesses found and not closed:
   which the sign-off does not count at a release. At `--release` the
   partition's mutant 26 (the column's stream 0 product gate with its enable
   stuck at 1) therefore still survives, within the bars, since the top's
-  bench reads `partial_data` only with `partial_valid`.
+  bench reads `partial_data` only with `partial_valid`, and so would its
+  mutants 11 and 90 of the handshake sink, which only the partition
+  bench's capture run catches (runs/, record 23).
 * The metal-only stage maps a changed cone without regard to timing. A
   trial change fed from the ring inputs missed setup in capture mode at SS
   by 129 ps (runs/, record 21), and the stage neither checks that a spare
