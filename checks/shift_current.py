@@ -884,6 +884,15 @@ def analyze(arguments):
                 f"phase {phase} current peaks {offset:.0f} ps after phase 0's, "
                 f"{expected:.0f} +/- {arguments.phase_tolerance_ps:.0f} ps expected")
 
+    # LIMITS
+    # Each figure that a limit is given for must lie at or below it.
+    for name, key, limit in (("10 ps peak", "peak_ma", arguments.peak_limit_ma),
+                             ("100 ps peak", "peak_100ps_ma", arguments.peak_100ps_limit_ma),
+                             ("mean", "mean_ma", arguments.mean_limit_ma)):
+        if limit is not None:
+            value = float(figures[key])
+            verdict(value <= limit, f"{name} {value:.2f} mA, at most {limit:.2f} mA")
+
     if arguments.reference:
         reference = {}
         for line in readable(arguments.reference).read_text().splitlines():
@@ -931,6 +940,9 @@ def main():
     analyze_command.add_argument("--memory-mw", type=float, default=0.2)
     analyze_command.add_argument("--phase-step-ps", type=float, default=1000.0)
     analyze_command.add_argument("--phase-tolerance-ps", type=float, default=250.0)
+    analyze_command.add_argument("--peak-limit-ma", type=float)
+    analyze_command.add_argument("--peak-100ps-limit-ma", type=float)
+    analyze_command.add_argument("--mean-limit-ma", type=float)
     analyze_command.add_argument("--reference")
     analyze_command.add_argument("--csv", required=True)
     analyze_command.add_argument("--summary", required=True)

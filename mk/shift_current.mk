@@ -8,6 +8,11 @@ CURRENT_VIEWS := $(CURRENT_OUT)/views
 CURRENT_CORNER ?= TT
 CURRENT_PERIODS ?= 8
 CURRENT_BIN_PS ?= 10
+# Limits: release 1.2's figures measured the same way (runs/, record 19: 151.13 mA in a 10 ps
+# bin, 99.00 mA over 100 ps, 28.87 mA mean) plus the 5% that the README's targets allow.
+CURRENT_PEAK_LIMIT_MA ?= 158.69
+CURRENT_PEAK_100PS_LIMIT_MA ?= 103.95
+CURRENT_MEAN_LIMIT_MA ?= 30.31
 CURRENT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CURRENT_SPEF_meq_antenna ?= $(BUILD)/meq_antenna/12_eco.spef
 CURRENT_SPEF_meq_top ?= $(TOP_SPEF)
@@ -38,6 +43,8 @@ current_simulation = $(CURRENT_PYTHON) checks/shift_current.py setup --views $(C
 current_analysis = $(CURRENT_PYTHON) checks/shift_current.py analyze --views $(CURRENT_VIEWS) \
 	--vcd $(1)/shift.vcd --sim-log $(1)/sim.log --chains $$(grep -c '^chain ' $(CHAIN_DEFINITION_meq_top)) \
 	--corner $(CURRENT_CORNER) --periods $(CURRENT_PERIODS) --bin-ps $(CURRENT_BIN_PS) --memory-mw $(IR_MEMORY_MW) \
+	--peak-limit-ma $(CURRENT_PEAK_LIMIT_MA) --peak-100ps-limit-ma $(CURRENT_PEAK_100PS_LIMIT_MA) \
+	--mean-limit-ma $(CURRENT_MEAN_LIMIT_MA) \
 	--csv $(1)/current.csv --summary $(1)/summary.txt --unknown $(1)/unknown.txt $(2) >> $(1)/run.log 2>&1
 
 shift-current: top-chain-definition
