@@ -368,9 +368,35 @@ SIGNOFF_LEVELS := meq_antenna meq_top
 SIGNOFF_OWN_CHECKS := chain-definitions check-scan-shift-routed check-scan-shift-routed-top \
   check-reset-unknown check-flat-timing check-clocks check-shift-ir check-floorplan check-floorplan-top \
   check-cell-mix check-chain-balance check-bump-sources check-capture check-capture-top shift-current \
-  check-spares
+  check-spares check-setup-margin
 SIGNOFF_BAD_CASES := project-checks-bad check-scan-shift-routed-bad check-flat-timing-bad check-clocks-bad \
-  check-shift-ir-bad check-bump-sources-bad check-capture-bad check-handoff-sdc-bad check-spares-bad
+  check-shift-ir-bad check-bump-sources-bad check-capture-bad check-handoff-sdc-bad check-spares-bad \
+  check-setup-margin-bad
+
+# SETUP MARGIN
+# Each level's worst setup slack at SS in every mode, as its sign-off run reported it, against
+# the README's target of +15 ps. The sign-off itself passes at zero. The case lowers one
+# figure in a copy of the partition's report.
+SETUP_TARGET_PS ?= 15
+SETUP_MARGIN_MODES := func,shift,capture
+SETUP_MARGIN_CASE := tests/cases/setup_margin_short
+setup_margin = $(or $(PYTHON_EXE),python3) checks/setup_margin.py --target-ps $(SETUP_TARGET_PS) --corner SS \
+	--modes $(SETUP_MARGIN_MODES) $(1) > $(2) 2>&1
+
+.PHONY: check-setup-margin check-setup-margin-bad
+check-setup-margin:
+	@mkdir -p $(OWN)
+	@$(call setup_margin,$(foreach level,$(SIGNOFF_LEVELS),$(level)=$(SIGNOFF_OUT)/$(level)/report.json),\
+	  $(OWN)/setup_margin.log); status=$$?; $(call verdict,$(OWN)/setup_margin.log)
+
+check-setup-margin-bad:
+	@mkdir -p $(OWN)/setup_margin_short
+	@sed -f $(SETUP_MARGIN_CASE)/margin.sed $(SIGNOFF_OUT)/meq_antenna/report.json \
+	  > $(OWN)/setup_margin_short/report.json
+	@if cmp -s $(SIGNOFF_OUT)/meq_antenna/report.json $(OWN)/setup_margin_short/report.json; then \
+	  echo "$(SETUP_MARGIN_CASE) no longer changes the partition's report"; exit 1; fi
+	@$(call setup_margin,meq_antenna=$(OWN)/setup_margin_short/report.json,$(OWN)/setup_margin_short/run.log); \
+	  status=$$?; $(call expect_failure,$(OWN)/setup_margin_short/run.log,$(SETUP_MARGIN_CASE))
 
 .PHONY: signoff
 signoff:
