@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] flat_design.tcl]
 
 set path_count 5                ;# worst paths kept per check
 set listed_paths 3              ;# of those, in the summary
+# The README's targets ask for this much setup slack at the slow corner in every mode;
+# elsewhere each check passes at zero.
+set setup_target_ps $::env(FLAT_SETUP_TARGET_PS)
+set setup_target_corner $::env(FLAT_SETUP_TARGET_CORNER)
 
 result HEAD "mode     corner  check  worst_ps       tns_ps  failing"
 
@@ -15,8 +19,19 @@ foreach {check side} {setup max hold min} {
     result FAIL [format "%-8s %-6s  %-5s  no path is timed" $mode $corner $check]
     continue
   }
-  set status [expr {$worst < 0 ? "FAIL" : "PASS"}]
-  result $status [format "%-8s %-6s  %-5s  %8.1f  %11.1f  %7d" $mode $corner $check $worst $tns $failing]
+  set target 0.0
+  if {$check eq "setup" && $corner eq $setup_target_corner} {
+    set target $setup_target_ps
+  }
+  set status [expr {$worst < $target ? "FAIL" : "PASS"}]
+  set row [format "%-8s %-6s  %-5s  %8.1f  %11.1f  %7d" $mode $corner $check $worst $tns $failing]
+  if {$target > 0} {
+    append row [format "  target %+.1f" $target]
+    if {$worst >= 0 && $worst < $target} {
+      append row ", met but short of the target"
+    }
+  }
+  result $status $row
 
   # Worst paths, one per endpoint
   set rows {}

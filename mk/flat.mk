@@ -7,6 +7,9 @@ FLAT_CORNERS ?= SS FF
 FLAT_JOBS ?= 2
 FLAT_PARTITION_NETLIST ?= $(BUILD)/meq_antenna/views/meq_antenna.v
 FLAT_PARTITION_SPEF ?= $(BUILD)/meq_antenna/views/meq_antenna_SS.spef
+# Setup at this corner must reach the README's target; every other check passes at zero.
+FLAT_SETUP_TARGET_PS ?= 15
+FLAT_SETUP_TARGET_CORNER ?= SS
 
 # A top database without views (FLAT_TOP_ODB) gives its netlist here, with parasitics
 # estimated from its routes. FLAT_TOP_SPEF=none leaves the top's wires ideal.
@@ -34,6 +37,7 @@ flat-top-from-odb:
 
 # $(1) output folder, $(2) further variables
 flat_env = FLOW_ROOT=$(CURDIR) FLAT_OUT=$(1) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	FLAT_SETUP_TARGET_PS=$(FLAT_SETUP_TARGET_PS) FLAT_SETUP_TARGET_CORNER=$(FLAT_SETUP_TARGET_CORNER) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_SPEF_ESTIMATED=$(FLAT_TOP_SPEF_ESTIMATED) \
 	FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) $(2)
 
@@ -61,6 +65,11 @@ check-clocks: $(FLAT_TOP_FROM_ODB)
 # u_ant1 in capture mode.
 FLAT_PERIOD_CASE := tests/cases/flat_period_short
 FLAT_PERIOD_SDC := $(FLAT)/period_short/meq_top_func.sdc
+# The margin case raises the functional setup uncertainty by the worst setup slack of the
+# check's own run at SS less 7 ps, so that slack stays above zero but below the target.
+FLAT_MARGIN_CASE := tests/cases/flat_setup_margin
+FLAT_MARGIN_SDC := $(FLAT)/setup_margin/meq_top_func.sdc
+FLAT_MARGIN_LEFT_PS := 7
 check-flat-timing-bad: $(FLAT_TOP_FROM_ODB)
 	@mkdir -p $(dir $(FLAT_PERIOD_SDC))
 	@sed -f $(FLAT_PERIOD_CASE)/period.sed constraints/meq_top_func.sdc > $(FLAT_PERIOD_SDC)
@@ -68,6 +77,17 @@ check-flat-timing-bad: $(FLAT_TOP_FROM_ODB)
 	  echo "$(FLAT_PERIOD_CASE) no longer changes constraints/meq_top_func.sdc"; exit 1; fi
 	@$(call flat_sessions,checks/flat_timing.tcl,$(FLAT)/period_short/run,func_SS,FLAT_SDC=$(FLAT_PERIOD_SDC)); \
 	  status=$$?; $(call expect_failure,$(FLAT)/period_short/run/summary.log,$(FLAT_PERIOD_CASE))
+	@mkdir -p $(dir $(FLAT_MARGIN_SDC))
+	@worst=$$(awk '$$1 == "PASS" && $$2 == "func" && $$3 == "SS" && $$4 == "setup" {print $$5}' $(FLAT)/timing/summary.log); \
+	  test -n "$$worst" || { echo "no passing functional setup at SS in $(FLAT)/timing/summary.log"; exit 1; }; \
+	  uncertainty=$$(awk -v worst=$$worst 'BEGIN {printf "%d", 30 + worst - $(FLAT_MARGIN_LEFT_PS)}'); \
+	  sed "s/^set_clock_uncertainty -setup 30 /set_clock_uncertainty -setup $$uncertainty /" \
+	    constraints/meq_top_func.sdc > $(FLAT_MARGIN_SDC); \
+	  if cmp -s constraints/meq_top_func.sdc $(FLAT_MARGIN_SDC); then \
+	    echo "$(FLAT_MARGIN_CASE) no longer changes constraints/meq_top_func.sdc"; exit 1; fi; \
+	  echo "setup uncertainty 30 -> $$uncertainty ps, from a worst slack of $$worst ps"
+	@$(call flat_sessions,checks/flat_timing.tcl,$(FLAT)/setup_margin/run,func_SS,FLAT_SDC=$(FLAT_MARGIN_SDC)); \
+	  status=$$?; $(call expect_failure,$(FLAT)/setup_margin/run/summary.log,$(FLAT_MARGIN_CASE))
 
 FLAT_CLOCK_CASE := tests/cases/clock_phase_late
 FLAT_CAPTURE_SKEW_CASE := tests/cases/capture_skew_high
