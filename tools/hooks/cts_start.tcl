@@ -10,11 +10,10 @@ if {$::role eq "top"} {
 # Without a bound the tree builder spends skew on data paths.
 set ::tool_options(clock_tree_synthesis) [list -max_skew $::clock_skew_target]
 
-# At the top the leaves aim at a slower edge: 0.9 in place of 0.6, 56.7 ps at SS against
-# the libraries' 37.8 ps. With the spare groups in the centre column the tree builder took
-# smaller leaves (370 against 226 before the spares) with sharper edges, and the top's
-# falling phase-0 edge drew a 10 ps shift current peak 27% above release 1.2's. At 0.8 the
-# peak stood 8% above; 0.9 brought it back below 1.2's (runs/, record 22).
+# At the top the leaves aim at a slower edge: 1.0 in place of 0.6, 63.0 ps at SS against the
+# libraries' 37.8 ps. In shift the top's leaves fall together on phase 0's falling edge, and
+# that burst sets the shift supply current's 10 ps peak, which must stay within 5% of release
+# 1.2's (runs/, records 22 and 24).
 if {$::role eq "top"} {
-  lappend ::tool_options(clock_tree_synthesis) -load_ratio 0.9
+  lappend ::tool_options(clock_tree_synthesis) -load_ratio 1.0
 }
