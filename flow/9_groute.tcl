@@ -40,7 +40,7 @@ if {$role eq "top"} {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/9_groute.congestion.rpt
 check_placement -verbose

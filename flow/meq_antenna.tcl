@@ -85,6 +85,7 @@ set port_buffer BUFx2_ASAP7_75t_R
 set closing_modes {func shift capture}
 set setup_margin 10
 set hold_margin 10                  ;# flat timing reads hold inside a partition up to 6 ps worse
+set hold_setup_margin 0             ;# hold repair may take setup slack down to zero
 
 # ROUTING
 set route_adjustments {M2-M6 0.25}

@@ -124,15 +124,19 @@ set shift_phases {shift_clk_ph0 shift_clk_ph1 shift_clk_ph2 shift_clk_ph3 shift_
 set port_buffer BUFx2_ASAP7_75t_R
 # From the tree on, repair times every sign-off mode at the slow and the fast corner.
 set closing_modes {func shift capture}
-set setup_margin 10
+# Setup repair aims 25 ps past zero. Sign-off, with its own extraction, read the top's setup
+# up to 5 ps worse than the flow's last figure, and the README's target is +15 ps. Hold
+# repair keeps the same setup margin, so that its buffers take no path below it.
+set setup_margin 25
 set hold_margin 10
+set hold_setup_margin $setup_margin
 
 # ROUTING
-# Repair buffers for the buses of u_ant0 stand in a column where the mouth keepout ends under
-# u_ant1, and global route met the column at capacity there in every run from record 09 on
-# (one or two gcells a run over by one track). Detailed routing reached no violations within
-# six passes in record 10, so the reserve is halved to 5%.
-set route_adjustments {M2-M7 0.05}
+# The corridor's mouth under the centre column's west edge stands at capacity in global
+# route: with a reserve of 5% a gcell there came out over by one track (runs/, records 22
+# and 24). Without a reserve the global route has no overflow and detailed routing ends
+# with no violation, so no tracks are held back.
+set route_adjustments {M2-M7 0.0}
 set route_setup_allowance 25        ;# worst setup slack, in ps, that detailed routing may start from
 set hold_buffer_cap 0.08            ;# share of cell area
 set slvt_cap 0.32                   ;# share of cells
