@@ -52,3 +52,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,ce
 22-shift-current-and-release-1.3,2026-12-23,meq_top,sign-off (make signoff at the release commit a957478),+30.9,0,+10.0,0,0,3799.4,25986,5453,SIGNOFF PASS; final DEF and sign-off figures equal to the 68cef85 build's; shift current peak 150.22 mA
 23-power-up-and-acquisition,2026-12-23,meq_antenna,sign-off (make signoff at a469875),+22.7,0,+5.4,0,0,3610.7,26937,3232,SIGNOFF PASS; power 15.42 mW and logic 9.43 mW in the tracking window from 9793.7 ns; ring reset synchronizer of the core domain
 23-power-up-and-acquisition,2026-12-23,meq_top,sign-off (make signoff at a469875),+12.4,0,+10.5,0,0,3814.1,25210,5487,SIGNOFF PASS; power 89.05 mW and own logic 7.19 mW in the tracking window; ir 0.94% VDD and 0.96% VSS; shift current peak 164.57 mA; acquisition data windows and core reset hold
+24-setup-margin-and-shift-current,2026-12-24,meq_antenna,sign-off (make signoff at 72d7f5c),+22.7,0,+5.4,0,0,3610.7,26937,3232,SIGNOFF PASS; final DEF equal to record 23's
+24-setup-margin-and-shift-current,2026-12-24,meq_top,sign-off (make signoff at 72d7f5c),+44.1,0,+9.2,0,0,3793.5,24922,5487,SIGNOFF PASS; power 89.10 mW and own logic 7.25 mW in the tracking window; shift current peak 144.92 mA; leaf aim 1.0; hold repair keeps a 25 ps setup margin; no route reserve
