@@ -11,37 +11,31 @@ between the front end and the decoder.
 
 ![Routed top: the four partitions drawn as their abstracts, the centre column and the corridor](doc/images/meq_top_routed.png)
 
-Release 1.3 puts spare cell groups into the base layers of both levels, for
-a change made in metal only after the base layers are fixed, with a stage
-that carries out such a change from an RTL patch in eco/ (doc/plan.rst,
-Spare cells). Functional power and IR are now taken in the LMS tracking
-window of the workload, and the shift checks run with random words in the
-memories. Function, ports, pins, pin order, outline and the 28 scan chains
-are those of 1.2.
-
-After release 1.3 the RTL mends two faults. From power-up, with the core
-reset released before the ring reset, the core took the ring side's
-power-up state for a transfer and held settings that nobody wrote. A core
-reset that overlaps a ring reset now ends only after the ring reset, and a
-partition's core loads nothing while its ring reset is seen low. The link
-also acquired while the data decisions were still often wrong on a channel
-with a post-cursor, so acquisition now also needs every stream's data
-decisions to be reliable (doc/plan.rst, Sum, slicer and error). Ports, pins,
-pin order and outline are those of 1.1, and the top's chains hold 34 more
-flops.
+Either reset may be released first at power-up: a core reset that overlaps a
+ring reset ends only after the ring reset has ended, and a partition's core
+loads no settings while it sees its ring reset low (doc/interface.rst,
+Resets). The link acquires when four consecutive pilot blocks hold 8 or
+fewer pilot errors (outside -15 to 15) together and no stream counted more
+than 8 data errors (outside -14 to 14) in the last window of 64 data slots
+(doc/plan.rst, Sum, slicer and error). Both levels carry spare cell groups
+in their base layers, and a stage makes a change in metal only from an RTL
+patch in eco/ (doc/plan.rst, Spare cells). The 28 scan chains shift on five
+staggered phases: the top's own flops on phase 0 and each partition's on a
+phase of its own. Ports, pins, pin order and outline are those of release
+1.1.
 
 The sign-off command gives SIGNOFF PASS at the partition and at the top of
-this build, with the power goals of 1.3, but the design is not signed off:
-the scan chain balance target is missed, and the project's own check of it
-fails (see Status below). The shift supply current's 10 ps peak is again
-above the 5% over 1.2 that release 1.3 held.
+this build, and every own check passes but one: the scan chain balance
+target is missed, so the design is not signed off (see Status below).
 
 ## Targets and results
 
-The figures are from `make signoff` at commit a469875 in a clone whose build
-folder began empty (runs/, record 23): the sign-off command's whole runs at
+The figures are from `make signoff` at commit 72d7f5c in a clone whose build
+folder began empty (runs/, record 24): the sign-off command's whole runs at
 the partition and at the top, and the project's own checks on the same
-layouts. Later commits change only CI, documents, records and pictures.
+layouts. The partition's layout is that of record 23 (the same final DEF).
+Later commits change only documents, records and pictures. A figure that
+release 1.3 held is given beside the figure now (runs/, record 22).
 Clock figures are given at SS and FF. Functional power is taken in the LMS
 tracking window of the workload run, from `tracking_from_ns` (9,793.7 ns,
 the first block after acquisition) to `sustained_to_ns` (28,349.5 ns); the
@@ -49,26 +43,26 @@ figures of 1.2 in its own window (from 8,281.7 ns) are from record 20.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +22.7 ps at SS (capture); top: +12.4 ps at SS (capture); SIGNOFF PASS at both levels | 23 |
-| functional power, LMS tracking window | (release 1.3 goals: at most 2% above 1.2 in the window, and the logic at most 4% above) | partition 15.42 mW, logic 9.43 mW (1.2 in its window: 15.28 and 9.29; goals 15.58 and 9.66); top with its partitions 89.05 mW, own logic 7.19 mW (1.2: 89.04 and 7.75; goals 90.82 and 8.05) | 23, 20 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C | partition: setup +22.7 ps at SS (capture); top: +44.1 ps at SS (capture); SIGNOFF PASS at both levels | 24 |
+| functional power, LMS tracking window | (release 1.3 goals: at most 2% above 1.2 in the window, and the logic at most 4% above) | partition 15.42 mW, logic 9.43 mW (1.2 in its window: 15.28 and 9.29; goals 15.58 and 9.66); top with its partitions 89.10 mW, own logic 7.25 mW (1.2: 89.04 and 7.75; goals 90.82 and 8.05) | 24, 20 |
 | functional power, whole workload run (1.1 to 1.2) | (release 1.2 goals) | 1.2: partition 12.75 mW, logic 7.41 mW (1.1: 18.27 and 9.61); top 75.27 mW, own logic 6.39 mW (1.1: 112.87 and 7.66); by class in the power table below | 18 |
 | throughput | one symbol per stream every two cycles | `FIGURE symbol_cycles 2.000` | bench workload |
 | LMS update delay | at most 14 cycles, accumulate in one | 11 cycles, asserted in the RTL in every bench run | bench, all runs |
 | acquisition on a 4x4 LoS channel | (specification) | acquires at block 46, SER 7.3e-4 from block 66 (40 dB, post-cursor 0.05) | model, workload case |
 | STATUS clear | a read 12 ring cycles after the write shows the bits cleared | first read showing the clear at most 6 ring cycles after the write (`FIGURE status_clear_ring_cycles`) | bench, 4 runs |
-| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0 (release 1.3 held setup at +15 ps) | partition: setup +24.0 (func), +22.7 (capture), +2,124 (shift) ps at SS, hold +5.4 ps (FF); top: setup +19.4, +12.4, +114.1 ps at SS, hold +10.5 ps (FF); flat across the hierarchy (own script): least setup +28.4 ps (func and capture, SS), least hold +1.9 ps (FF); the top's +12.4 ps is below the +15 ps of 1.3 | 23 |
-| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 23 |
-| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | functional, in the tracking window: partition 0.20% VDD and 0.24% VSS (15.42 mW); top 0.94% VDD and 0.96% VSS at 89.0 mW, with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift, with random words in the memories: partition 0.15% of 1.0% at 1.25 x; top 0.36% VDD and 0.35% VSS of 2.0% at 1.25 x, and at most 0.51% of 3% with a partition's own drop added to the drop at its pins (1.2 re-measured the same way: 0.36%, 0.35% and 0.50%, record 19); 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 23 |
-| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 80.3 ps (functional) and 83.1 ps (capture) at SS and 62.1 ps at FF; phases 37.8-56.1 ps at SS and 25.7-34.3 ps at FF; offsets 984.1-1,032.9 ps at SS and 996.8-1,011.4 ps at FF | 23 |
-| hold buffers | under 8% of cell area | partition 1.3%; top 4.1%; whole design 1.9% (spares counted apart) | 23 |
-| SLVT cells | at most 32% | partition 17.1%; top 12.8%; whole design 16.3% (spares counted apart) | 23 |
-| scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,371-1,372 (60.8% apart): missed; the spare flops stay off the chains | 23 |
-| shift supply current | (for the modem's supply budget; release 1.3 held it within 5% of 1.2 re-measured) | peak 164.6 mA in a 10 ps bin at the top's falling shift clock edge (2.80 ns after phase 0 rises), 100.2 mA over 100 ps, mean 28.9 mA at TT (0.7 V), with random words in the memories and no unknown net: 8.9% above 1.2 re-measured the same way (151.1, 99.0 and 28.9 mA), outside the 5% (1.3: 150.2 mA); routed netlists, own simulation, `make shift-current` | 23, 22, 19 |
-| ports, pins, outline | equal to 1.1 | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 23 |
-| partition utilization | 52% | 52.3% at the floorplan check (stitched placement, before the spares); outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 23 |
+| setup and hold, three modes, SS with OCV, hold at FF | slack >= 0; setup at SS at least +15 ps at each level in every mode and across the hierarchy (own checks) | partition: setup +24.0 (func), +22.7 (capture), +2,124 (shift) ps at SS (1.3: +29.2, +28.0, +2,135), hold +5.4 ps (FF); top: setup +44.2, +44.1, +104.9 ps at SS (1.3: +34.2, +30.9, +121.5), hold +9.2 ps (FF); flat across the hierarchy (own script): least setup +28.4 ps (func and capture, SS), least hold +4.8 ps (FF) | 24 |
+| port budgets | 400 ps in, 450 ps out, ring 4.5 ns | in the SDC; both levels' sign-off passes them | 24 |
+| static IR drop | 3% per rail at 1.25 x peak (1.6% top, 0.8% partition, at the measured power) | functional, in the tracking window: partition 0.20% VDD and 0.24% VSS (15.42 mW); top 0.94% VDD and 0.96% VSS at 89.1 mW, with each memory's Liberty power plus the limits' memory power (doc/integration.rst, Supply); shift, with random words in the memories: partition 0.15% of 1.0% at 1.25 x; top 0.36% VDD and 0.35% VSS of 2.0% at 1.25 x, and at most 0.51% of 3% with a partition's own drop added to the drop at its pins (1.2 re-measured the same way: 0.36%, 0.35% and 0.50%, record 19); 16 um bump pads assumed; maps of both workloads at both levels in doc/images | 24 |
+| skew and phase offsets | 100 ps; 1 ns +- 100 ps | flat on the routed top (own script, early and late arrival at every flop): core 67.7 ps (functional) and 67.8 ps (capture) at SS and 45.4 ps at FF; phases 37.8-60.2 ps at SS and 25.8-37.5 ps at FF; offsets 984.2-1,026.3 ps at SS and 997.1-1,007.4 ps at FF | 24 |
+| hold buffers | under 8% of cell area | partition 1.3%; top 3.5%; whole design 1.8% (spares counted apart) | 24 |
+| SLVT cells | at most 32% | partition 17.1%; top 12.8%; whole design 16.3% (spares counted apart) | 24 |
+| scan chains | 28, lengths within 10% | 24 of 538-539 flops and 4 of 1,371-1,372 (60.8% apart): missed; the spare flops stay off the chains | 24 |
+| shift supply current | (for the modem's supply budget) within 5% of release 1.2 re-measured the same way (151.13, 99.00 and 28.87 mA), so at most 158.69 mA in a 10 ps bin, 103.95 mA over 100 ps and 30.31 mA mean (own check) | peak 144.9 mA in a 10 ps bin at the top's falling shift clock edge (2.80 ns after phase 0 rises), 99.9 mA over 100 ps, mean 28.7 mA at TT (0.7 V), with random words in the memories and no unknown net: 4.1% below, 0.9% above and 0.6% below 1.2's (1.3: 150.2, 97.8 and 28.6 mA); routed netlists, own simulation, `make shift-current` | 24, 22, 19 |
+| ports, pins, outline | equal to 1.1 | ports, pins, pin order and outline equal to the 1.1 layouts at both levels (sign-off's frozen check) | 24 |
+| partition utilization | 52% | 52.3% at the floorplan check (stitched placement, before the spares); outline 98.496 x 81.0 um (7,978 um2, goal at most 7,979) | 24 |
 | channels between instances | at most 12 um | 6.912 um | 09 |
-| spare cells | groups within 15 um of every standard cell of the logic areas, about 1% of each level | partition 24 groups, 312 cells (1.2%), worst distance 13.0 um; top 31 groups, 443 cells (1.7%), worst distance 13.3 um; none moved, resized or removed after detailed placement (own placement check) | 23 |
-| size | about 124,000 cells, 12 SRAMs | 132,958: partition 26,937 routed cells x 4, top 25,210 routed, with 1,691 spare cells apart; 12 SRAMs | 23 |
+| spare cells | groups within 15 um of every standard cell of the logic areas, about 1% of each level | partition 24 groups, 312 cells (1.2%), worst distance 13.0 um; top 31 groups, 443 cells (1.8%), worst distance 13.2 um; none moved, resized or removed after detailed placement (own placement check) | 24 |
+| size | about 124,000 cells, 12 SRAMs | 132,670: partition 26,937 routed cells x 4, top 24,922 routed, with 1,691 spare cells apart; 12 SRAMs | 24 |
 
 Functional power of release 1.2 by class, on the sign-off's power check
 over the whole workload run (28.7 us, mode func, TT), in mW. The classes in
@@ -103,25 +97,28 @@ what it needs and calls it.
 any metal-only change in eco/, runs the sign-off command whole at each level
 and then the project's own checks on the routed design: the chain
 definitions, the scan shift and capture simulations on the routed netlists,
-flat timing across the hierarchy, the clock figures at the flops, the shift
-IR drop, the shift supply current, the floorplan, cell mix, chain balance
-and spare placement checks, the check that the top's sign-off feed points
-equal its bump table, and the four-state reset simulation, each with its
-bad case, and the hand-off SDC reader's bad case (the shift current's bad
-case runs on its own, `make shift-current-bad`, for its 20 minutes). It runs
-outside CI, and `SIGNOFF_FLAGS=--record` writes the figures to
+flat timing across the hierarchy (setup at SS against +15 ps), the clock
+figures at the flops, the shift IR drop, the shift supply current against 5%
+over release 1.2's figures, the setup margin of each level against +15 ps
+(read from its sign-off run's slack figures), the floorplan, cell mix, chain
+balance and spare placement checks, the check that the top's sign-off feed
+points equal its bump table, and the four-state reset simulation, each with
+its bad case, and the hand-off SDC reader's bad case (the shift current's
+bad case runs on its own, `make shift-current-bad`, for its 20 minutes). It
+runs outside CI, and `SIGNOFF_FLAGS=--record` writes the figures to
 runs/signoff.csv.
 
-Other targets: `make handoff` (every level's hand-off views in build/handoff,
-with plain SDC read back without the sign-off command's helper;
-doc/integration.rst, Hand-off views), `make antenna-views`
-and `make top-views`, `make chain-definitions`, `make check-flat-timing`,
+Other targets: `make handoff` (every level's hand-off views in
+build/handoff, with plain SDC read back without the sign-off command's
+helper; doc/integration.rst, Hand-off views), `make antenna-views` and
+`make top-views`, `make chain-definitions`, `make check-flat-timing`,
 `make check-clocks`, `make check-shift-ir`, `make check-capture`,
-`make check-spares`, `make spare-tables` (each level's spare cells for the
-hand-off), `make eco` (each patch in eco/ made in metal only on the routed
-partition; eco/README.rst), `make shift-current`, `make check-mutant-proofs` (the proofs of the two
-surviving mutants, which end without an answer), `make ir-pictures`,
-`make pictures`.
+`make check-spares`, `make check-setup-margin` (after the sign-off runs),
+`make spare-tables` (each level's spare cells for the hand-off), `make eco`
+(each patch in eco/ made in metal only on the routed partition;
+eco/README.rst), `make shift-current`, `make check-mutant-proofs` (the
+proofs of the two surviving mutants, which end without an answer),
+`make ir-pictures`, `make pictures`.
 
 Tools that the project needs:
 
@@ -202,12 +199,14 @@ that failed before it (runs/, record 23):
   selftest).
 
 The design is not signed off, because one target is missed. `make signoff`
-at commit a469875, in a clone whose build folder began empty, built both
+at commit 72d7f5c, in a clone whose build folder began empty, built both
 levels to GDS, and the sign-off command gave SIGNOFF PASS at the partition
 (29 checks) and at the top (30 checks), with the lock check, the frozen
 check against 1.1 and the four power goals. Every own check and its bad
 case passed except the chain balance check and the chain part of the top's
-floorplan check (runs/, record 23). The release runs of the sign-off
+floorplan check (runs/, record 24), among them the setup margin of +15 ps
+at both levels and across the hierarchy and the shift supply current
+within 5% of 1.2's. The release runs of the sign-off
 command were not run on this build, which is not a release; on the 1.3
 build they gave SIGNOFF PASS at both levels (record 22). The release bars
 judge only the sign-off command's own checks, and the chain balance is one
@@ -226,9 +225,6 @@ Open items stand in tb/pending with their figures:
 * The proofs that the top's mutant 14 (16 in the draws of 1.2, 1.3 and
   now) and the partition's mutant 93 (94 in the draw now) equal the RTL end
   without an answer (runs/, record 14), and no test can kill either.
-* The shift supply current's 10 ps peak is 164.6 mA, 8.9% above 1.2's
-  151.1 mA and outside the 5% that release 1.3 held (record 23). The tree
-  setting of record 22 stands, and no tree trial was run on this layout.
 
 Weaknesses found and not closed:
 
@@ -236,18 +232,19 @@ Weaknesses found and not closed:
   because the design's bench holds the twelve runs that the sign-off
   command allows. An extra bench does not count at a release and is not
   run on the netlists.
-* The top's least setup slack is +12.4 ps (capture, SS, on `fec_ready` to
-  the output buffer's occupancy, with two hold buffers on the data pin),
-  below the +15 ps that release 1.3 held, and the flat hold slack at FF is
-  +1.9 ps on `fec_ready` to an output buffer memory (1.3: +9.5 ps). Both
-  are met; neither path is touched by the RTL changes.
-* The core clock's skew rose to 83.1 ps at SS and 62.1 ps at FF (1.3: 67.5
-  and 44.8) against 100 ps; the cause was not traced.
+* The flat hold slack at FF is +4.8 ps on `fec_ready` to the read enable
+  of output buffer memory 2 (1.3: +9.5 ps); it is met, and the top alone
+  reads +9.2 ps there.
+* The shift supply current's 10 ps peak rests on how the tree builder
+  groups the top's clock leaves, which fall within about 30 ps of each
+  other on phase 0's falling edge. With leaf aims of 0.9 and 1.0 it came
+  out at 150.2, 164.6 and 144.9 mA on three layouts (runs/, records 22 to
+  24), so a later placement can move it again; the own check fails a
+  layout above 158.69 mA.
 * The model's post-cursor check counts wrong data axes per stream over the
   20 blocks after acquisition. Over any 128 consecutive axes, bursts reach
   40 wrong with the data windows, as 33 did with the pilot count alone on a
   channel without post-cursor.
-
 * The partition testbench is an extra bench of the partition's sign-off,
   which the sign-off does not count at a release. At `--release` the
   partition's mutant 26 (the column's stream 0 product gate with its enable
@@ -261,9 +258,10 @@ Weaknesses found and not closed:
   flop's leaf is free of clock gates nor adds hold buffers.
 * The spare groups changed the tree builder's leaves at the top (370
   against 226 before them) by a choice of its own that was not traced; the
-  flow now sets the top's leaf slew aim instead (runs/, record 22). Two
-  other tree settings tried there overflowed global routing by one track at
-  the corridor's mouth under the centre column, which stays at capacity.
+  flow sets the top's leaf slew aim instead, now 1.0 (runs/, records 22 and
+  24). The corridor's mouth under the centre column stays at capacity in
+  global route: with a 5% track reserve it overflowed by one track at two
+  tree settings, and the top now routes with no reserve.
 * The shift IR check takes a memory's chance of a read from its enables'
   propagated duties as if they were independent, an estimate that is
   neither exact nor a bound (runs/, record 19).
