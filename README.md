@@ -202,16 +202,16 @@ The design is not signed off, because one target is missed. `make signoff`
 at commit 72d7f5c, in a clone whose build folder began empty, built both
 levels to GDS, and the sign-off command gave SIGNOFF PASS at the partition
 (29 checks) and at the top (30 checks), with the lock check, the frozen
-check against 1.1 and the four power goals. Every own check and its bad
-case passed except the chain balance check and the chain part of the top's
-floorplan check (runs/, record 24), among them the setup margin of +15 ps
-at both levels and across the hierarchy and the shift supply current
-within 5% of 1.2's. The release runs of the sign-off
-command were not run on this build, which is not a release; on the 1.3
-build they gave SIGNOFF PASS at both levels (record 22). The release bars
-judge only the sign-off command's own checks, and the chain balance is one
-of the project's own, so a release verdict does not show the miss. The
-figures of both levels are in runs/signoff.csv.
+check against 1.1 and the four power goals. Every own check and its bad case
+passed, among them the setup margin of +15 ps at both levels and across the
+hierarchy and the shift supply current within 5% of 1.2's, except the chain
+balance check and the chain part of the top's floorplan check (runs/, record
+24). The release runs of the sign-off command were not run on this build,
+which is not a release; on the 1.3 build they gave SIGNOFF PASS at both
+levels (record 22). The release bars judge only the sign-off command's own
+checks, and the chain balance is one of the project's own, so a release
+verdict does not show the miss. The figures of both levels are in
+runs/signoff.csv.
 
 Open items stand in tb/pending with their figures:
 
