@@ -30,7 +30,7 @@
       "+test=freeze",
       "+test=half_set",
       "+test=isi32 +shift_hold",
-      "+test=spacing +cases=spacing_before,spacing_at,spacing_after"
+      "+test=spacing +cases=spacing_before,spacing_at,spacing_after,clean_start"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,11 +4,14 @@ import os
 import random
 import sys
 
+import numpy as np
+
 from channel import Channel, los_matrix, pilot_levels
-from meq_model import (ANTENNAS, CMD_READ, DEFAULT_TAPS, EVENT_CORE_RESET, EVENT_READ_CHECK,
-                       EVENT_RING_RESET, PART_FREEZE, PART_MU_SHIFT, READY_DELAY, RESET_MU_SHIFT,
-                       RESET_SPACING, RESET_SYNC_EDGES, TOP_C0, TOP_C1, TOP_C2, TOP_COMMIT,
-                       TOP_SPACING, MeqModel, pack_lanes, slot_phase)
+from meq_model import (ACQUIRE_BLOCKS, ACQUIRE_COUNT, ANTENNAS, CMD_READ, DATA_COUNT, DEFAULT_TAPS,
+                       EVENT_CORE_RESET, EVENT_READ_CHECK, EVENT_RING_RESET, PART_FREEZE,
+                       PART_MU_SHIFT, READY_DELAY, RESET_MU_SHIFT, RESET_SPACING, RESET_SYNC_EDGES,
+                       TOP_C0, TOP_C1, TOP_C2, TOP_COMMIT, TOP_SPACING, MeqModel, pack_lanes,
+                       slot_phase)
 
 CASE_DIR = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                          '..', 'tests', 'cases'))
@@ -49,6 +52,11 @@ GAP_INTERVALS = 36
 GAP_CHANCE = 0.2            # chance of one more idle cycle after a data symbol
 GAP_PHASE_STEP = 0.01       # rad per symbol
 SLIPS_NEEDED = 40
+
+CLEAN_INTERVALS = 10
+STATUS_CONFIG_VALID = 0x10
+STATUS_ACQUIRED = 0x01
+VERDICT_READ_LEAD = 20      # cycles from a block's verdict to a checked read of STATUS
 
 
 class CaseError(Exception):
@@ -826,6 +834,53 @@ def report_input_gaps(case):
         raise CaseError('input_gaps: too few slipped reads where the next slot has another phase')
 
 
+def case_clean_start():
+    """A link with no coupling, no post-cursor and a high SNR, so that the reset weights slice
+    it without error from the first block, with the reset spacing of 128 data symbols."""
+    channel = Channel(40, matrix=np.eye(ANTENNAS), isi=0.0, snr_db=40.0, phase_step=0.0003)
+    case = Case('clean_start', channel)
+    case.configure(RESET_SPACING, channel.wiener_set(RESET_SPACING), mu=[STEP_SHIFT] * 4)
+    case.data(3)
+    for _ in range(CLEAN_INTERVALS):
+        case.interval(128)
+    return case
+
+
+def report_clean_start(case):
+    """The link must acquire at its fourth block although a data window closed clear before the
+    second block's verdict and every block is clean. Two checked reads of STATUS are added, one
+    after the third block's verdict (not acquired) and one after the fourth's (acquired), and the
+    model is run again with them."""
+    model = case.model
+    block = require_acquisition(case)
+    if block != ACQUIRE_BLOCKS - 1:
+        raise CaseError('clean_start: acquired at block %d, not at block %d' % (block, ACQUIRE_BLOCKS - 1))
+    verdicts = {}
+    for record in model.slots:
+        if record.pilot and record.slot == 3 and record.epoch == 0:
+            verdicts.setdefault(record.interval, record.cycle)
+    counts = [count for epoch, _, count in model.block_counts if epoch == 0][:ACQUIRE_BLOCKS]
+    clear = [cycle for epoch, cycle, window in model.window_history
+             if epoch == 0 and max(window) <= DATA_COUNT]
+    print('clean_start: verdicts at cycles %s, pilot errors per block %s, first clear data window '
+          'at cycle %s; acquired at block %d'
+          % ([verdicts[n] for n in range(ACQUIRE_BLOCKS)], counts, clear[0] if clear else None, block))
+    if sum(counts) > ACQUIRE_COUNT or not clear or clear[0] >= verdicts[1]:
+        raise CaseError('clean_start: the blocks before the fourth are not clean, or no data window '
+                        'closed clear before the second verdict')
+
+    before = verdicts[ACQUIRE_BLOCKS - 2] + VERDICT_READ_LEAD
+    after = max(verdicts[ACQUIRE_BLOCKS - 1] + VERDICT_READ_LEAD, before + CHECK_GAP)
+    if verdicts[ACQUIRE_BLOCKS - 1] - before < RING_GAP:
+        raise CaseError('clean_start: too few cycles for a checked read between the last two verdicts')
+    for line, value in ((before, STATUS_CONFIG_VALID),
+                        (after, STATUS_CONFIG_VALID | STATUS_ACQUIRED)):
+        case.events.append((line, (EVENT_READ_CHECK << 16) | (TOP_STATUS << 8) | value))
+    case.run(case.taps)
+    if case.acquired_at(0) != block:
+        raise CaseError('clean_start: the reads moved the acquisition')
+
+
 CASES = (
     (case_workload, report_workload),
     (case_isi32, report_isi32),
@@ -840,6 +895,7 @@ CASES = (
     (case_freeze, report_freeze),
     (case_held_transfer, report_held_transfer),
     (case_input_gaps, report_input_gaps),
+    (case_clean_start, report_clean_start),
 )
 
 
