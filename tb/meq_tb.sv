@@ -2048,6 +2048,34 @@ module meq_tb;
                 StatusConfigValid, 1'b0, {label, ", next clear"});
   endtask
 
+  // A core reset of an odd number of cycles whose first edge in reset follows an edge that took a
+  // symbol. The player's slots are two cycles apart, so the first edge after the reset takes a symbol
+  // too. The reset parts the two symbols: they make no cadence error, and no other error bit is set.
+  localparam int SlotResetCycles = 301;
+
+  task automatic core_reset_slot_trial();
+    string label;
+    label = $sformatf("core reset of %0d cycles from the edge after a symbol", SlotResetCycles);
+
+    // The port falls before an edge without a slot that the next edge's slot follows; the core resets
+    // from the edge after that slot (two synchronizer edges). Read after the player has driven.
+    do begin
+      core_step();
+      #(period_ns / 10.0);
+    end while (last_slot_cycle == next_edge() || slot_cycle != next_edge() + 1 || inject_cycle >= 0 ||
+               skip_pending || slot_position < 6);
+    core_rst_n = 1'b0;
+    repeat (SlotResetCycles) core_step();
+    core_rst_n = 1'b1;
+
+    await_core_config(label);
+    expect_errors(8'h00, {label, ", after it"});
+    provoke_cadence();
+    expect_errors(StatusCadence, {label, ", a cadence event after it"});
+    clear_watch({StatusCadence}, StatusCadence, StatusErrors | StatusConfigValid, StatusConfigValid, 1'b0,
+                {label, ", next clear"});
+  endtask
+
   task automatic clear_core_reset_step();
     logic [8:0]  stream [$];
     logic [23:0] response;
@@ -2060,6 +2088,9 @@ module meq_tb;
     core_reset_trial(6);
     core_reset_trial(12);
     core_reset_trial(36);
+
+    // Symbols on the last edge before a core reset and on the first edge after it
+    core_reset_slot_trial();
 
     // A clear in the first ring cycle after a core reset ends
     provoke_cadence();
