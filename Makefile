@@ -371,7 +371,7 @@ SIGNOFF_OWN_CHECKS := chain-definitions check-scan-shift-routed check-scan-shift
   check-spares check-setup-margin
 SIGNOFF_BAD_CASES := project-checks-bad check-scan-shift-routed-bad check-flat-timing-bad check-clocks-bad \
   check-shift-ir-bad check-bump-sources-bad check-capture-bad check-handoff-sdc-bad check-spares-bad \
-  check-setup-margin-bad
+  check-setup-margin-bad check-bench-kills
 
 # SETUP MARGIN
 # Each level's worst setup slack at SS in every mode, as its sign-off run reported it, against
@@ -428,7 +428,7 @@ ci_step = mkdir -p $(CI_OUT); start=$$(date +%s); \
 	if $(2) > $(CI_OUT)/$(1).log 2>&1; then echo "CI PASS $(1) ($$(( $$(date +%s) - start )) s)"; \
 	else echo "CI FAIL $(1)"; tail -40 $(CI_OUT)/$(1).log; touch $(CI_OUT)/$(1).failed; fi
 
-.PHONY: ci ci-rtl-meq_antenna ci-rtl-meq_top ci-layout
+.PHONY: ci ci-rtl-meq_antenna ci-rtl-meq_top ci-layout ci-bench-kills
 
 # $(1) level
 ci_rtl = $(call ci_step,signoff-rtl-$(1),signoff run signoff/$(1).toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage \
@@ -439,6 +439,10 @@ ci-rtl-meq_antenna:
 
 ci-rtl-meq_top:
 	@$(call ci_rtl,meq_top)
+
+# The one-line RTL faults of tests/cases/bench_kills, each of which the bench must catch
+ci-bench-kills:
+	@$(call ci_step,bench-kills,$(MAKE) -j 2 check-bench-kills)
 
 ci-layout:
 	@$(call ci_step,model-selftest,python3 model/selftest.py)
@@ -456,7 +460,7 @@ ci-layout:
 
 ci:
 	@rm -rf $(CI_OUT)
-	@$(MAKE) --no-print-directory -j 3 ci-rtl-meq_antenna ci-rtl-meq_top ci-layout
+	@$(MAKE) --no-print-directory -j 4 ci-rtl-meq_antenna ci-rtl-meq_top ci-layout ci-bench-kills
 	@failed=$$(ls $(CI_OUT)/*.failed 2>/dev/null | wc -l); \
 	  if [ $$failed -ne 0 ]; then echo "make ci: $$failed steps failed"; exit 1; fi
 

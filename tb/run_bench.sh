@@ -2,7 +2,9 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/bench
+# BENCH_RTL builds the bench on another copy of the RTL, into BENCH_BUILD.
+rtl=${BENCH_RTL:-rtl}
+build=${BENCH_BUILD:-build/bench}
 threads=4
 
 # The runs are the bench's plusargs in design.json, unless given as arguments (one run each).
@@ -14,9 +16,11 @@ fi
 
 # BUILD
 mkdir -p "$build"
+sed "s|^-y rtl\$|-y $rtl|" tb/bench.f > "$build/bench.f"
+grep -qx -- "-y $rtl" "$build/bench.f" || { echo "tb/bench.f names no -y rtl line"; exit 1; }
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique -O1 -j "$threads" \
-  --top-module meq_tb -f tb/bench.f --Mdir "$build/obj" -o bench \
+  --top-module meq_tb -f "$build/bench.f" --Mdir "$build/obj" -o bench \
   > "$build/build.log" 2>&1 || { grep -m5 '%Error' "$build/build.log"; echo "build failed, see $build/build.log"; exit 1; }
 
 # RUNS

@@ -90,8 +90,10 @@ model's selftest (its arithmetic and rules, and the data decisions after
 acquisition on channels with a post-cursor), the flow through
 global placement of the partition, the equivalence of that netlist with the
 RTL, the sign-off command's early checks at both levels, the floorplan check
-and the own scan and reset checks with their bad cases. `.ci/run` installs
-what it needs and calls it.
+and the own scan and reset checks with their bad cases, and the bench kill
+check: the design's bench is built on each one-line RTL fault in
+tests/cases/bench_kills and must fail the run named there with the lines
+listed there. `.ci/run` installs what it needs and calls it.
 
 `make signoff` builds both levels from the sources to GDS and views, with
 any metal-only change in eco/, runs the sign-off command whole at each level
@@ -103,7 +105,7 @@ over release 1.2's figures, the setup margin of each level against +15 ps
 (read from its sign-off run's slack figures), the floorplan, cell mix, chain
 balance and spare placement checks, the check that the top's sign-off feed
 points equal its bump table, and the four-state reset simulation, each with
-its bad case, and the hand-off SDC reader's bad case (the shift current's
+its bad case, the hand-off SDC reader's bad case and the bench kill check (the shift current's
 bad case runs on its own, `make shift-current-bad`, for its 20 minutes). It
 runs outside CI, and `SIGNOFF_FLAGS=--record` writes the figures to
 runs/signoff.csv.
